@@ -1,0 +1,68 @@
+BUILD      ?= build
+SEED       ?= 1
+DEVICE     := --85k --package CABGA554 --speed 7
+RTL        := $(shell cat rtl/files.f)
+LPF        := constraints/rip_top.lpf
+STAGE      := scripts/stage.sh
+
+.PHONY: ci lint model-test pincheck sim synth pack mutants \
+        model pnr ooc formal fourstate coverage rate release clean
+
+# checks run by continuous integration
+ci: lint model-test pincheck sim synth pack mutants
+	@echo "ci: all stages passed"
+
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module rip_top $(RTL)
+
+model-test:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
+
+pincheck:
+	python3 scripts/pincheck.py --lpf $(LPF) --top rtl/rip_top.sv
+
+sim:
+	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb sim
+
+synth: $(BUILD)/synth/rip_top.json
+
+$(BUILD)/synth/rip_top.json: $(RTL) flow/synth.ys
+	mkdir -p $(BUILD)/synth
+	$(STAGE) $(BUILD)/synth/.stamp "$(RTL) flow/synth.ys" \
+	  sh -c 'yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys'
+
+pack: synth
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/rip_top.json --lpf $(LPF) \
+	  --pack-only -l $(BUILD)/synth/pack.log
+
+mutants:
+	python3 scripts/mutants.py --build $(BUILD)/mutants
+
+# full-size and long runs, outside continuous integration
+model:
+	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi all
+
+pnr: synth
+	mkdir -p $(BUILD)/pnr
+	sh flow/pnr.sh $(BUILD) $(SEED)
+
+ooc:
+	sh flow/ooc.sh $(BUILD)
+
+formal:
+	cd formal && sby -f -d $(abspath $(BUILD))/formal/merge_bank merge_bank.sby
+
+fourstate:
+	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb fourstate
+
+coverage:
+	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb coverage
+
+rate:
+	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb rate
+
+release: ci model formal fourstate coverage rate
+	for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed || exit 1; done
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,1 @@
+rtl/rip_pkg.sv
