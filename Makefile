@@ -12,8 +12,10 @@ STAGE      := scripts/stage.sh
 ci: lint model-test pincheck sim synth pack mutants
 	@echo "ci: all stages passed"
 
+ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module rip_top $(RTL)
+	verilator --lint-only -Wall --top-module rip_top rtl/lint.vlt $(ECP5_CELLS) $(RTL)
 
 model-test:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
@@ -26,17 +28,17 @@ sim:
 
 synth: $(BUILD)/synth/rip_top.json
 
-$(BUILD)/synth/rip_top.json: $(RTL) flow/synth.ys
+$(BUILD)/synth/rip_top.json: $(RTL) flow/synth.tcl
 	mkdir -p $(BUILD)/synth
-	$(STAGE) $(BUILD)/synth/.stamp "$(RTL) flow/synth.ys" \
-	  sh -c 'yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys'
+	$(STAGE) $(BUILD)/synth/.stamp "$(RTL) flow/synth.tcl" \
+	  env RIP_BUILD=$(BUILD) yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
 pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/rip_top.json --lpf $(LPF) \
 	  --pack-only -l $(BUILD)/synth/pack.log
 
 mutants:
-	python3 scripts/mutants.py --build $(BUILD)/mutants
+	python3 scripts/mutants.py run --build $(BUILD)/mutants
 
 # full-size and long runs, outside continuous integration
 model:

@@ -1,0 +1,325 @@
+Pin and bank plan
+=================
+
+The image runs on an LFE5U-85F in the CABGA554 package, which bonds 259 user I/O.
+Package pins, banks, pair positions and pin functions are taken from the Trellis
+database for the LFE5U-85F (``iodb.json``). The pin of every top-level port is set in
+``constraints/rip_top.lpf`` and listed in the port table below. ``make pincheck`` runs
+``scripts/pincheck.py``, which fails unless the LPF, this table, the port list of
+``rip_top`` and the database agree with the rules of this chapter.
+
+Bank plan
+---------
+
+Each bank has one VCCIO. The LVDS banks run at 2.5 V and every single-ended bank at
+3.3 V, except that beam_blank is LVCMOS25 so that it can share bank 3 with the output
+link.
+
++------+---------------+-----------+---------+------+------------------------------------------+
+| Bank | Side          | VCCIO (V) | Bonded  | Used | Use                                      |
++======+===============+===========+=========+======+==========================================+
+| 0    | top, left     | 3.3       | 32      | 6    | host SPI port, host_irq, rst_n           |
++------+---------------+-----------+---------+------+------------------------------------------+
+| 1    | top, right    | 3.3       | 40      | 0    | spare                                    |
++------+---------------+-----------+---------+------+------------------------------------------+
+| 2    | right, upper  | 2.5       | 32      | 16   | output link group 0 (clock, lanes 0-6)   |
++------+---------------+-----------+---------+------+------------------------------------------+
+| 3    | right, lower  | 2.5       | 48      | 21   | output lane 7, group 1, beam_blank       |
++------+---------------+-----------+---------+------+------------------------------------------+
+| 4    | bottom, right | 3.3       | 14      | 12   | SDRAM address                            |
++------+---------------+-----------+---------+------+------------------------------------------+
+| 6    | left, lower   | 3.3       | 48      | 45   | SDRAM data, masks, clock, command, bank  |
+|      |               |           |         |      | address; 100 MHz oscillator              |
++------+---------------+-----------+---------+------+------------------------------------------+
+| 7    | left, upper   | 2.5       | 32      | 12   | input link and pause                     |
++------+---------------+-----------+---------+------+------------------------------------------+
+| 8    | bottom, left  | 3.3       | 13      | 0    | configuration flash only                 |
++------+---------------+-----------+---------+------+------------------------------------------+
+
+The used count includes the complement pin of each LVDS pair. Bank 8 holds only
+configuration pins (the flash data, chip selects and control), so no port is placed there.
+
+Differential pairs
+------------------
+
+An LVDS port is named in the LPF by its true pin, which is PIO A of an A/B pair, and
+nextpnr places the complement on PIO B. True LVDS output drivers exist only on the A/B
+pairs of the left and right banks. nextpnr also accepts IDDR71B and ODDR71B only at PIO
+A or C. Every LVDS port of the design is therefore placed on PIO A of an A/B pair, which
+satisfies both rules. The complement pins are never used for anything else.
+
+The forwarded input clock (rx_clk) is on C2/C1, the GPLL0 input pair of the upper-left
+PLL, and the oscillator (clk100) on W2, the GPLL0 input of the lower-left PLL. The four
+input data pairs take the next A/B pairs of bank 7 (D4, D2, F2, F5) with on-chip 100 ohm
+differential termination (``DIFFRESISTOR=100``). The pause pair is a true LVDS output on
+J6/K6. K5 and K4 remain as spare pairs.
+
+Note that nextpnr refuses an IDDR71B whose input also drives another cell. The rx_clk
+pad feeds the receive PLL, so the forwarded clock is not captured by a gearbox. Word
+alignment is found from the idle pattern on the data lanes instead.
+
+The right side has 20 A/B pairs (8 in bank 2, 12 in bank 3) and the output link needs
+18. A group of 8 lanes and its forwarded clock needs 9 pairs, so only group 1 fits into
+one bank. Group 0 takes all of bank 2 for its clock and lanes 0 to 6 and puts lane 7 on
+the first pair of bank 3 (H24), next to bank 2. Group 1 is in bank 3 with its clock
+(V23) in the middle of its lanes. K25 and V24 remain as spare pairs. beam_blank is on
+N24, a PIO C pin of bank 3.
+
+SDRAM split
+-----------
+
+The 32-bit SDR SDRAM needs 56 pins:
+
++----------------------------------------+------+
+| Signal                                 | Pins |
++========================================+======+
+| sdram_dq                               | 32   |
++----------------------------------------+------+
+| sdram_dqm                              | 4    |
++----------------------------------------+------+
+| sdram_a                                | 12   |
++----------------------------------------+------+
+| sdram_ba                               | 2    |
++----------------------------------------+------+
+| sdram_cs_n, ras_n, cas_n, we_n, cke    | 5    |
++----------------------------------------+------+
+| sdram_clk                              | 1    |
++----------------------------------------+------+
+| Total                                  | 56   |
++----------------------------------------+------+
+
+The bottom edge bonds 27 user I/O, 14 in bank 4 and 13 in bank 8. Bank 8 carries the
+configuration interface, so the bottom offers 14 usable pins against 56, and at least 42
+SDRAM pins must go to another bank at 3.3 V. Banks 2, 3 and 7 run at 2.5 V for LVDS and
+the right side needs 18 of its 20 pairs, so the lower-left bank 6 takes them. Bank 6
+bonds 48 pins, fewer than 56, so the SDRAM cannot leave the bottom altogether either.
+
+Bank 6 holds the data, masks and clock so that read capture sees the skew of one bank
+only, together with the command and bank address lines: 32 + 4 + 1 + 5 + 2 = 44 pins,
+plus clk100, 45 of 48. The 12 address lines use 12 of the 14 pins of bank 4. W1 and W3,
+which are beside the oscillator input, are left unused.
+
+Output lane skew
+----------------
+
+The output link runs at 560 Mb/s, a bit period of 1.786 ns. The blanker accepts a skew
+of about 450 ps between its 16 lanes, a quarter of the bit period (446 ps). The skew at
+the connector is the sum of the terms below. No ECP5 data sheet is available on this
+machine, so every device figure is assumed and marked so.
+
++-----------------------------------------------+-----------+--------------------------------------+
+| Term                                          | Skew (ps) | Basis                                |
++===============================================+===========+======================================+
+| Output buffer and 7:1 gearing, one edge clock | 320       | assumed: data leaves within ±160 ps  |
+|                                               |           | of the forwarded clock (1)           |
++-----------------------------------------------+-----------+--------------------------------------+
+| Edge clock skew between banks 2 and 3         | 100       | assumed, no published figure found   |
++-----------------------------------------------+-----------+--------------------------------------+
+| Package trace mismatch                        | 50        | assumed                              |
++-----------------------------------------------+-----------+--------------------------------------+
+| Board trace mismatch                          | 20        | assumed board rule: pairs matched to |
+|                                               |           | 2.9 mm at 6.9 ps/mm                  |
++-----------------------------------------------+-----------+--------------------------------------+
+| Linear sum                                    | 490       |                                      |
++-----------------------------------------------+-----------+--------------------------------------+
+| Root sum of squares                           | 340       |                                      |
++-----------------------------------------------+-----------+--------------------------------------+
+
+(1) The ECP5 and ECP5-5G High-Speed I/O Interface technical note, section DDR Clock to
+Out Constraints for Transmit Interfaces, gives tDIA = tDIB = 0.16 ns for the aligned X2
+transmit case at 400 MHz. The same window is assumed for ODDR71B at 280 MHz on speed
+grade 7, and two lanes at opposite ends of the window differ by 320 ps.
+
+The root sum of squares meets the budget with 106 ps to spare. The linear worst case
+exceeds it by 44 ps, so the budget is not shown to be met on the worst case. The largest
+term is a data-valid window that also contains jitter and duty-cycle error, which are
+common to all lanes of one edge clock, so it overstates the skew between lanes. The bank
+term is systematic. It can be removed by a fixed output delay on the lanes of the earlier
+bank once it has been measured on a board, because nextpnr accepts a DELAYF behind an
+ODDR71B. All lanes and both forwarded clocks use the same ODDR71B path.
+
+Port table
+----------
+
+Termination lists on-chip termination and pull resistors. Outputs at 3.3 V use
+``DRIVE=8``, with fast slew on the SDRAM and slow slew elsewhere.
+
++--------------+------+------------+------+----------+----------------------+-----------+
+| Port         | Pin  | Complement | Bank | Standard | Termination          | VCCIO (V) |
++==============+======+============+======+==========+======================+===========+
+| clk100       | W2   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| rst_n        | B4   |            | 0    | LVCMOS33 | pull-up              | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| rx_clk       | C2   | C1         | 7    | LVDS     | 100 ohm differential | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| rx_data[0]   | D4   | D3         | 7    | LVDS     | 100 ohm differential | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| rx_data[1]   | D2   | E1         | 7    | LVDS     | 100 ohm differential | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| rx_data[2]   | F2   | F1         | 7    | LVDS     | 100 ohm differential | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| rx_data[3]   | F5   | F4         | 7    | LVDS     | 100 ohm differential | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| pause        | J6   | K6         | 7    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[0]   | C25  | C26        | 2    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[1]   | D23  | D24        | 2    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[2]   | D25  | E26        | 2    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[3]   | F25  | F26        | 2    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[4]   | J21  | K21        | 2    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[5]   | K22  | J23        | 2    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[6]   | K23  | L23        | 2    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[7]   | H24  | J24        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[8]   | L25  | M26        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[9]   | N26  | N25        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[10]  | P23  | P22        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[11]  | R23  | T22        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[12]  | W23  | V21        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[13]  | T24  | U24        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[14]  | P25  | P26        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_data[15]  | V26  | U25        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_clk[0]    | F22  | F23        | 2    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| tx_clk[1]    | V23  | U22        | 3    | LVDS     | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| beam_blank   | N24  |            | 3    | LVCMOS25 | none                 | 2.5       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_clk    | P2   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_cke    | P1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_cs_n   | T2   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_ras_n  | R1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_cas_n  | V1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_we_n   | U2   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_ba[0]  | U1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_ba[1]  | T1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[0]   | AA22 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[1]   | AA23 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[2]   | AB24 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[3]   | AA24 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[4]   | AB25 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[5]   | AA25 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[6]   | AE25 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[7]   | AD25 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[8]   | AF25 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[9]   | AE26 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[10]  | AD26 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_a[11]  | AC26 |            | 4    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dqm[0] | L2   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dqm[1] | P5   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dqm[2] | U6   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dqm[3] | P3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[0]  | H3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[1]  | J3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[2]  | H2   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[3]  | H1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[4]  | K2   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[5]  | J1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[6]  | K3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[7]  | L3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[8]  | M1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[9]  | K1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[10] | L1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[11] | N1   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[12] | N2   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[13] | N3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[14] | M3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[15] | P4   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[16] | P6   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[17] | N4   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[18] | R4   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[19] | T5   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[20] | R6   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[21] | T4   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[22] | V4   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[23] | U5   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[24] | U4   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[25] | W4   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[26] | V6   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[27] | W5   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[28] | W6   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[29] | T3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[30] | U3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| sdram_dq[31] | R3   |            | 6    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| spi_sck      | A4   |            | 0    | LVCMOS33 | pull-down            | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| spi_cs_n     | D5   |            | 0    | LVCMOS33 | pull-up              | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| spi_mosi     | C5   |            | 0    | LVCMOS33 | pull-down            | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| spi_miso     | E6   |            | 0    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+
+| host_irq     | D6   |            | 0    | LVCMOS33 | none                 | 3.3       |
++--------------+------+------------+------+----------+----------------------+-----------+

@@ -1,0 +1,3 @@
+`verilator_config
+// primitive library from the synthesis tool, not project code
+lint_off -file "*/ecp5/cells_bb.v"

@@ -1,0 +1,363 @@
+// unused primitive outputs are left open by name
+/* verilator lint_off PINCONNECTEMPTY */
+module rip_clocks (
+  input  logic clk100,
+  input  logic rst_n,
+  input  logic rx_clk,
+
+  // core domain requests from the register unit and supervisor
+  input  logic rx_reset_req,
+  input  logic sdram_reset_req,
+  input  logic tx_reset_req,
+  input  logic rx_pll_reset,
+
+  output logic core_clk,
+  output logic core_rst,
+
+  output logic sdram_clk,
+  output logic sdram_clk_shift,
+  output logic sdram_rst,
+
+  output logic rx_eclk,
+  output logic rx_sclk,
+  output logic rx_rst,
+
+  output logic tx_eclk,
+  output logic tx_sclk,
+  output logic tx_rst,
+
+  // core domain status
+  output logic rx_rst_core,
+  output logic sdram_rst_core,
+  output logic tx_rst_core,
+  output logic rx_pll_locked
+);
+
+  localparam logic [7:0] RELEASE_DIVIDER = 8'd64;
+  localparam logic [7:0] START_ECLK      = 8'd68;
+  localparam logic [7:0] SIDE_READY      = 8'd72;
+
+  logic sys_lock, rx_lock, tx_lock;
+  logic sys_feedback;
+  logic rx_pll_out, tx_pll_out, tx_bridge_out;
+  logic rx_stop, rx_div_rst, rx_ready;
+  logic tx_stop, tx_div_rst, tx_ready;
+
+  // system pll: 100 MHz in, vco 750 MHz
+  // CLKOP runs at 375 MHz only to close the internal feedback loop, because 750 MHz is the
+  // one vco that divides to both 75 and 125 MHz. Each pll is fixed to its corner because the
+  // packer otherwise hands the lower-left one, which owns the oscillator pin, to any user.
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
+  (* FREQUENCY_PIN_CLKI = "100" *)
+  (* FREQUENCY_PIN_CLKOP = "375" *)
+  (* FREQUENCY_PIN_CLKOS = "75" *)
+  (* FREQUENCY_PIN_CLKOS2 = "125" *)
+  (* FREQUENCY_PIN_CLKOS3 = "125" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (4),
+    .CLKFB_DIV       (15),
+    .FEEDBK_PATH     ("INT_OP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (2),
+    .CLKOP_CPHASE    (0),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (10),
+    .CLKOS_CPHASE    (0),
+    .CLKOS_FPHASE    (0),
+    .CLKOS2_ENABLE   ("ENABLED"),
+    .CLKOS2_DIV      (6),
+    .CLKOS2_CPHASE   (0),
+    .CLKOS2_FPHASE   (0),
+    .CLKOS3_ENABLE   ("ENABLED"),
+    .CLKOS3_DIV      (6),
+    .CLKOS3_CPHASE   (3),
+    .CLKOS3_FPHASE   (0)
+  ) sys_pll (
+    .CLKI         (clk100),
+    .CLKFB        (sys_feedback),
+    .CLKINTFB     (sys_feedback),
+    .RST          (1'b0),
+    .STDBY        (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (),
+    .CLKOS        (core_clk),
+    .CLKOS2       (sdram_clk),
+    .CLKOS3       (sdram_clk_shift),
+    .LOCK         (sys_lock),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  // receive pll: 80 MHz forwarded clock in, vco 560 MHz
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
+  (* FREQUENCY_PIN_CLKI = "80" *)
+  (* FREQUENCY_PIN_CLKOP = "280" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("ENABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (2),
+    .CLKFB_DIV       (7),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (2),
+    .CLKOP_CPHASE    (0),
+    .CLKOP_FPHASE    (0)
+  ) rx_pll (
+    .CLKI         (rx_clk),
+    .CLKFB        (rx_pll_out),
+    .RST          (rx_pll_reset),
+    .STDBY        (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (rx_pll_out),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .CLKINTFB     (),
+    .LOCK         (rx_lock),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  // transmit pll: 100 MHz in, vco 560 MHz, next to bank 3
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
+  (* FREQUENCY_PIN_CLKI = "100" *)
+  (* FREQUENCY_PIN_CLKOP = "280" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (5),
+    .CLKFB_DIV       (14),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (2),
+    .CLKOP_CPHASE    (0),
+    .CLKOP_FPHASE    (0)
+  ) tx_pll (
+    .CLKI         (clk100),
+    .CLKFB        (tx_pll_out),
+    .RST          (1'b0),
+    .STDBY        (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (tx_pll_out),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .CLKINTFB     (),
+    .LOCK         (tx_lock),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  // receive edge clock, bank 7
+  ECLKSYNCB rx_eclk_sync (
+    .ECLKI (rx_pll_out),
+    .STOP  (rx_stop),
+    .ECLKO (rx_eclk)
+  );
+
+  CLKDIVF #(.DIV("3.5")) rx_divider (
+    .CLKI    (rx_eclk),
+    .RST     (rx_div_rst),
+    .ALIGNWD (1'b0),
+    .CDIVX   (rx_sclk)
+  );
+
+  // transmit edge clock, bridged across banks 2 and 3
+  ECLKBRIDGECS tx_bridge (
+    .CLK0   (tx_pll_out),
+    .CLK1   (),
+    .SEL    (1'b0),
+    .ECSOUT (tx_bridge_out)
+  );
+
+  ECLKSYNCB tx_eclk_sync (
+    .ECLKI (tx_bridge_out),
+    .STOP  (tx_stop),
+    .ECLKO (tx_eclk)
+  );
+
+  CLKDIVF #(.DIV("3.5")) tx_divider (
+    .CLKI    (tx_eclk),
+    .RST     (tx_div_rst),
+    .ALIGNWD (1'b0),
+    .CDIVX   (tx_sclk)
+  );
+
+  // core reset
+  logic core_hold_n;
+  logic [2:0] core_sync;
+
+  assign core_hold_n = rst_n && sys_lock;
+
+  initial core_sync = '1;
+
+  always_ff @(posedge core_clk or negedge core_hold_n) begin
+    if (!core_hold_n) core_sync <= '1;
+    else              core_sync <= {core_sync[1:0], 1'b0};
+  end
+
+  assign core_rst = core_sync[2];
+
+  // pll lock into core
+  logic rx_lock_meta, rx_lock_core;
+  logic tx_lock_meta, tx_lock_core;
+
+  always_ff @(posedge core_clk) begin
+    rx_lock_meta <= rx_lock;
+    rx_lock_core <= rx_lock_meta;
+    tx_lock_meta <= tx_lock;
+    tx_lock_core <= tx_lock_meta;
+  end
+
+  assign rx_pll_locked = rx_lock_core;
+
+  // edge clock start sequence
+  // The divider is released while its edge clock is stopped and the edge clock is started
+  // afterwards, so every gearbox on a side sees the same first sclk edge.
+  logic [7:0] rx_count, tx_count;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      rx_count   <= '0;
+      rx_stop    <= 1'b1;
+      rx_div_rst <= 1'b1;
+      rx_ready   <= 1'b0;
+    end else if (!rx_lock_core) begin
+      rx_count   <= '0;
+      rx_stop    <= 1'b1;
+      rx_div_rst <= 1'b1;
+      rx_ready   <= 1'b0;
+    end else if (!rx_ready) begin
+      rx_count <= rx_count + 1'b1;
+      if (rx_count == RELEASE_DIVIDER) rx_div_rst <= 1'b0;
+      if (rx_count == START_ECLK)      rx_stop    <= 1'b0;
+      if (rx_count == SIDE_READY)      rx_ready   <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      tx_count   <= '0;
+      tx_stop    <= 1'b1;
+      tx_div_rst <= 1'b1;
+      tx_ready   <= 1'b0;
+    end else if (!tx_lock_core) begin
+      tx_count   <= '0;
+      tx_stop    <= 1'b1;
+      tx_div_rst <= 1'b1;
+      tx_ready   <= 1'b0;
+    end else if (!tx_ready) begin
+      tx_count <= tx_count + 1'b1;
+      if (tx_count == RELEASE_DIVIDER) tx_div_rst <= 1'b0;
+      if (tx_count == START_ECLK)      tx_stop    <= 1'b0;
+      if (tx_count == SIDE_READY)      tx_ready   <= 1'b1;
+    end
+  end
+
+  // domain resets, asserted at once and released on the domain's own clock
+  logic rx_hold, sdram_hold, tx_hold;
+  logic [2:0] rx_sync, sdram_sync, tx_sync;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      rx_hold    <= 1'b1;
+      sdram_hold <= 1'b1;
+      tx_hold    <= 1'b1;
+    end else begin
+      rx_hold    <= rx_reset_req || !rx_ready;
+      sdram_hold <= sdram_reset_req;
+      tx_hold    <= tx_reset_req || !tx_ready;
+    end
+  end
+
+  always_ff @(posedge rx_sclk or posedge rx_hold) begin
+    if (rx_hold) rx_sync <= '1;
+    else         rx_sync <= {rx_sync[1:0], 1'b0};
+  end
+
+  always_ff @(posedge sdram_clk or posedge sdram_hold) begin
+    if (sdram_hold) sdram_sync <= '1;
+    else            sdram_sync <= {sdram_sync[1:0], 1'b0};
+  end
+
+  always_ff @(posedge tx_sclk or posedge tx_hold) begin
+    if (tx_hold) tx_sync <= '1;
+    else         tx_sync <= {tx_sync[1:0], 1'b0};
+  end
+
+  assign rx_rst    = rx_sync[2];
+  assign sdram_rst = sdram_sync[2];
+  assign tx_rst    = tx_sync[2];
+
+  // domain resets back into core, for the request handshakes
+  logic [2:0] status_meta, status_core;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      status_meta <= '1;
+      status_core <= '1;
+    end else begin
+      status_meta <= {tx_rst, sdram_rst, rx_rst};
+      status_core <= status_meta;
+    end
+  end
+
+  assign rx_rst_core    = status_core[0];
+  assign sdram_rst_core = status_core[1];
+  assign tx_rst_core    = status_core[2];
+
+endmodule
