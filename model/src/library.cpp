@@ -1,0 +1,70 @@
+#include "rip/library.h"
+
+namespace rip {
+
+uint32_t line_address(unsigned base, unsigned w, unsigned u, unsigned v) {
+  uint32_t index = (v >> 5) * ((w + 31) / 32) + (u >> 5);
+  return (uint32_t(base) * 8 + index * 8 + ((v & 31) >> 2)) & LINE_MASK;
+}
+
+uint32_t block_word_address(unsigned block, unsigned row, unsigned k) {
+  return (uint32_t(block) * BLOCK_WORDS + row * 4 + k) & (SDRAM_WORDS - 1);
+}
+
+SdramLocation sdram_location(uint32_t word_address) {
+  SdramLocation location;
+  location.bank = (word_address >> 4) & 3;
+  location.column = (((word_address >> 6) & 31) << 4) | (word_address & 15);
+  location.row = (word_address >> 11) & 4095;
+  return location;
+}
+
+std::vector<uint32_t> cell_image(const Cell &cell) {
+  unsigned bw = cell.blocks_x();
+  std::vector<uint32_t> image(size_t(cell.blocks()) * BLOCK_WORDS, 0);
+  for (unsigned v = 0; v < cell.h; ++v)
+    for (unsigned u = 0; u < cell.w; ++u) {
+      size_t index = ((v >> 5) * bw + (u >> 5)) * BLOCK_WORDS + (v & 31) * 4 + ((u & 31) >> 3);
+      image[index] |= uint32_t(cell.at(u, v) & 15) << (4 * (u & 7));
+    }
+  return image;
+}
+
+void Sdram::write(uint32_t word_address, uint32_t data) {
+  word_address &= SDRAM_WORDS - 1;
+  size_t page = word_address >> PAGE_BITS;
+  if (pages_.size() <= page)
+    pages_.resize(page + 1);
+  if (!pages_[page])
+    pages_[page].reset(new Page());
+  uint32_t offset = word_address & ((1u << PAGE_BITS) - 1);
+  pages_[page]->data[offset] = data;
+  pages_[page]->written[offset >> 6] |= uint64_t(1) << (offset & 63);
+}
+
+uint32_t Sdram::read(uint32_t word_address) const {
+  word_address &= SDRAM_WORDS - 1;
+  size_t page = word_address >> PAGE_BITS;
+  if (page >= pages_.size() || !pages_[page])
+    return 0;
+  return pages_[page]->data[word_address & ((1u << PAGE_BITS) - 1)];
+}
+
+bool Sdram::written(uint32_t word_address) const {
+  word_address &= SDRAM_WORDS - 1;
+  size_t page = word_address >> PAGE_BITS;
+  if (page >= pages_.size() || !pages_[page])
+    return false;
+  uint32_t offset = word_address & ((1u << PAGE_BITS) - 1);
+  return (pages_[page]->written[offset >> 6] >> (offset & 63)) & 1;
+}
+
+void Sdram::clear() { pages_.clear(); }
+
+unsigned Sdram::pixel(const Descriptor &desc, unsigned u, unsigned v) const {
+  uint32_t block = desc.base + (v >> 5) * ((desc.w + 31) / 32) + (u >> 5);
+  uint32_t word = read(block_word_address(block, v & 31, (u & 31) >> 3));
+  return (word >> (4 * (u & 7))) & 15;
+}
+
+}  // namespace rip
