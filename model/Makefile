@@ -28,3 +28,13 @@ clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(addprefix $(BUILD)/,$(TOOLS))
 
 .PHONY: all clean
+
+TEST_SOURCES := $(wildcard tests/*.cpp)
+
+$(BUILD)/modeltest: $(TEST_SOURCES) $(wildcard tests/*.h) $(LIBRARY)
+	$(CXX) $(CXXFLAGS) -Itests $(TEST_SOURCES) $(LIBRARY) -o $@
+
+test: $(BUILD)/modeltest
+	$(BUILD)/modeltest
+
+.PHONY: test
