@@ -1,0 +1,221 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed before design work began, by reviewers who
+had no part in it and worked from the requirements and the plan alone. They
+worked concrete cases through the plan, recomputed its budgets and reported
+only faults they could show with a failing case. A second review read the
+corrected plan in the same way and added cases S1 to S6, without running
+anything. The plan was fixed as stated below, and the specification
+carries the fixes.
+
+Each row names the test or run that covers the finding. The status is that
+of the latest run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A stripe never starts: it waited for a whole tile (2,048 words) in a
+       1,024-word output FIFO, and a one-tile stripe could not start either.
+     - Serious
+     - Start when the FIFO is full and the second tile is READY, or the
+       first tile is the last. Slack restated from 4,096 ready words
+       (60.3 us).
+     - Top-level testbench: stripes of one, two and many tiles complete,
+       start latency reported.
+     - Not yet run
+   * - R2
+     - A light stripe at line rate fills the packet buffer in about 60 us,
+       the next packet is lost and a healthy link is torn down.
+     - Serious
+     - Pause pair to the server in bank 7, asserted below 512 free words
+       and during receive or core reset. Overflow is a fault class with
+       replay.
+     - Light stripe at line rate completes with pause toggling. A server
+       that ignores pause gives an overflow, a replay and an exact or
+       flagged stripe.
+     - Not yet run
+   * - R3
+     - After an abort at tile 10 or a core reset, old pixels merge into the
+       next stripe, or tiles 11 and 12 start as a new stripe.
+     - Serious
+     - Flush: beam_blank held, input discarded, every frame swept to zero.
+       The next stripe needs the host's resume.
+     - Abort mid-stripe by underrun, transmit reset, SDRAM reset and core
+       reset, then a second stripe that must be exact.
+     - Not yet run
+   * - R4
+     - A new library's descriptor for cell 17 overtakes a queued LEAF(17)
+       of the old one, a late old fill lands after invalidation, or a miss
+       reads a block before its write.
+     - Serious
+     - LIB_BEGIN waits for an idle render path and empty miss path, then
+       invalidates. Fills carry a generation. The first record after
+       LIB_END waits for the write path to drain.
+     - Back-to-back stripes with a library reload reusing cells and
+       addresses, a placement right after the last library packet, and the
+       cache Murphi model.
+     - Not yet run
+   * - R5
+     - PUSH(R90, 100, 40), LEAF, TILE_END with no POP shifts every later
+       tile without an error.
+     - Serious
+     - TILE_END carries stripe and tile numbers, checked by each walker.
+       Nonzero depth, wrong number and unknown type are stream errors.
+     - Malformed streams (missing POP, extra POP, stack over the limit,
+       unknown type, wrong tile number, coordinate overflow) each give a
+       flagged stripe.
+     - Not yet run
+   * - R6
+     - A tile filled by one arrayed subtree needs 4,096 updates on one
+       engine against 2,263 cycles, and two such tiles underrun.
+     - Serious
+     - The distributor sends each stamp to the least-full engine queue.
+     - Full-length rate run with a stripe whose tiles are each one arrayed
+       subtree.
+     - Not yet run
+   * - R7
+     - Coverage-two 32-pixel cells need about 2,950 cycles per tile,
+       because updates carry about 16 useful pixels and four random
+       requesters get 68% of bank cycles.
+     - Serious
+     - Per-engine issue window for at least 85% bank use (7,690 updates per
+       tile). Envelope stated in updates per tile with stalls.
+     - Rate run at the envelope edge, and a run beyond it that must abort
+       with a flag.
+     - Not yet run
+   * - R8
+     - One EBR moves 36 bits a cycle, so engines staging rows through one
+       EBR get a row every 4 cycles.
+     - Serious
+     - Wide datapath FIFOs in distributed RAM or in as many EBRs as the
+       width needs.
+     - Unit throughput tests of each engine and walker at one word or
+       record per cycle, EBR count in the utilization report.
+     - Not yet run
+   * - R9
+     - A commit from 0 to 259 changes three Gray bits at once, and the core
+       reads stale words as records.
+     - Serious
+     - The crossing pointer follows the committed pointer one word per
+       receive cycle.
+     - Testbench assertion that the core never reads past a committed
+       packet end under drifting clocks, crossing listed with its routed
+       delay.
+     - Not yet run
+   * - R10
+     - A plain compare drops every packet after the 32-bit wrap.
+     - Minor
+     - Serial-number arithmetic.
+     - Stream starting at 2^32 - 8 across the wrap, with a drop and a
+       replay.
+     - Not yet run
+   * - R11
+     - Out-of-sequence packets before a replay climb the ladder or fill the
+       512-entry log in about 2 ms.
+     - Minor
+     - Replay-wait state that neither escalates nor logs each packet. A
+       full log stops, counts lost events and writes an overflow entry.
+     - A drop with the replay delayed by 1 ms, and a log overflow read over
+       SPI.
+     - Not yet run
+   * - R12
+     - A receive reset loses the expected number, and packets between the
+       last commit and the next packet go unflagged.
+     - Minor
+     - Expected number held in the core domain.
+     - Receive reset between a corrupt packet and its replay.
+     - Not yet run
+   * - R13
+     - A clipped leaf fetches 64-byte lines it partly uses, so saturation
+       comes above 92.7% (94.5% for 6-row cells).
+     - Minor
+     - Miss path budgeted in lines (5.47 M lines/s, 165 per tile). Hit rate
+       reported by reads and by bytes.
+     - Rate run reports lines fetched, bytes read and both hit rates.
+     - Not yet run
+   * - R14
+     - The plan named the 7:1 gearing primitives wrongly.
+     - Minor
+     - IDDR71B and ODDR71B, placed at PIO A or C.
+     - First placed and routed run.
+     - Not yet run
+   * - S1
+     - A transmit reset aborts stripe 7 after stripe 8's tile 0 has
+       rendered. The flush erases it and nobody resends it.
+     - Serious
+     - After an abort, input is discarded until a RESTART packet sent after
+       the resume write. The aborted stripe is reported as the first to
+       resend, and the server resends it and every later stripe.
+     - Transmit reset while the next stripe renders, then both stripes
+       resent and exact.
+     - Not yet run
+   * - S2
+     - An SDRAM-only reset leaves the read FIFO's pointers at 896 and 0,
+       and 128 stale words turn valid.
+     - Serious
+     - Both sides of each dual-clock FIFO held in reset until each
+       acknowledges. Outstanding misses cancelled. Stated in the reset
+       table.
+     - SDRAM reset and transmit reset alone in mid-traffic, each followed
+       by an access in the first cycle after the reset.
+     - Not yet run
+   * - S3
+     - A frame is declared ready while updates are still in windows or the
+       crossbar, because the walkers' TILE_END markers were not joined.
+     - Serious
+     - MARK goes to the engines only after all four walkers reach TILE_END,
+       later commands held. READY only when the frame's outstanding-update
+       count is zero.
+     - Tiles whose last updates are delayed by bank conflicts, compared
+       pixel by pixel with the model.
+     - Not yet run
+   * - S4
+     - After a core reset the server and the image share no sequence
+       number.
+     - Serious
+     - EXPECTED_SEQ writable by the host. Pause held after a core reset
+       until the host writes it.
+     - Core reset in mid-traffic, then EXPECTED_SEQ written and a stripe
+       that must be exact.
+     - Not yet run
+   * - S5
+     - A lost replay packet, or a lost last packet, hangs the link with no
+       event.
+     - Serious
+     - Replay-wait timer that logs and raises a new replay request. An
+       idle server sends a KEEPALIVE, which consumes a sequence number, at
+       least every 100 us.
+     - Replayed packet dropped, and last packet of a stripe dropped, each
+       recovered. Link Murphi model.
+     - Not yet run
+   * - S6
+     - The plan both continued and aborted a stripe on a receive-domain
+       reset.
+     - Minor
+     - A receive reset never flushes and the stripe continues. After other
+       resets, input is discarded only if a stripe was in progress.
+     - Receive reset alone in mid-stripe, and an SDRAM reset with no
+       stripe in progress.
+     - Not yet run
+
+Checked and found consistent
+============================
+
+The review recomputed the link rates (8.96 and 2.24 Gb/s, 70 M words/s
+each), the output payload rate (2.1721 Gpixel/s, still above 2.17 at -50
+ppm), the tile period (30.17 us, 2,263 core cycles), the EBR total, the bank
+pin counts and true-LVDS pair counts, VCCIO per bank, the three PLL
+configurations, edge clocks and CLKDIVF per side, the SDRAM efficiency and
+the SPI timing at 6.25 MHz, and found them consistent. The output lane skew
+budget was not checked, because no ECP5 data sheet was available, and no
+75 MHz loop could be shown to fail from cell delays alone.

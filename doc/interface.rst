@@ -1,0 +1,835 @@
+===========================
+Rasterizer image interfaces
+===========================
+
+This manual lists every port of the image (module ``rip_top``), the interfaces
+between its units and the host registers, with what is seen at each. Formats,
+constants and rules are those of the specification. Where two requests can
+meet on one address or resource, the outcome is given in `Requests that
+meet`_.
+
+
+Top-level ports
+===============
+
+Package pins are assigned in ``constraints/rip_top.lpf``. LVDS ports are
+single top-level ports (the true pin of the pair), and the complement pin is
+used through the I/O type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 16 8 44
+
+   * - Port
+     - Dir
+     - Width
+     - Standard
+     - Bank
+     - Seen at the port
+   * - ``clk100``
+     - in
+     - 1
+     - LVCMOS33
+     - 6
+     - 100 MHz board oscillator, on the lower-left PLL input.
+   * - ``rst_n``
+     - in
+     - 1
+     - LVCMOS33
+     - 0/1
+     - Board reset, active low. Asserts the core reset and with it the
+       reset of each domain.
+   * - ``rx_clk``
+     - in
+     - 1
+     - LVDS, 100 ohm
+     - 7
+     - Server's forwarded clock, 80 MHz, pattern 1100011 per 7-bit slot.
+   * - ``rx_data``
+     - in
+     - 4
+     - LVDS, 100 ohm
+     - 7
+     - Input link lanes, 560 Mb/s each, stream bit k on lane k mod 4.
+   * - ``pause``
+     - out
+     - 1
+     - LVDS
+     - 7
+     - 1 asks the server to stop sending. Driven from a core-domain
+       register, so it is defined while the receive clock is absent. 1 from
+       configuration until the host writes EXPECTED_SEQ.
+   * - ``tx_data``
+     - out
+     - 16
+     - LVDS
+     - 2, 3
+     - Output link lanes, 560 Mb/s each, stream bit k on lane k mod 16.
+       0 during a transmit reset, IDLE words between stripes.
+   * - ``tx_clk``
+     - out
+     - 2
+     - LVDS
+     - 2, 3
+     - Forwarded clocks, pattern 1100011 per 7-bit slot. Clock 0 goes with
+       lanes 0 to 7, clock 1 with lanes 8 to 15. 0 during a transmit reset.
+   * - ``beam_blank``
+     - out
+     - 1
+     - LVCMOS25
+     - 3
+     - 1 blanks the beam. 0 only while a stripe runs on the output link.
+   * - ``sdram_clk``
+     - out
+     - 1
+     - LVCMOS33
+     - 6
+     - 125 MHz, the phase-shifted copy of the SDRAM domain clock.
+   * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+       ``sdram_we_n``
+     - out
+     - 1 each
+     - LVCMOS33
+     - 4/6
+     - SDRAM control.
+   * - ``sdram_ba``
+     - out
+     - 2
+     - LVCMOS33
+     - 4/6
+     - SDRAM bank address, word address bits [5:4].
+   * - ``sdram_a``
+     - out
+     - 12
+     - LVCMOS33
+     - 4/6
+     - SDRAM row (word address bits [22:11]) or column.
+   * - ``sdram_dqm``
+     - out
+     - 4
+     - LVCMOS33
+     - 6
+     - SDRAM byte masks.
+   * - ``sdram_dq``
+     - inout
+     - 32
+     - LVCMOS33
+     - 6
+     - SDRAM data.
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - 1 each
+     - LVCMOS33
+     - 0/1
+     - Host SPI, mode 0, SCK up to 6.25 MHz.
+   * - ``spi_miso``
+     - out
+     - 1
+     - LVCMOS33
+     - 0/1
+     - Host SPI read data. 0 outside the read data phase.
+   * - ``host_irq``
+     - out
+     - 1
+     - LVCMOS33
+     - 0/1
+     - 1 while any bit of INT_STATUS and INT_ENABLE is set in both. 0 from
+       configuration until the end of core reset.
+
+The SDRAM controller refreshes the part every 780 to 900 cycles of 8 ns
+(6.24 to 7.2 us), with CAS latency 3 and bursts of 8.
+
+
+Unit interfaces
+===============
+
+Handshake rules
+---------------
+
+Each interface below runs on ``core_clk`` and uses valid and ready. A
+transfer happens on a rising edge at which both are 1. The following rules
+apply to all of them unless an interface states otherwise.
+
+- valid does not depend on ready in the same cycle.
+- Once valid is 1, it and the data stay unchanged until the transfer. A
+  source may drop valid without a transfer only while its unit flushes or is
+  in reset.
+- ready may be 1 while valid is 0 and may change in any cycle.
+- While the logic behind a port is in reset, its ready (or its valid, for an
+  output) is 0. Either may rise in the first cycle after the reset ends.
+- Multi-beat transfers (packets, tiles) are not interleaved on one
+  interface.
+
+Input link to dispatcher
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``pkt_valid``, ``pkt_ready``
+     - out, in
+     - Handshake
+   * - ``pkt_data[31:0]``
+     - out
+     - Payload word. START, SEQ and CRC words are not passed.
+   * - ``pkt_sop``, ``pkt_eop``
+     - out
+     - First and last beat of a packet
+   * - ``pkt_type[3:0]``
+     - out
+     - Packet type, valid on each beat
+   * - ``pkt_empty``
+     - out
+     - A zero-length packet, sent as one beat with ``pkt_sop``, ``pkt_eop``
+       and ``pkt_empty`` all 1. ``pkt_data`` is then meaningless.
+
+Only good, in-sequence packets appear, in sequence order, each whole. A
+packet's payload appears only after its CRC has been checked.
+
+Dispatcher to walkers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``rec_valid[3:0]``, ``rec_ready[3:0]``
+     - out, in
+     - One handshake per walker
+   * - ``rec_data[63:0]``
+     - out
+     - Record, shared by all four walkers
+   * - ``desc_valid``
+     - out
+     - Descriptor broadcast. The dispatcher waits on ``desc_ready`` from all
+       four walkers.
+   * - ``desc_cell[9:0]``, ``desc_w_m1[9:0]``, ``desc_h_m1[9:0]``,
+       ``desc_base[15:0]``
+     - out
+     - Descriptor fields
+
+STRIPE_START and TILE_END are transferred to all four walkers, one walker at
+a time or together. All records of a top-level subtree go to one walker in
+stream order.
+
+Dispatcher to SDRAM write path
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``lib_wr_valid``, ``lib_wr_ready``
+     - out, in
+     - Handshake
+   * - ``lib_wr_addr[22:0]``
+     - out
+     - SDRAM word address
+   * - ``lib_wr_data[31:0]``
+     - out
+     - Data word
+   * - ``lib_wr_empty``
+     - in
+     - 1 when all accepted writes have reached the SDRAM
+
+Writes reach the SDRAM in the order they were accepted.
+
+Walker to distributor to engines
+--------------------------------
+
+The stamp command carries one of two kinds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Kind
+     - Fields
+   * - STAMP
+     - ``orient[2:0]``, ``dx[12:0]`` and ``dy[12:0]`` (signed, tile-local,
+       the leaf is known to touch the tile), ``w_m1[9:0]``, ``h_m1[9:0]``,
+       ``base[15:0]``
+   * - MARK
+     - ``stripe[15:0]``, ``tile[15:0]``, ``last`` (tile = tile_count - 1)
+
+The distributor sends each STAMP to the engine queue with the fewest entries
+(lowest index on a tie). It forwards a MARK to all four engines only after all
+four walkers have delivered that tile's MARK, and holds all later commands
+back until then.
+
+Engine to cache
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``lreq_valid``, ``lreq_ready``
+     - out, in
+     - Line request handshake
+   * - ``lreq_line[18:0]``
+     - out
+     - Line address
+   * - ``lrsp_valid``
+     - in
+     - Response beat, no backpressure
+   * - ``lrsp_data[127:0]``
+     - in
+     - One block row per beat
+
+Each request is answered by exactly four beats, block rows 4m to 4m + 3 in
+order, and the responses of one engine come in its request order. An engine
+has at most four requests outstanding and must have room for their data.
+
+Engine to merge
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``upd_valid``, ``upd_ready``
+     - out, in
+     - Handshake
+   * - ``upd_mark``
+     - out
+     - 1 for a tile-end marker, 0 for a word update
+   * - ``upd_row[7:0]``, ``upd_col[2:0]``
+     - out
+     - Tile row and word column of the update
+   * - ``upd_data[127:0]``
+     - out
+     - 32 pixels, merged by maximum
+   * - ``upd_stripe[15:0]``, ``upd_tile[15:0]``, ``upd_last``
+     - out
+     - Marker fields, valid when ``upd_mark`` is 1
+
+A marker closes the engine's current tile, and updates after it belong to the
+next tile.
+
+Merge to output framer
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``drain_valid``, ``drain_ready``
+     - out, in
+     - Handshake
+   * - ``drain_data[127:0]``
+     - out
+     - Tile word, in output order
+   * - ``drain_sot``, ``drain_eot``
+     - out
+     - First and last word of the tile
+   * - ``drain_stripe[15:0]``, ``drain_tile[15:0]``, ``drain_last``
+     - out
+     - Tile identity, ``drain_last`` on the last tile of the stripe
+   * - ``tile_ready``
+     - out
+     - Count of READY frames not yet draining, for the stripe start rule
+
+Flush
+-----
+
+The stripe control drives ``flush_req`` to the dispatcher, walkers,
+distributor, engines, cache request side and merge. Each returns a flushed
+flag, which is 1 once its unit holds no work and has dropped everything in
+flight. The merge returns it after its 512-cycle sweep. ``flush_req`` stays 1
+until all flags are 1.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Two engines update one pixel, in one cycle or in consecutive cycles
+     - Both take effect. The result is the maximum, and the order is free.
+       The bank loop forwards each update in flight to a later one on the
+       same address.
+   * - Four engines request one bank in one cycle
+     - One is granted, the others wait in their windows. Order is free.
+   * - Two engines miss on one line
+     - One fill is issued. Both engines get all four beats, each in its own
+       request order. The order between the engines is free.
+   * - A fill lands while the cache is invalidated
+     - The fill carries the old library generation and is dropped. The line
+       stays invalid.
+   * - A line is chosen for replacement
+     - A line with a fill pending or a granted hit not yet read is never
+       chosen.
+   * - Refresh falls due during a read
+     - The refresh waits for the open burst to finish. At its deadline it
+       has priority over any waiting read or write.
+   * - A library write and a miss read of the same block
+     - Cannot meet. The first record after LIB_END waits for
+       ``lib_wr_empty``, and LIB_BEGIN waits for an empty miss path and an
+       idle render path.
+   * - A descriptor and a LEAF of the old library for the same cell
+     - Cannot meet, for the same reason.
+   * - pause asserted while packets are in flight
+     - The server may go on sending for its reaction time and finish one
+       packet. The 512-word threshold covers both, and words beyond it
+       cause an overflow fault and a replay.
+   * - The core reads the packet buffer while a packet is committed
+     - The core never reads past the last committed packet end. The
+       committed pointer crosses one word per receive cycle.
+   * - Host write and hardware update of one register field in one cycle
+     - The host write wins and the hardware update of that cycle is lost
+       (a counter cleared by COUNTER_CLEAR stays 0), except in INT_STATUS,
+       where a hardware set wins over a host clear so that no event is
+       lost.
+   * - EXPECTED_SEQ written while a packet is accepted
+     - The written value is kept. The packet was accepted against the old
+       value.
+   * - Several events raised in one cycle
+     - Written to the log one per cycle in source priority (supervisor,
+       stripe control, host writes), each with the timestamp of its own
+       cycle. A second event from a source still holding one is lost and
+       counted.
+   * - LOG_POP and an event in one cycle on a full log
+     - The pop frees one entry, the overflow entry takes it, and the event
+       of that cycle is counted as lost.
+   * - Resume write during a flush
+     - Held, and applied when the flush ends.
+   * - RESTART before the resume write
+     - Discarded.
+   * - Two abort causes in one cycle
+     - One abort. The cause recorded is the first of transmit reset, SDRAM
+       reset, stream error and underrun.
+   * - Transfer offered in the first cycle after a reset
+     - Handled like any other. The port's ready may already be 1.
+
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port or interface
+     - Held closed while
+   * - ``rx_data``, ``rx_clk``
+     - Receive domain in reset. Words are ignored and pause is 1.
+   * - ``pkt_*``
+     - Core in reset. During a receive reset, committed packets still leave
+       the buffer.
+   * - ``lib_wr_*``, ``lreq_*``
+     - SDRAM domain in reset or initializing. Both sides of the SDRAM
+       command and read FIFOs are held until each acknowledges, and
+       outstanding misses are cancelled.
+   * - Output FIFO, ``tx_data``
+     - Transmit domain in reset. Both sides held until each acknowledges.
+       The lanes carry 0.
+   * - SPI
+     - Core in reset. A transaction whose CS_N fell before the reset ended
+       is ignored.
+
+
+Registers
+=========
+
+The SPI protocol is given in the specification.
+
+.. register map start
+
+Registers are 32 bits at byte addresses, and address bits [1:0] are ignored.
+Access types are RO (read only), RW (read and write), W1C (write 1 to clear)
+and W1P (write 1 for a one-cycle pulse, reads 0). Writes to RO registers and
+to unused addresses are ignored, and unused addresses and bits read 0. The
+link counters are 32 bits and wrap. The cache and time counters are 48 bits,
+read as LO (bits [31:0]) then HI (bits [47:32] in [15:0]), and the read of LO
+latches both halves. COUNTER_CLEAR clears all counters and LOST_EVENTS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 8 13 43
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x52495031
+     - Image identity
+   * - 0x0004
+     - CONTROL
+     - RW, W1P
+     - 0x00000000
+     - See `CONTROL`_
+   * - 0x0008
+     - STATUS
+     - RO
+     - 
+     - See `STATUS`_
+   * - 0x000C
+     - INT_STATUS
+     - W1C
+     - 0x00000100
+     - See `Interrupts`_
+   * - 0x0010
+     - INT_ENABLE
+     - RW
+     - 0x00000000
+     - [8:0] one enable per INT_STATUS bit
+   * - 0x0014
+     - EXPECTED_SEQ
+     - RW
+     - 0x00000000
+     - Expected input sequence number. A write sets it, ends the wait
+       after a core reset and is logged.
+   * - 0x0018
+     - LAST_GOOD_SEQ
+     - RO
+     - 0xFFFFFFFF
+     - EXPECTED_SEQ - 1, the last accepted sequence number
+   * - 0x0020
+     - PKT_GOOD
+     - RO
+     - 0
+     - Packets accepted
+   * - 0x0024
+     - PKT_CRC
+     - RO
+     - 0
+     - Packets with a CRC error
+   * - 0x0028
+     - PKT_GAP
+     - RO
+     - 0
+     - Good packets dropped as gaps
+   * - 0x002C
+     - PKT_DUPLICATE
+     - RO
+     - 0
+     - Good packets dropped as duplicates
+   * - 0x0030
+     - PKT_OVERFLOW
+     - RO
+     - 0
+     - Packets dropped for a full buffer
+   * - 0x0034
+     - PKT_FRAMING
+     - RO
+     - 0
+     - Framing errors
+   * - 0x0038
+     - ALIGN_LOSS
+     - RO
+     - 0
+     - Word alignment losses
+   * - 0x0040, 0x0044
+     - CACHE_READS_LO, _HI
+     - RO
+     - 0
+     - Line requests from the engines
+   * - 0x0048, 0x004C
+     - CACHE_HITS_LO, _HI
+     - RO
+     - 0
+     - Line requests served without a fill
+   * - 0x0050, 0x0054
+     - CACHE_BYTES_LO, _HI
+     - RO
+     - 0
+     - Bytes the engines used, 16 per block row used
+   * - 0x0058, 0x005C
+     - CACHE_HIT_BYTES_LO, _HI
+     - RO
+     - 0
+     - Bytes used from requests that hit
+   * - 0x0060, 0x0064
+     - LINES_FETCHED_LO, _HI
+     - RO
+     - 0
+     - Lines read from the SDRAM by the miss path
+   * - 0x0068
+     - SDRAM_REFRESH
+     - RO
+     - 0
+     - Refresh commands issued
+   * - 0x0070
+     - STRIPE_STATUS
+     - RO
+     - 0x00000000
+     - See `STRIPE_STATUS`_
+   * - 0x0074
+     - STRIPE_TILE
+     - RO
+     - 0x00000000
+     - [15:0] tile of the packet being sent, or after an abort the tile of
+       the slot the ABORT packet replaced
+   * - 0x0080
+     - T_GOOD_WAIT
+     - RW
+     - 300
+     - [23:0] wait-for-good step, us
+   * - 0x0084
+     - T_REALIGN
+     - RW
+     - 300
+     - [23:0] realign step, us
+   * - 0x0088
+     - T_RETRAIN
+     - RW
+     - 600
+     - [23:0] retrain step, us
+   * - 0x008C
+     - T_RX_RESET
+     - RW
+     - 600
+     - [23:0] receive reset step, us
+   * - 0x0090
+     - T_PLL_RESET
+     - RW
+     - 1000
+     - [23:0] PLL reset step, us
+   * - 0x0094
+     - T_REPLAY
+     - RW
+     - 2000
+     - [23:0] replay-wait time-out and silent-link time, us
+   * - 0x0098
+     - T_CLOCK_LOST
+     - RW
+     - 10
+     - [23:0] time without a receive-domain toggle before the clock is
+       declared lost, us
+   * - 0x00A0
+     - LOG_STATUS
+     - RO
+     - 0x00010000
+     - [9:0] entries held (0 to 512), [16] empty, [17] full
+   * - 0x00A4
+     - LOG_DATA0
+     - RO
+     - 0
+     - Oldest entry: timestamp [31:0]. 0 when the log is empty.
+   * - 0x00A8
+     - LOG_DATA1
+     - RO
+     - 0
+     - Oldest entry: [23:16] event code, [15:0] timestamp [47:32]
+   * - 0x00AC
+     - LOG_DATA2
+     - RO
+     - 0
+     - Oldest entry: [15:0] argument
+   * - 0x00B0
+     - LOG_POP
+     - W1P
+     - 0
+     - Bit 0 removes the oldest entry. No effect on an empty log.
+   * - 0x00B4
+     - LOST_EVENTS
+     - RO
+     - 0
+     - Events lost because the log was full or their source was busy.
+       Stops counting at 0xFFFFFFF0.
+   * - 0x00B8, 0x00BC
+     - TIME_LO, TIME_HI
+     - RO
+     - 0
+     - 48-bit timestamp, core cycles since the end of core reset
+
+CONTROL
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 62
+
+   * - Bit
+     - Name
+     - Access
+     - Function
+   * - 0
+     - RX_RESET
+     - RW
+     - 1 holds the receive domain in reset
+   * - 1
+     - SDRAM_RESET
+     - RW
+     - 1 holds the SDRAM domain in reset
+   * - 2
+     - TX_RESET
+     - RW
+     - 1 holds the transmit domain in reset
+   * - 3
+     - RX_PLL_RESET
+     - RW
+     - 1 holds the receive PLL in reset
+   * - 4
+     - SUP_MANUAL
+     - RW
+     - 1 stops the supervisor from taking ladder steps. Faults are still
+       classified, counted and logged.
+   * - 8
+     - RESUME
+     - W1P
+     - Resume after an abort
+   * - 9
+     - LINK_RETRY
+     - W1P
+     - Restart a link that is down, from the PLL reset step
+   * - 10
+     - COUNTER_CLEAR
+     - W1P
+     - Clear all counters and LOST_EVENTS
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - RX_IN_RESET
+     - Receive domain in reset
+   * - 1
+     - SDRAM_IN_RESET
+     - SDRAM domain in reset
+   * - 2
+     - TX_IN_RESET
+     - Transmit domain in reset
+   * - 3
+     - SEQ_WAIT
+     - Waiting for the host to write EXPECTED_SEQ
+   * - 4
+     - PAUSE
+     - Level of the pause output
+   * - 5
+     - WORD_ALIGNED
+     - Input word alignment held
+   * - 6
+     - RX_CLOCK_ALIVE
+     - Receive-domain toggle seen within T_CLOCK_LOST
+   * - 7
+     - RX_PLL_LOCK
+     - Receive PLL locked
+   * - 8
+     - REPLAY_WAIT
+     - Supervisor in the replay wait
+   * - 9
+     - LINK_DOWN
+     - Link declared down
+   * - 10
+     - SDRAM_READY
+     - SDRAM initialized
+   * - 11
+     - LIBRARY_VALID
+     - A complete library is loaded
+   * - 15:12
+     - SUP_STEP
+     - Supervisor state: 0 train, 1 up, 2 replay wait, 3 wait for good,
+       4 realign, 5 retrain, 6 receive reset, 7 PLL reset, 8 down
+   * - 16
+     - DISCARDING
+     - Dispatcher discards input until RESTART
+   * - 17
+     - TRAIN_FAIL
+     - Lane training found no usable eye on some lane
+
+STRIPE_STATUS
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - NUMBER
+     - Stripe last started on the link, or the aborted stripe, which is the
+       first to resend
+   * - 17:16
+     - OUTCOME
+     - 0 none, 1 running, 2 done, 3 aborted
+   * - 23:20
+     - CAUSE
+     - Abort cause: 0 none, 1 underrun, 2 stream error, 3 transmit reset,
+       4 SDRAM reset
+   * - 27:24
+     - ERROR
+     - Stream error code, when CAUSE is 2
+   * - 28
+     - RESUME_WAIT
+     - 1 from the abort until the resume write takes effect
+
+Interrupts
+----------
+
+INT_STATUS bits are set by hardware and cleared by writing 1. ``host_irq`` is
+1 while any bit is set in both INT_STATUS and INT_ENABLE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - LINK_FAULT
+     - A link fault of any class is detected
+   * - 1
+     - REPLAY_REQ
+     - The replay wait is entered, and again at each replay time-out
+   * - 2
+     - LINK_DOWN
+     - The link is declared down
+   * - 3
+     - LINK_UP
+     - The link comes up after training or a ladder step
+   * - 4
+     - STRIPE_DONE
+     - A stripe's last packet has been sent
+   * - 5
+     - STRIPE_ABORT
+     - A stripe is aborted
+   * - 6
+     - LOG_EVENT
+     - An entry is written to the event log
+   * - 7
+     - LOG_OVERFLOW
+     - An event is lost
+   * - 8
+     - SEQ_WAIT
+     - Set at core reset
+
+.. register map end

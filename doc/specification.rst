@@ -1,0 +1,1238 @@
+=================================
+Rasterizer image specification
+=================================
+
+The image expands a hierarchical placement stream from the data server into
+4-bit gray-level pixels and sends finished stripes to the blanker driver at a
+constant 2.1721 Gpixel/s. It runs on an LFE5U-85F, speed grade 7, in the
+CABGA554 package. The cell bitmap library is held in one 8M x 32 SDR SDRAM, and
+a host controls the image through an SPI register port.
+
+The server first loads the library (descriptors and bitmaps), then sends, for
+each tile of each stripe, the placement records that touch that tile. Four
+walkers expand the records into stamp commands, four stamp engines read the
+bitmaps through a shared cache and send 32-pixel word updates to a banked merge,
+and the output framer drains finished tiles onto a 16-lane link. Each stripe
+leaves the image either exact or flagged by an ABORT packet, never wrong.
+
+Ports and unit interfaces are listed in the interface manual, which also gives
+the outcome wherever two requests meet on one address or resource.
+
+
+Clock domains
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Domain
+     - Frequency
+     - Contents
+   * - ``rx_sclk``
+     - 80 MHz
+     - Input capture, word alignment, deframing, CRC check, packet buffer
+       write side. Derived from the server's forwarded clock, so it drifts
+       against the other domains.
+   * - ``sdram_clk``
+     - 125 MHz
+     - SDRAM controller and its I/O registers.
+   * - ``tx_sclk``
+     - 80 MHz
+     - Output FIFO read side, packet framing on the wire, serializers.
+   * - ``core_clk``
+     - 75 MHz
+     - Everything else, including the SPI port, the sequence check and the
+       supervisor.
+
+The core, SDRAM and transmit clocks come from the 100 MHz board oscillator.
+Each domain has its own synchronized reset (see `Resets`_).
+
+
+Pixels, tiles and stripes
+=========================
+
+A pixel is a 4-bit gray level from 0 to 15. Where several placements cover one
+pixel, the result is the maximum of their values, so the order in which
+updates are applied does not matter.
+
+A tile is 256 x 256 pixels. Tile-local coordinates are X (column, 0 to 255,
+left to right) and Y (row, 0 to 255, top to bottom). A word holds 32 pixels in
+128 bits: pixel X = 32c + i of a row is in word column c (0 to 7) at bits
+[4i+3:4i]. A tile row is 8 words and a tile is 2,048 words.
+
+A stripe is one tile wide (256 pixels) and N tiles long, with N from 1 to
+65,535 given by its STRIPE_START record. Tile t covers stripe rows 256t to
+256t + 255, so stripe row s = 256t + Y.
+
+The output carries pixels in this order: stripe by stripe, then tile 0 to
+N - 1, row 0 to 255, word column 0 to 7.
+
+Inside the merge, each of the three tile frames has four banks of 512 x 128
+bits. Word (r, c) of a tile (row r, word column c) is held in bank
+(r + c) mod 4 at address 2r + c[2], where c[2] is bit 2 of c. The four words
+of any aligned group of four columns in one row therefore fall in four
+different banks.
+
+
+Orientations
+============
+
+A placement carries a 3-bit orientation code o = {swap, neg_y, neg_x}. A cell
+pixel (u, v), with u the column and v the row inside the cell bitmap (both
+from 0), placed at offset (dx, dy) with orientation o, lands on tile pixel
+(X, Y) as follows. The pixel is first mirrored, then swapped::
+
+    a = neg_x ? -u : u
+    b = neg_y ? -v : v
+    (X, Y) = swap ? (dx + b, dy + a) : (dx + a, dy + b)
+
+Pixel (0, 0) of a cell therefore lands on (dx, dy) in all eight
+orientations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Code
+     - Name
+     - (u, v) maps to (X - dx, Y - dy)
+     - Bounding box for a cell of w x h pixels
+   * - 000
+     - R0
+     - (u, v)
+     - X in [dx, dx+w-1], Y in [dy, dy+h-1]
+   * - 001
+     - MY
+     - (-u, v)
+     - X in [dx-w+1, dx], Y in [dy, dy+h-1]
+   * - 010
+     - MX
+     - (u, -v)
+     - X in [dx, dx+w-1], Y in [dy-h+1, dy]
+   * - 011
+     - R180
+     - (-u, -v)
+     - X in [dx-w+1, dx], Y in [dy-h+1, dy]
+   * - 100
+     - T
+     - (v, u)
+     - X in [dx, dx+h-1], Y in [dy, dy+w-1]
+   * - 101
+     - R270
+     - (v, -u)
+     - X in [dx, dx+h-1], Y in [dy-w+1, dy]
+   * - 110
+     - R90
+     - (-v, u)
+     - X in [dx-h+1, dx], Y in [dy, dy+w-1]
+   * - 111
+     - TR180
+     - (-v, -u)
+     - X in [dx-h+1, dx], Y in [dy-w+1, dy]
+
+MY mirrors about the Y axis (it negates X) and MX mirrors about the X axis.
+The rotation names follow the layout convention with Y pointing up. Because
+tile Y points down, R90 appears clockwise on a tile drawn with row 0 at the
+top. With a swap, the width of the cell runs along Y and its height along X.
+
+A leaf whose bounding box misses the tile [0, 255] x [0, 255] is dropped by its
+walker. Pixels outside the tile are never written. Pixels outside the cell are
+treated as 0, and the padding pixels of the last block column and block row of
+a bitmap (u >= w or v >= h) are ignored whatever the SDRAM holds.
+
+Worked example
+--------------
+
+A 3 x 2 cell (w = 3, h = 2) holds the pixels below, named by letter. It is
+placed at (dx, dy) = (2, 2), and the figures show tile pixels X = 0 to 4
+(left to right) and Y = 0 to 4 (top to bottom). A dot is an untouched pixel::
+
+    cell        u=0 1 2
+        v=0       a b c
+        v=1       d e f
+
+    R0 000      MY 001      MX 010      R180 011
+    . . . . .   . . . . .   . . . . .   . . . . .
+    . . . . .   . . . . .   . . d e f   f e d . .
+    . . a b c   c b a . .   . . a b c   c b a . .
+    . . d e f   f e d . .   . . . . .   . . . . .
+    . . . . .   . . . . .   . . . . .   . . . . .
+
+    T 100       R270 101    R90 110     TR180 111
+    . . . . .   . . c f .   . . . . .   . f c . .
+    . . . . .   . . b e .   . . . . .   . e b . .
+    . . a d .   . . a d .   . d a . .   . d a . .
+    . . b e .   . . . . .   . e b . .   . . . . .
+    . . c f .   . . . . .   . f c . .   . . . . .
+
+.. list-table:: Bounding boxes of the example
+   :header-rows: 1
+
+   * - Code
+     - R0
+     - MY
+     - MX
+     - R180
+     - T
+     - R270
+     - R90
+     - TR180
+   * - X
+     - 2..4
+     - 0..2
+     - 2..4
+     - 0..2
+     - 2..3
+     - 2..3
+     - 1..2
+     - 1..2
+   * - Y
+     - 2..3
+     - 2..3
+     - 1..2
+     - 1..2
+     - 2..4
+     - 0..2
+     - 2..4
+     - 0..2
+
+Composition
+-----------
+
+Each orientation is a signed permutation matrix M_o with (X - dx, Y - dy) =
+M_o (u, v). A child placed with (d_c, M_c) inside a parent frame (d_p, M_p)
+composes to offset d_p + M_p d_c and orientation M_p M_c. The product is a
+swap and negation of d_c, never a multiply. The composed orientation is given
+below (row is the parent, column the child).
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - 
+     - R0
+     - MY
+     - MX
+     - R180
+     - T
+     - R270
+     - R90
+     - TR180
+   * - R0
+     - R0
+     - MY
+     - MX
+     - R180
+     - T
+     - R270
+     - R90
+     - TR180
+   * - MY
+     - MY
+     - R0
+     - R180
+     - MX
+     - R90
+     - TR180
+     - T
+     - R270
+   * - MX
+     - MX
+     - R180
+     - R0
+     - MY
+     - R270
+     - T
+     - TR180
+     - R90
+   * - R180
+     - R180
+     - MX
+     - MY
+     - R0
+     - TR180
+     - R90
+     - R270
+     - T
+   * - T
+     - T
+     - R270
+     - R90
+     - TR180
+     - R0
+     - MY
+     - MX
+     - R180
+   * - R270
+     - R270
+     - T
+     - TR180
+     - R90
+     - MX
+     - R180
+     - R0
+     - MY
+   * - R90
+     - R90
+     - TR180
+     - T
+     - R270
+     - MY
+     - R0
+     - R180
+     - MX
+   * - TR180
+     - TR180
+     - R90
+     - R270
+     - T
+     - R180
+     - MX
+     - MY
+     - R0
+
+
+Placement records
+=================
+
+A record is 64 bits and travels as two 32-bit payload words of a RECORDS
+packet, low word first. The type is in bits [63:60]. Bits not listed are
+reserved, are sent as 0 and are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Type
+     - Name
+     - Fields
+   * - 0
+     - NOP
+     - None. Padding, dropped by the dispatcher.
+   * - 1
+     - STRIPE_START
+     - stripe [47:32], tile_count [15:0] (1 to 65,535)
+   * - 2
+     - PUSH
+     - orient [59:57], dx [43:22], dy [21:0]
+   * - 3
+     - POP
+     - None
+   * - 4
+     - LEAF
+     - orient [59:57], cell [53:44], dx [43:22], dy [21:0]
+   * - 5
+     - TILE_END
+     - stripe [47:32], tile [15:0]
+   * - 6
+     - LIB_BEGIN
+     - None. Starts a library load.
+   * - 7
+     - DESC
+     - cell [59:50], w_m1 [49:40], h_m1 [39:30], base_block [15:0]
+   * - 8
+     - LIB_END
+     - None. The library is complete and valid.
+   * - 9 to 15
+     - 
+     - Unknown type (stream error 4)
+
+Offsets dx and dy are signed 22-bit two's complement pixel counts relative to
+the parent frame. At depth 0 they are tile-local coordinates. A PUSH opens a
+child frame whose offset and orientation compose with its parent as in
+`Composition`_, and a POP returns to the parent. PUSH, POP, LEAF and TILE_END
+are the placement records.
+
+Each composed offset, including the one a LEAF produces, must lie in
+[-2^21, 2^21 - 1]. A value outside that range is a coordinate overflow. The
+stack limit is 16: a PUSH at depth 16 is a stack overflow, and a POP at depth
+0 is a stack underflow.
+
+A stripe is open from its STRIPE_START until the TILE_END whose tile number is
+tile_count - 1. Inside it, the tiles must end in order: TILE_END records carry
+the stripe number of the STRIPE_START and tile numbers 0, 1, ..., N - 1, and
+each must be at depth 0.
+
+Each top-level subtree goes whole to one walker. A top-level subtree is a LEAF
+at depth 0, or a PUSH at depth 0 with all records up to its matching POP. The
+dispatcher picks the walker with the most free record-FIFO space, and the
+lowest walker index wins a tie. STRIPE_START and TILE_END go to all four
+walkers.
+
+Stream errors
+-------------
+
+A stream error while a stripe is in progress aborts it (see `Abort and
+flush`_), and the cause code is logged with the abort and reported in
+STRIPE_STATUS. A stream error with no stripe in progress drops the record and
+has no other effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Code
+     - Cause
+   * - 1
+     - Stack overflow (PUSH at depth 16)
+   * - 2
+     - Stack underflow (POP at depth 0)
+   * - 3
+     - Coordinate overflow of a composed offset
+   * - 4
+     - Unknown record type (9 to 15)
+   * - 5
+     - Unknown cell (LEAF of a cell with no DESC since the last LIB_BEGIN)
+   * - 6
+     - TILE_END at nonzero depth
+   * - 7
+     - TILE_END with the wrong stripe or tile number
+   * - 8
+     - Placement record outside an open stripe
+   * - 9
+     - STRIPE_START inside an open stripe
+   * - 10
+     - STRIPE_START with tile_count 0
+   * - 11
+     - Library record (LIB_BEGIN, DESC, LIB_END) or LIBDATA packet inside an
+       open stripe, or DESC, LIB_END or LIBDATA outside a library load
+   * - 12
+     - Placement record while no library is valid
+
+When one record meets several causes, the first in the order 4, 8, 12, 1, 2,
+6, 7, 3, 5, 9, 10, 11 is reported. When several walkers find errors in the
+same cycle, the lowest code is reported.
+
+
+Cell library
+============
+
+Descriptors
+-----------
+
+The library has 1,024 cells. A DESC record gives a cell's width w = w_m1 + 1
+and height h = h_m1 + 1 (1 to 1,024 pixels each) and the SDRAM block index of
+its bitmap, base_block. Descriptors are broadcast to all four walkers, which
+keep a 1,024-entry table each.
+
+Bitmap blocks
+-------------
+
+A bitmap is stored as ceil(w/32) x ceil(h/32) blocks of 32 x 32 pixels. Block
+(bx, by) has block index base_block + by * ceil(w/32) + bx, taken modulo
+2^16. A block is 512 bytes, 32 block rows of 16 bytes, with block row r at
+byte offset 16r. Within a block row, pixel u = 32bx + i is at bits [4i+3:4i]
+of the 128-bit row. The row is four SDRAM words, word k holding bits
+[32k+31:32k], so word k carries pixels i = 8k to 8k + 7.
+
+A cache line is 64 bytes, which is four block rows (rows 4m to 4m + 3 of one
+block). The line that holds cell row v of block (bx, by) is::
+
+    line = (base_block + by * ceil(w/32) + bx) * 8 + ((v mod 32) >> 2)
+
+The line address is 19 bits and equals byte_address >> 6.
+
+SDRAM address map
+-----------------
+
+The SDRAM is 8M x 32 (four banks of 4,096 rows of 512 columns). The 23-bit
+word address wa = byte_address >> 2 maps as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Field
+     - Word address bits
+     - Note
+   * - Word within line
+     - wa[3:0]
+     - 16 words, one line
+   * - Bank
+     - wa[5:4]
+     - Consecutive lines fall in consecutive banks
+   * - Column
+     - {wa[10:6], wa[3:0]}
+     - 9 bits
+   * - Row
+     - wa[22:11]
+     - 12 bits
+
+A block spans eight lines and so visits each bank twice. The address space is
+exactly 2^16 blocks, so any base_block value is valid.
+
+As an example, cell 0x123 base with w = 100 (4 block columns) and pixel
+(u, v) = (37, 45): bx = 1, by = 1, block index 0x123 + 5 = 296, block row 13,
+byte address 151,760, line 2,371, word address 37,940 (bank 3, column 260,
+row 18), pixel at bits [23:20] of that word.
+
+Library load
+------------
+
+A library load is LIB_BEGIN, then DESC records and LIBDATA packets in any
+order, then LIB_END. LIBDATA words are written to the SDRAM in packet order.
+The following ordering rules hold.
+
+1. LIB_BEGIN waits in the dispatcher until the render path is idle (all
+   tile already sent to the walkers has been rendered into its frame) and the
+   miss path is empty.
+2. It then marks the library invalid, clears all descriptors (all cells
+   become unknown) and invalidates the cache by toggling the library
+   generation. A fill that carries the old generation is dropped when it
+   lands.
+3. LIB_END marks the library valid.
+4. The first record after LIB_END waits until the SDRAM write path has
+   drained, SDRAM included, so no miss can read a block before it is
+   written.
+
+A LIB_BEGIN during a load starts the load again. An SDRAM reset cancels a
+load in progress, so its LIB_END is cause 11 and the library stays invalid.
+A STRIPE_START while no library is valid opens the stripe, and its first
+placement record is cause 12.
+
+
+Input link
+==========
+
+Input lanes
+-----------
+
+The server sends four data lanes and a forwarded clock, 7:1 at 560 Mb/s, which
+is 2.24 Gb/s or 70 M words/s of 32 bits. The forwarded clock lane carries
+1100011 in each 7-bit slot, first bit on the wire first. Serial stream bit k
+goes on lane k mod 4, and each lane carries its bits in stream order, earliest
+first. A word is formed LSB first, word n bit i being stream bit 32n + i, so
+lane l carries word bits l, l + 4, ..., l + 28.
+
+The IDLE word is 32'h000F0FFF. Each lane then sees the byte 8'h17 repeated,
+earliest bit first as the LSB, and the eight rotations of that byte are
+distinct, so each lane finds its byte phase from idle words alone. Lane deskew
+and word alignment are trained on idle words. The server sends at least 64
+idle words after a reset or link start and at least one idle word between
+packets.
+
+Input packets
+-------------
+
+A packet is a START word, a SEQ word, 0 to 256 payload words and a CRC word.
+
+.. list-table:: START word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [31:16]
+     - Sync, 16'hC5A3
+   * - [15:12]
+     - Type
+   * - [11:9]
+     - 0
+   * - [8:0]
+     - Payload length in words, 0 to 256
+
+.. list-table:: Input packet types
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Type
+     - Name
+     - Payload
+   * - 1
+     - RECORDS
+     - Placement and library records, even length
+   * - 2
+     - LIBDATA
+     - Word 0 is the SDRAM word address in bits [22:0] (bits [31:23]
+       ignored). Words 1 onward are written to consecutive word addresses,
+       wrapping modulo 2^23.
+   * - 3
+     - KEEPALIVE
+     - None, length 0. An idle server sends one at least every 100 us.
+   * - 4
+     - RESTART
+     - None, length 0. Sent by the server after the host's resume write
+       following an abort.
+
+A START with another type, a nonzero bit in [11:9], a length above 256, an odd
+RECORDS length, a LIBDATA length of 0, or a KEEPALIVE or RESTART with nonzero
+length is a framing error, which is counted and handled as a CRC error. After
+a CRC or framing error, the deframer drops words up to the next IDLE word.
+Payload words are not compared with IDLE.
+
+The CRC is the Ethernet CRC-32: polynomial 0x04C11DB7 reflected, initial value
+0xFFFFFFFF, final XOR 0xFFFFFFFF. It covers the bytes of START, SEQ and the
+payload, each word least significant byte first, and the CRC word holds the
+CRC value itself. The check value is CRC("123456789") = 0xCBF43926. A KEEPALIVE
+with sequence number 0 is the three words 0xC5A33000, 0x00000000, 0x733C7ED0.
+
+Sequence numbers
+----------------
+
+Each packet carries a 32-bit sequence number, one more than the previous
+packet's, modulo 2^32. KEEPALIVE and RESTART packets consume one each. The
+expected number is held in the core domain. With
+d = (SEQ - expected) mod 2^32, a packet with a good CRC is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - d
+     - Outcome
+   * - 0
+     - Accepted, expected becomes expected + 1 modulo 2^32
+   * - 1 to 2^31 - 1
+     - Gap. Dropped and counted, a link fault (replay needed).
+   * - 2^31 to 2^32 - 1
+     - Duplicate. Dropped silently and counted.
+
+For example, with expected = 0xFFFFFFFE, SEQ 0xFFFFFFFE is accepted (expected
+becomes 0xFFFFFFFF), then SEQ 0x00000001 is a gap (d = 2) and SEQ 0xFFFFFFF0 is
+a duplicate (d = 0xFFFFFFF2). LAST_GOOD_SEQ reads expected - 1.
+
+The host can write the expected number (EXPECTED_SEQ). After a core reset the
+link holds pause asserted and accepts no packet until the host has written
+EXPECTED_SEQ, because neither side has a number that the other is known to
+share. The host obtains from the server the number of the next packet it will
+send and writes that. The host writes EXPECTED_SEQ only while SEQ_WAIT is set
+in STATUS, because a write at any other time moves the expected number under
+packets already in flight.
+
+Packet buffer and pause
+-----------------------
+
+Packets are stored in a 2,048 x 32 packet buffer and forwarded only when
+known good. Only good, in-sequence packets leave it. A packet that finds the
+buffer full is dropped whole, which is an overflow fault and is replayed like
+any other loss.
+
+The pause output is asserted (level 1) while any of these holds:
+
+- free space in the packet buffer is below 512 words,
+- the receive or core domain is in reset,
+- the core waits for the host to write EXPECTED_SEQ,
+- word alignment is not held,
+- the receive clock is declared lost.
+
+The pause output is driven from a core-domain register, so it holds its level
+while the receive clock is absent.
+
+The server must start no new packet later than 2 us (140 words) after pause
+is asserted at its pins. This reaction time is an assumed figure until the
+server's own is known. The threshold is derived from the words that can still
+arrive after the buffer crosses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Words
+   * - Server reaction time, 2 us at 70 M words/s
+     - 140
+   * - Largest packet started at the end of that time (START, SEQ, 256
+       payload, CRC, one idle)
+     - 260
+   * - Pointer crossing, pause logic, output register, input pipeline and
+       cable flight both ways (about 290 ns)
+     - 20
+   * - Total
+     - 420
+   * - Threshold (free space at which pause is asserted)
+     - 512
+   * - Margin
+     - 92 (1.3 us more reaction time)
+
+The buffer empties toward the dispatcher at up to one word per core cycle (75
+M words/s), faster than the link fills it.
+
+
+Output link
+===========
+
+Output lanes
+------------
+
+The output has 16 data lanes and two forwarded clocks (clock 0 with lanes 0 to
+7, clock 1 with lanes 8 to 15), 7:1 at 560 Mb/s, which is 8.96 Gb/s or 70 M
+words/s of 128 bits. Stream bit k goes on lane k mod 16, and a word is formed
+LSB first, so lane l carries word bits l, l + 16, ..., l + 112. Each
+forwarded clock carries 1100011 in each 7-bit slot.
+
+The IDLE word is 128'h0000_0000_0000_FFFF_0000_FFFF_FFFF_FFFF, so each lane
+sees the byte 8'h17 repeated, as on the input.
+
+Output packets
+--------------
+
+A packet is 132 words: a HEADER, 128 payload words (16 tile rows in output
+order), a CRC word and two IDLE words. While a stripe runs, a packet starts
+every 132 words, so the blanker sees a constant payload rate of
+70 M x 32 x 128/132 = 2.1721 Gpixel/s (2.1720 at -50 ppm).
+
+.. list-table:: HEADER word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Sync, 16'hC5A3
+   * - [19:16]
+     - Type: 1 DATA, 2 ABORT
+   * - [20]
+     - First packet of the stripe
+   * - [21]
+     - Last packet of the stripe
+   * - [23:22]
+     - 0
+   * - [39:24]
+     - Stripe number
+   * - [55:40]
+     - Tile number
+   * - [63:56]
+     - First tile row of the packet (0, 16, ..., 240)
+   * - [95:64]
+     - Sequence number
+   * - [127:96]
+     - 0
+
+The CRC word holds in bits [31:0] the CRC-32 defined for the input link, over
+the 16 bytes of the HEADER and the 2,048 bytes of the payload, each word least
+significant byte first. Bits [127:32] are 0.
+
+The output sequence number starts at 0 after a transmit or core reset,
+increases by one for each DATA and ABORT packet, runs on across stripes and
+wraps modulo 2^32.
+
+A tile is 16 packets, 2,112 link words or 30.17 us, which is 2,263 core cycles
+(2,262.9). A stripe of N tiles is 16N packets. Between stripes the link
+carries IDLE words. After a transmit or core reset, at least 64 IDLE words
+precede the first packet.
+
+Stripe start
+------------
+
+The first packet of a stripe is sent when the output FIFO (1,024 x 128) is
+full and the stripe's second tile is READY, or, for a one-tile stripe, when
+the FIFO is full. A tile is 2,048 payload words and the FIFO holds 1,024, so
+the FIFO alone cannot hold a whole tile. At the start, 1,024 words are in
+the FIFO, 1,024 more in the draining frame and 2,048 in the READY frame, which
+is 4,096 payload words or 60.3 us of link time (4,096 x 132/128 words at 70 M
+words/s).
+
+From the first packet on, a whole packet must be in the output FIFO at each
+packet slot. If it is not, the stripe is aborted with the underrun cause.
+
+Frames cycle FREE, RENDER, READY, DRAIN and back to FREE. A frame is READY only
+when all four engines have passed the tile's end marker and its count of
+outstanding updates, including those held in engine windows and in the
+crossbar, is zero. The framer drains READY frames in order at one word per
+core cycle, writes each word back to zero behind the read, and frees the frame
+once its last word is in the FIFO, which is 1,024 payload words before the
+link finishes that tile.
+
+beam_blank
+----------
+
+beam_blank (1 = blank) is asserted from configuration on. It is deasserted
+from the first packet of a stripe to the end of its last packet, with its
+edges within four link words of those packet boundaries. On an abort it is
+asserted within four link words of the ABORT packet's HEADER, whose payload is
+blank, and stays asserted until the next stripe starts. On a transmit reset it
+is asserted from the core domain.
+
+
+Render rate and workload envelope
+=================================
+
+Rate budgets
+------------
+
+The output consumes one tile every 30.17 us, which is 2,263 core cycles. The
+render path keeps up when each budget below is met per tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Stage
+     - Capacity
+     - Per tile (2,263 cycles)
+   * - Output drain
+     - One word per core cycle
+     - 2,048 cycles of 2,263
+   * - Stamp engines
+     - One word update per cycle each, four engines
+     - 9,052 update slots
+   * - Merge, without issue window
+     - 68.4% of bank cycles, four random requesters on four banks
+     - 6,190 updates
+   * - Merge, with issue window
+     - At least 85% of bank cycles
+     - 4 x 2,263 x 0.85 = 7,694, taken as 7,690 updates
+   * - SDRAM miss path
+     - 350 MB/s = 5.47 M lines/s of 64 bytes
+     - 30.17 us x 5.47 M/s = 165 lines
+   * - Input link
+     - 70 M words/s, 256 payload words per 260
+     - 2,079 payload words, 1,039 records
+
+The engines can read 4 x 16 bytes x 75 MHz = 4.8 GB/s from the cache, so at
+full engine rate the cache must serve 1 - 350/4,800 = 92.7% of read bytes
+before the SDRAM saturates. At the envelope edge the engines read at most
+7,690 rows of 16 bytes per tile, and 165 lines of 64 bytes are then 8.6% of
+them, so the threshold there is 91.4%. Lines that are only partly used (a
+clipped leaf, a height that is not a multiple of four rows) raise the
+threshold, which is why the miss path is budgeted in lines.
+
+Envelope
+--------
+
+Render work is counted in word updates, never in pixels, because a row of
+width w at shift s takes ceil((s + w)/32) updates. The stall count of a tile
+is the number of engine cycles in which an engine holds work for the tile but
+offers no update to the merge (cache misses, transpose buffer fill, pipeline
+bubbles), summed over the four engines. Waits for a busy bank are not stalls,
+since the 85% figure covers them.
+
+2.17 Gpixel/s is guaranteed for a stripe in which each tile meets all of:
+
+- word updates plus stall cycles at most 7,690,
+- lines fetched by the miss path at most 165,
+- records of all types at most 1,039.
+
+Counting stalls at full weight is conservative, because a stalled engine
+takes no bank cycle. A single stamp is at most 2,048 updates (a full tile
+clipped to 8 words a row), so one engine finishes it inside the tile period.
+
+A tile may exceed these limits when earlier tiles left slack. Tiles 0 and 1
+are rendered before the stripe starts, and tile 2 can begin at the start at
+the latest. Tile k must be READY 128 cycles (0.06 tile periods) before its
+first packet slot, k periods after the start. So, for every k >= 2, the totals
+over tiles 2 to k of each quantity above must stay within k - 0.94 times its
+per-tile limit, which is one tile of burst. A replay draws on the same slack
+(see `Replay latency that the buffering hides`_). Only three frames exist, so
+the render path is at most 5,120 payload words (75.4 us, room for 412
+miss lines) ahead of the link.
+
+Flat layouts of cells narrower than about 16 pixels fall outside the envelope,
+on the input link as well as in the merge.
+
+
+Stripe control
+==============
+
+Stripe in progress
+------------------
+
+A stripe is in progress from the moment its STRIPE_START leaves the
+dispatcher until its last packet has left the output link. Because the
+render path runs ahead of the link, two stripes can be in progress at once (a
+stripe on the link and the next one rendering).
+
+Abort and flush
+---------------
+
+A stripe is aborted by an underrun, a stream error, a transmit reset or an
+SDRAM reset. An abort always takes the oldest stripe in progress and every
+later one, because the flush erases the frames of all of them. The sequence
+is:
+
+1. The stripe control records the cause, the aborted stripe number and, for
+   a stream error, its code in STRIPE_STATUS, logs the abort and sets
+   INT_STRIPE_ABORT.
+2. If the aborted stripe has started on the link, the next packet slot
+   carries an ABORT packet instead of the DATA packet. Its HEADER has type
+   2, the stripe, tile and row of the slot it replaces, the first flag 0 and
+   the last flag 1. It carries 128 zero payload words and a CRC, consumes a
+   sequence number, and is followed by IDLE words. beam_blank is asserted.
+   A packet already being sent when the abort arrives is completed first,
+   since it was whole in the FIFO. A stripe that has not started sends
+   nothing, and neither does a link in transmit reset.
+3. The dispatcher, walkers, distributor, engines, cache request side and
+   merge flush. Work in flight is dropped, and the merge sweeps all three
+   frames to zero at once in 512 cycles. The output FIFO is emptied. Each
+   unit signals when it is flushed.
+4. The dispatcher discards all input until a RESTART packet that arrives
+   after the host's resume write. Discarded packets still pass the CRC and
+   sequence checks, so the expected number keeps advancing.
+5. The host reads STRIPE_STATUS, writes the resume bit of CONTROL, and has
+   the server send RESTART. A resume write during the flush is held until the
+   flush ends. A RESTART packet that arrives before the resume write is
+   discarded with the rest.
+6. The server resends the aborted stripe and every later stripe under new
+   sequence numbers. The aborted stripe number in STRIPE_STATUS is the first
+   stripe to resend.
+
+The library stays valid across an abort, unless an SDRAM reset caused it.
+
+Without step 4, an abort would lose work that no one resends. For instance,
+when a transmit reset aborts stripe 7 on the link after stripe 8's tile 0 was
+rendered, the flush erases that tile, and the server, told only of stripe 7,
+would go on with stripe 8's tile 1.
+
+A receive-domain reset never aborts or flushes. The stripe continues from the
+committed packets, and if the lost packets cannot be replayed in time it ends
+in an underrun abort.
+
+Resume write
+------------
+
+The resume bit (CONTROL bit 8) is write-1-pulse. STRIPE_STATUS shows the
+resume wait (bit 28) from the abort until the resume takes effect. A resume
+written during the flush is held until the flush ends, and a resume written
+outside the resume wait has no effect. After it,
+the next RESTART packet ends the discard and the next STRIPE_START can open a
+stripe.
+
+
+Link faults and supervision
+===========================
+
+Fault classes
+-------------
+
+The supervisor in the core domain classifies each input fault. The class
+number is the argument of the ladder events in the log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 20 50 23
+
+   * - Class
+     - Fault
+     - Detected when
+     - Handling
+   * - 1
+     - CRC error
+     - A packet's CRC word differs from its CRC
+     - Replay wait
+   * - 2
+     - Framing error
+     - A START fails the checks in `Input packets`_, or a word between
+       packets is neither IDLE nor a START
+     - Replay wait
+   * - 3
+     - Sequence gap
+     - A good packet arrives with 0 < d < 2^31
+     - Replay wait
+   * - 4
+     - Packet buffer overflow
+     - A packet does not fit whole in the buffer
+     - Replay wait
+   * - 5
+     - Lost word alignment
+     - The forwarded clock lane misses its pattern in four consecutive
+       7-bit slots, or 511 consecutive words carry no IDLE word
+     - Recovery ladder
+   * - 6
+     - Lost receive clock
+     - No receive-domain toggle seen by the core for T_CLOCK_LOST, or the
+       receive PLL out of lock
+     - Recovery ladder, from the PLL reset step
+   * - 7
+     - Receive reset
+     - The receive domain was reset, and the packet in progress was lost
+     - Replay wait
+   * - 8
+     - Link silent
+     - No packet, good or bad, for T_REPLAY while the link is up and pause
+       is deasserted
+     - Replay wait
+
+When faults of several classes are detected in one cycle, the class recorded
+is the first of 6, 5, 4, 1, 2, 3, 7 and 8. A packet is at most 260 words
+including the idle word after it, so 511 words without an IDLE word cannot
+occur on an aligned link. Word alignment is
+regained after 16 consecutive IDLE words with a correct clock pattern.
+
+Replay wait
+-----------
+
+After a fault of class 1, 2, 3, 4, 7 or 8 on a link that is otherwise up, the
+supervisor enters the replay wait, logs the fault and sets INT_REPLAY_REQ.
+The host reads LAST_GOOD_SEQ and has the server replay from the next number.
+Older numbers that arrive are discarded as duplicates. Good out-of-sequence
+packets and further faults of these classes during the wait are counted, not
+logged one by one, and do not climb the ladder. The wait ends when the
+expected packet is accepted, which is logged as replay done.
+
+If no packet is accepted for T_REPLAY during the wait, the supervisor logs a
+replay time-out, sets INT_REPLAY_REQ again and restarts the timer. This
+covers a lost replay request and a lost replayed packet. An idle server sends
+a KEEPALIVE at least every 100 us, so the loss of the last packet before a
+pause in traffic shows as a gap within 100 us.
+
+Replay latency that the buffering hides
+---------------------------------------
+
+At the stripe start 4,096 payload words are ready, which is 60.3 us of link
+time, and the first packet of tile 2 is due 60.3 us after the start. At the
+envelope edge, tile 2 takes one tile period (30.17 us) to render, plus 128
+cycles (1.7 us) to drain its first packet into the FIFO. The render path may
+therefore stand still for 60.3 - 30.2 - 1.7 = 28.4 us without an underrun,
+and this slack stays the same through a stripe rendered at the envelope edge.
+
+A replay is hidden when the time from the loss to the arrival of the replayed
+packet stays below 28.4 us, or longer for tiles lighter than the envelope
+edge. That time includes the detection of the loss by the next packet and the
+host's SPI read of LAST_GOOD_SEQ, which takes 64 SCK cycles (10.24 us at 6.25
+MHz). A longer replay ends in an underrun abort, and the stripe is flagged.
+A loss detected only through the 100 us KEEPALIVE is therefore not hidden.
+
+Recovery ladder
+---------------
+
+Lost word alignment and a lost receive clock climb the ladder below. Each step
+waits up to its timer for the link to come back (word alignment regained and
+a packet accepted, or alignment held on idle words for a server with nothing
+to send), then moves to the next step. Each step is logged with the class of
+the fault that started the ladder. All timers are set by register in
+microseconds, and the defaults are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 16 14
+
+   * - Step
+     - Action
+     - Timer
+     - Default
+   * - Wait for good
+     - None. Waits for the fault to clear.
+     - T_GOOD_WAIT
+     - 300 us
+   * - Realign
+     - Word alignment rerun on idle words, lane delays kept
+     - T_REALIGN
+     - 300 us
+   * - Retrain
+     - Lane delays and word alignment retrained on idle words
+     - T_RETRAIN
+     - 600 us
+   * - Receive reset
+     - Receive-domain reset, then retrain
+     - T_RX_RESET
+     - 600 us
+   * - PLL reset
+     - Receive PLL reset, lock, receive-domain reset, retrain
+     - T_PLL_RESET
+     - 1,000 us
+   * - Link down
+     - Logged, INT_LINK_DOWN set. Stays down until the host writes
+       LINK_RETRY, which starts the PLL reset step.
+     - 
+     - 
+
+Clock-lost detection uses T_CLOCK_LOST (default 10 us). The replay wait and
+the silent-link check use T_REPLAY (default 2,000 us), which is longer than
+the 1 ms replay delay that the link must tolerate without a time-out. When
+the link comes back, the first packet decides the next state, and a gap
+enters the replay wait. A ladder step that resets the receive domain is a
+receive reset and never aborts a stripe. With SUP_MANUAL set in CONTROL, the
+supervisor still classifies, counts and logs faults but takes no ladder step.
+
+Event log
+---------
+
+The event log holds 512 entries of 72 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [71:24]
+     - Timestamp, core cycles since the end of core reset (48 bits)
+   * - [23:16]
+     - Event code
+   * - [15:0]
+     - Argument
+
+.. list-table:: Event codes
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Code
+     - Event
+     - Argument
+   * - 0x01 to 0x08
+     - Fault of class 1 to 8
+     - Low 16 bits of the expected sequence number
+   * - 0x11
+     - Replay time-out
+     - Low 16 bits of the expected sequence number
+   * - 0x12
+     - Replay done
+     - Low 16 bits of the accepted sequence number
+   * - 0x20 to 0x24
+     - Ladder step entered (wait for good, realign, retrain, receive reset,
+       PLL reset)
+     - Fault class
+   * - 0x25
+     - Link down
+     - Fault class
+   * - 0x26
+     - Link up
+     - 0
+   * - 0x30
+     - Stripe aborted
+     - [15:12] abort cause, [11:8] stream error code, [7:0] low 8 bits of
+       the tile of the replaced packet slot
+   * - 0x31
+     - Stripe done
+     - Stripe number
+   * - 0x40
+     - Host wrote EXPECTED_SEQ
+     - Low 16 bits of the value written
+   * - 0x41
+     - Host resume write
+     - 0
+   * - 0x42
+     - Host LINK_RETRY write
+     - 0
+   * - 0xFF
+     - Log overflow
+     - Events lost, saturated at 0xFFFF
+
+Each event source holds one event, stamped with the cycle in which it
+occurred, until the log takes it. The log takes one entry per core cycle, in
+fixed source priority: the supervisor first, then the stripe control, then
+the host register writes. A second event from a source whose first is still
+held is lost and counted. When the log is full, held events are dropped and
+counted in LOST_EVENTS, and when space returns one overflow entry is written
+before any other. The host removes the oldest entry with LOG_POP.
+
+
+Resets
+======
+
+Each domain has its own synchronized reset, asserted by the board reset, by
+the CONTROL register (receive, SDRAM and transmit domains), or by the
+supervisor (receive domain and receive PLL). A core reset holds all other
+domains in reset.
+
+No port accepts a transfer while the logic behind it is in reset. Where a
+dual-clock FIFO joins a domain in reset to one that is not, both sides of the
+FIFO are held in reset until each side has acknowledged, so no stale entry
+can turn valid when one side's pointers restart. A port may accept a transfer
+in the first cycle after its reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset alone
+     - Effect
+   * - Receive
+     - Pause asserted. The packet being received is dropped. Committed
+       packets and the expected sequence number (core domain) are kept, and
+       the buffer write side restarts at its committed pointer. Word
+       alignment is retrained on idle words. A stripe in progress continues,
+       with no flush, and the lost packets are replayed.
+   * - SDRAM
+     - Both sides of the SDRAM command and read FIFOs held in reset until
+       each acknowledges. Outstanding misses cancelled, cache invalidated,
+       library marked invalid and a library load in progress cancelled. The
+       miss path and the library write path refuse requests until the SDRAM
+       initialization completes. A stripe in progress is aborted, and input
+       is discarded until RESTART only if one was in progress.
+   * - Transmit
+     - Both sides of the output FIFO held in reset until each acknowledges.
+       All lanes and forwarded clocks are held at 0. beam_blank asserted
+       from the core domain. A stripe in progress is aborted, and input is
+       discarded until RESTART only if one was in progress. The output
+       sequence number restarts at 0.
+   * - Core
+     - All ports closed, pause and beam_blank asserted, all other domains
+       held in reset, registers at their reset values, event log emptied and
+       timestamp at 0. Frames are swept to zero before the first stripe.
+       Pause stays asserted, and no packet is accepted, until the host
+       writes EXPECTED_SEQ (INT_SEQ_WAIT is set at reset). The library is
+       invalid, so the server loads it again before the next stripe, and
+       resends all stripes that had not completed.
+
+The SPI port ignores any transaction during a core reset and any transaction
+whose CS_N fell before the reset ended. beam_blank and host_irq have defined
+values from configuration onward.
+
+
+Host register port
+==================
+
+SPI protocol
+------------
+
+The port uses SPI mode 0, MSB first, with SCK up to 6.25 MHz. SCK, CS_N and
+MOSI are sampled in the core domain through synchronizers. CS_N low frames a
+transaction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Phase
+     - Write
+     - Read
+   * - Command byte
+     - 8'h02
+     - 8'h03
+   * - Address
+     - 16 bits, byte address
+     - 16 bits, byte address
+   * - Dummy
+     - 
+     - 8 bits
+   * - Data
+     - 32 bits on MOSI
+     - 32 bits on MISO
+
+Address bits [1:0] are ignored. A write takes effect once its 32nd data bit
+is sampled. A read captures the register within four core cycles after the
+last address bit is sampled, and a read of the LO half of a wide register
+latches its HI half at that moment. MISO changes after each falling SCK edge.
+Any other command byte is ignored until CS_N rises, and a write cut short by
+CS_N rising has no effect. An unused address reads 0 and ignores writes. MISO is 0 outside the
+read data phase.
+
+MISO changes at most four core cycles (53 ns) after a falling SCK edge, which
+leaves 27 ns of the 80 ns half period at 6.25 MHz for the pad and board
+delays.
+
+Register map
+------------
+
+.. include:: interface.rst
+   :start-after: .. register map start
+   :end-before: .. register map end
+
+
+Protocol model results
+======================
+
+The link replay and ordering rules and the cache miss path are model-checked
+with Murphi. What the models found, what their writer had to decide and what
+each model leaves out are given in the protocol model manual
+(``doc/protocol_models.rst``). The rules they fix are stated in this
+specification where they apply.
+
+
+Reconciled figures
+==================
+
+The requirements place the SDRAM on the bottom edge. The bottom edge of the
+CABGA554 package bonds 27 user I/O, 14 in bank 4 and 13 in bank 8, which
+carries the configuration interface, while the 32-bit SDRAM needs 56 (32 DQ,
+4 DQM, 12 address, 2 bank address, CS_N, RAS_N, CAS_N, WE_N, CKE, CLK). The
+counts come from the Trellis device database for the LFE5U-85F. The device
+figure is kept: the SDRAM uses bank 4 (14 I/O) and the lower left bank 6 (48
+I/O), with DQ, DQM and the clock in bank 6 so that read capture sees one
+bank's skew. The requirements' "about 55 pins" is the same count of 56.
+
+The requirements state a cache hit rate of 93%. The budget gives 92.7% by
+bytes at full engine rate, and the miss path is held to 165 lines per tile
+(see `Rate budgets`_).
