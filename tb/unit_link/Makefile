@@ -1,0 +1,144 @@
+BUILD     ?= ../../build/unit_link
+RTL       ?= ../../rtl
+JOBS      ?= 6
+VERILATOR ?= verilator
+
+# a folder of edited unit copies searched ahead of rtl/, for planted-bug runs
+OVERRIDE  ?=
+
+OUT       := $(abspath $(BUILD))
+MODEL_LIB ?= $(OUT)/model/libripmodel.a
+PACKAGES  := $(RTL)/rip_pkg.sv $(RTL)/rip_crc_pkg.sv $(RTL)/rip_regmap_pkg.sv $(RTL)/rip_render_pkg.sv
+SEARCH    := $(if $(OVERRIDE),-y $(OVERRIDE)) -y $(RTL) -y ../ecp5
+RTL_FILES := $(wildcard $(RTL)/*.sv) $(if $(OVERRIDE),$(wildcard $(OVERRIDE)/*.sv))
+COMMON    := unit_test.h Makefile
+unit_file  = $(firstword $(wildcard $(OVERRIDE)/$(1)) $(RTL)/$(1))
+
+WARNINGS  := -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
+CXX_FLAGS := -O1 -std=c++17 -I$(abspath ../../model/include) -I$(abspath .)
+VFLAGS    := $(WARNINGS) --x-assign unique --x-initial unique -j $(JOBS) --timescale 1ns/1ps
+
+UNITS     := rx_link dispatch regs event_log sdram cache
+
+# the SDRAM model reports each violation with $error, which must not end the run
+RUN_ARGS_sdram := +verilator+error+limit+1000000
+
+.PHONY: all build model planted clean FORCE
+.SECONDARY:
+
+all: model
+	@rm -f $(OUT)/*.log
+	@$(MAKE) --no-print-directory -k -j $(JOBS) $(UNITS:%=$(OUT)/%.log) || true
+	@failed=0; for unit in $(UNITS); do \
+	  log=$(OUT)/$$unit.log; \
+	  if [ ! -f $$log ]; then echo "FAIL $$unit: no log"; failed=1; continue; fi; \
+	  grep -E "^(PASS|FAIL)" $$log; \
+	  grep -E "$(SUMMARY)" $$log | tail -n 1 | grep -q ", 0 failed" || failed=1; \
+	done; \
+	passed=$$(cat $(UNITS:%=$(OUT)/%.log) 2>/dev/null | grep -c "^PASS"); \
+	fails=$$(cat $(UNITS:%=$(OUT)/%.log) 2>/dev/null | grep -c "^FAIL"); \
+	echo "$$passed passed, $$fails failed"; \
+	[ $$failed -eq 0 ] && [ $$fails -eq 0 ]
+
+build: model $(UNITS:%=$(OUT)/%/%_test)
+
+model:
+	$(MAKE) --no-print-directory -C ../../model BUILD=$(OUT)/model $(MODEL_LIB)
+
+# a unit that does not build, crashes or stops without its totals is reported as one failure
+SUMMARY := ^[0-9]+ passed, [0-9]+ failed$$
+
+$(OUT)/%.log: FORCE
+	@mkdir -p $(OUT)
+	@if $(MAKE) --no-print-directory $(OUT)/$*/$*_test > $(OUT)/$*.build.log 2>&1; then \
+	  timeout 300 $(OUT)/$*/$*_test $(RUN_ARGS_$*) > $@ 2>&1; status=$$?; \
+	  if ! grep -Eq "$(SUMMARY)" $@; then \
+	    { echo "FAIL $*: exit status $$status without totals (crash or time-out)"; echo "0 passed, 1 failed"; } >> $@; \
+	  elif [ $$status -ne 0 ] && grep -E "$(SUMMARY)" $@ | tail -n 1 | grep -q ", 0 failed"; then \
+	    { echo "FAIL $*: exit status $$status after all tests passed"; echo "0 passed, 1 failed"; } >> $@; \
+	  fi; \
+	else \
+	  { grep -E "%Error|error:" $(OUT)/$*.build.log | head -n 5; \
+	    echo "FAIL $*: build failed, see $(OUT)/$*.build.log"; echo "0 passed, 1 failed"; } > $@; \
+	fi; \
+	grep -E "$(SUMMARY)" $@ | tail -n 1 | grep -q ", 0 failed"
+
+FORCE:
+
+$(OUT)/rx_link/rx_link_test: rx_link_probe.sv rx_link_test.cpp $(COMMON) $(RTL_FILES)
+	$(VERILATOR) --cc --exe --build $(VFLAGS) --top-module rx_link_top --prefix Vrx_link_top \
+	  -CFLAGS "$(CXX_FLAGS)" -Mdir $(OUT)/rx_link -o rx_link_test \
+	  $(PACKAGES) $(SEARCH) rx_link_probe.sv rx_link_test.cpp $(MODEL_LIB)
+
+$(OUT)/dispatch/dispatch_test: dispatch_test.cpp $(COMMON) $(RTL_FILES)
+	$(VERILATOR) --cc --exe --build $(VFLAGS) --top-module rip_dispatch --prefix Vdispatch \
+	  -CFLAGS "$(CXX_FLAGS)" -Mdir $(OUT)/dispatch -o dispatch_test \
+	  $(PACKAGES) $(SEARCH) $(call unit_file,rip_dispatch.sv) dispatch_test.cpp $(MODEL_LIB)
+
+$(OUT)/regs/regs_test: regs_test.cpp $(COMMON) $(RTL_FILES)
+	$(VERILATOR) --cc --exe --build $(VFLAGS) --top-module rip_regs --prefix Vregs \
+	  -CFLAGS "$(CXX_FLAGS)" -Mdir $(OUT)/regs -o regs_test \
+	  $(PACKAGES) $(SEARCH) $(call unit_file,rip_regs.sv) regs_test.cpp $(MODEL_LIB)
+
+$(OUT)/event_log/event_log_test: event_log_test.cpp $(COMMON) $(RTL_FILES)
+	$(VERILATOR) --cc --exe --build $(VFLAGS) --top-module rip_event_log --prefix Vevent_log \
+	  -CFLAGS "$(CXX_FLAGS)" -Mdir $(OUT)/event_log -o event_log_test \
+	  $(PACKAGES) $(SEARCH) $(call unit_file,rip_event_log.sv) event_log_test.cpp $(MODEL_LIB)
+
+$(OUT)/cache/cache_test: cache_test.cpp $(COMMON) $(RTL_FILES)
+	$(VERILATOR) --cc --exe --build $(VFLAGS) --top-module rip_cache --prefix Vcache \
+	  -CFLAGS "$(CXX_FLAGS)" -Mdir $(OUT)/cache -o cache_test \
+	  $(PACKAGES) $(SEARCH) $(call unit_file,rip_cache.sv) cache_test.cpp $(MODEL_LIB)
+
+# the SDRAM model needs delays, so this one is a timed SystemVerilog testbench
+$(OUT)/sdram/sdram_test: sdram_tb.sv ../sdram_model.sv $(COMMON) $(RTL_FILES)
+	$(VERILATOR) --binary --timing $(VFLAGS) -Wno-ZERODLY --top-module sdram_tb \
+	  -Mdir $(OUT)/sdram -o sdram_test \
+	  $(PACKAGES) $(SEARCH) $(call unit_file,rip_sdram_ctrl.sv) ../sdram_model.sv sdram_tb.sv
+
+# Each planted bug is one sed edit in a copy of one unit file, and the named unit test must fail
+# on it. The copy is searched ahead of rtl/, so nothing in rtl/ changes.
+PLANTED := rx_commit rx_expected rx_threshold dispatch_choice event_lost event_saturate sdram_init
+
+rx_commit_UNIT       := rx_link
+rx_commit_FILE       := rip_rx_seq.sv
+rx_commit_EDIT       := s/ready \&\& commit_pointer != read_pointer/ready/
+rx_expected_UNIT     := rx_link
+rx_expected_FILE     := rip_rx_seq.sv
+rx_expected_EDIT     := s/expected_seq <= head + 1'b1;/expected_seq <= head + 2'd2;/
+rx_threshold_UNIT    := rx_link
+rx_threshold_FILE    := rip_rx_deframe.sv
+rx_threshold_EDIT    := s/LOW_WATER    = 512;/LOW_WATER    = 128;/
+dispatch_choice_UNIT := dispatch
+dispatch_choice_FILE := rip_dispatch.sv
+dispatch_choice_EDIT := s/if (rec_free\[i\] > rec_free\[chosen\])/if (rec_free[i] < rec_free[chosen])/
+event_lost_UNIT      := event_log
+event_lost_FILE      := rip_event_log.sv
+event_lost_EDIT      := s/ + 32'(busy_losses);/;/
+event_saturate_UNIT  := event_log
+event_saturate_FILE  := rip_event_log.sv
+event_saturate_EDIT  := s/if (overflow_count != '1)/if (1'b1)/
+sdram_init_UNIT      := sdram
+sdram_init_FILE      := rip_sdram_ctrl.sv
+sdram_init_EDIT      := s/INIT_WAIT        = 25000/INIT_WAIT        = 2500/
+
+planted: model
+	@result=0; for bug in $(PLANTED); do \
+	  $(MAKE) --no-print-directory planted-$$bug || result=1; done; exit $$result
+
+planted-%:
+	@mkdir -p $(OUT)/planted/$*/rtl
+	@sed -e "$($*_EDIT)" $(RTL)/$($*_FILE) > $(OUT)/planted/$*/rtl/$($*_FILE)
+	@! cmp -s $(RTL)/$($*_FILE) $(OUT)/planted/$*/rtl/$($*_FILE) || { echo "planted $*: the edit changed nothing"; exit 1; }
+	@diff $(RTL)/$($*_FILE) $(OUT)/planted/$*/rtl/$($*_FILE) | sed -n 's/^[<>] /  /p'
+	@$(MAKE) --no-print-directory BUILD=$(OUT)/planted/$* OVERRIDE=$(OUT)/planted/$*/rtl MODEL_LIB=$(MODEL_LIB) \
+	  $(OUT)/planted/$*/$($*_UNIT).log > /dev/null 2>&1 || true
+	@grep -E "^(PASS|FAIL)" $(OUT)/planted/$*/$($*_UNIT).log | sed 's/^/  /'
+	@if grep -q "build failed" $(OUT)/planted/$*/$($*_UNIT).log; then \
+	  echo "planted $*: the copy did not build, so nothing was shown"; exit 1; \
+	elif grep -E "$(SUMMARY)" $(OUT)/planted/$*/$($*_UNIT).log | tail -n 1 | grep -q ", 0 failed"; then \
+	  echo "planted $*: not caught by the $($*_UNIT) tests"; exit 1; \
+	else echo "planted $*: caught"; fi
+
+clean:
+	rm -rf $(UNITS:%=$(OUT)/%) $(OUT)/*.log

@@ -1,0 +1,343 @@
+`timescale 1ns / 1ps
+
+module sdram_tb;
+
+  logic core_clk = 1'b0, sdram_clk = 1'b0, sdram_clk_shift = 1'b1;
+  logic core_rst = 1'b1, sdram_rst = 1'b1;
+
+  always #(1000.0 / 75.0 / 2.0) core_clk = ~core_clk;
+  always #4.0 sdram_clk = ~sdram_clk;
+  always #4.0 sdram_clk_shift = ~sdram_clk_shift;
+
+  logic        line_req_valid = 1'b0, line_req_ready;
+  logic [18:0] line_req_line = '0;
+  logic [3:0]  line_req_tag = '0;
+  logic        line_rsp_valid, line_rsp_ready = 1'b1;
+  logic [63:0] line_rsp_data;
+  logic [3:0]  line_rsp_tag;
+  logic [2:0]  line_rsp_index;
+  logic        lib_wr_valid = 1'b0, lib_wr_ready;
+  logic [22:0] lib_wr_addr = '0;
+  logic [31:0] lib_wr_data = '0;
+  logic        lib_wr_empty, mem_ready;
+  logic [31:0] refresh_count, refresh_forced_count;
+
+  logic        pin_clk, cke, cs_n, ras_n, cas_n, we_n;
+  logic [1:0]  ba;
+  logic [11:0] a;
+  logic [3:0]  dqm;
+  wire  [31:0] dq;
+
+  int model_errors, model_refreshes, model_reads, model_writes, model_unwritten, model_gap, model_collisions;
+
+  rip_sdram_ctrl dut (
+    .core_clk, .core_rst,
+    .line_req_valid, .line_req_ready, .line_req_line, .line_req_tag,
+    .line_rsp_valid, .line_rsp_ready, .line_rsp_data, .line_rsp_tag, .line_rsp_index,
+    .lib_wr_valid, .lib_wr_ready, .lib_wr_addr, .lib_wr_data, .lib_wr_empty,
+    .mem_ready, .refresh_count, .refresh_forced_count,
+    .sdram_clk, .sdram_clk_shift, .sdram_rst,
+    .sdram_clk_pin (pin_clk), .sdram_cke (cke), .sdram_cs_n (cs_n), .sdram_ras_n (ras_n),
+    .sdram_cas_n (cas_n), .sdram_we_n (we_n), .sdram_ba (ba), .sdram_a (a), .sdram_dqm (dqm),
+    .sdram_dq (dq)
+  );
+
+  sdram_model memory (
+    .clk (pin_clk), .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq,
+    .errors (model_errors), .refreshes (model_refreshes), .reads (model_reads), .writes (model_writes),
+    .unwritten_reads (model_unwritten), .max_refresh_gap_ns (model_gap),
+    .refresh_collisions (model_collisions)
+  );
+
+  // reporting
+  int passed = 0, failed = 0, problems = 0, errors_before = 0;
+  string current;
+
+  function automatic void fail(input string text);
+    problems++;
+    if (problems <= 8)
+      $display("  %s (at %0t)", text, $time);
+  endfunction
+
+  task automatic begin_test(input string name);
+    current = name;
+    problems = 0;
+    errors_before = model_errors;
+  endtask
+
+  task automatic end_test();
+    if (model_errors != errors_before)
+      fail($sformatf("SDRAM model found %0d timing or protocol errors", model_errors - errors_before));
+    if (problems == 0) begin
+      $display("PASS sdram.%s", current);
+      passed++;
+    end else begin
+      $display("FAIL sdram.%s (%0d problems)", current, problems);
+      failed++;
+    end
+  endtask
+
+  // reference image of every word written through the port
+  logic [31:0] image [int unsigned];
+
+  function automatic logic [31:0] pattern(input int unsigned address, input int unsigned salt);
+    return (address * 32'h9E37_79B1) ^ (salt * 32'h85EB_CA6B) ^ 32'h0F1E_2D3C;
+  endfunction
+
+  // write port
+  task automatic write_word(input int unsigned address, input logic [31:0] data);
+    lib_wr_valid <= 1'b1;
+    lib_wr_addr  <= address[22:0];
+    lib_wr_data  <= data;
+    do @(posedge core_clk); while (!lib_wr_ready);
+    lib_wr_valid <= 1'b0;
+    image[address] = data;
+  endtask
+
+  task automatic write_line(input int unsigned line, input int unsigned salt);
+    for (int k = 0; k < 16; k++)
+      write_word(line * 16 + k, pattern(line * 16 + k, salt));
+  endtask
+
+  task automatic wait_empty();
+    int guard = 0;
+    @(posedge core_clk);
+    while (!lib_wr_empty && guard < 200000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (!lib_wr_empty)
+      fail("lib_wr_empty never rose");
+  endtask
+
+  // read port: tags are free until their eighth beat arrives
+  logic [18:0] tag_line [16];
+  bit          tag_busy [16];
+  int          tag_beats [16];
+  int          lines_done, beats_seen, stale_beats;
+  bit          accept_beats = 1'b1;
+  realtime     first_beat, last_beat;
+
+  always @(posedge core_clk)
+    if (!core_rst && line_rsp_valid && line_rsp_ready) begin
+      int tag;
+      int unsigned word;
+      tag = int'(line_rsp_tag);
+      beats_seen++;
+      if (beats_seen == 1)
+        first_beat = $realtime;
+      last_beat = $realtime;
+      if (!accept_beats || !tag_busy[tag]) begin
+        stale_beats++;
+        fail($sformatf("response beat for tag %0d index %0d with no request outstanding", tag, line_rsp_index));
+      end else begin
+        if (int'(line_rsp_index) != tag_beats[tag])
+          fail($sformatf("tag %0d line %0d: beat index %0d, %0d expected", tag, tag_line[tag], line_rsp_index,
+                         tag_beats[tag]));
+        word = tag_line[tag] * 16 + 2 * int'(line_rsp_index);
+        if (!image.exists(word) || !image.exists(word + 1) ||
+            line_rsp_data != {image[word + 1], image[word]})
+          fail($sformatf("line %0d beat %0d: %016h, expected %08h%08h", tag_line[tag], line_rsp_index,
+                         line_rsp_data, image.exists(word + 1) ? image[word + 1] : 32'hx,
+                         image.exists(word) ? image[word] : 32'hx));
+        tag_beats[tag]++;
+        if (tag_beats[tag] == 8) begin
+          tag_busy[tag] = 1'b0;
+          lines_done++;
+        end
+      end
+    end
+
+  task automatic clear_tags();
+    for (int t = 0; t < 16; t++) begin
+      tag_busy[t]  = 1'b0;
+      tag_beats[t] = 0;
+    end
+    lines_done = 0;
+    beats_seen = 0;
+  endtask
+
+  task automatic request(input int unsigned line);
+    int tag;
+    tag = -1;
+    while (tag < 0) begin
+      for (int t = 0; t < 16; t++)
+        if (!tag_busy[t] && tag < 0)
+          tag = t;
+      if (tag < 0)
+        @(posedge core_clk);
+    end
+    tag_busy[tag]  = 1'b1;
+    tag_beats[tag] = 0;
+    tag_line[tag]  = line[18:0];
+    line_req_valid <= 1'b1;
+    line_req_line  <= line[18:0];
+    line_req_tag   <= tag[3:0];
+    do @(posedge core_clk); while (!line_req_ready);
+    line_req_valid <= 1'b0;
+  endtask
+
+  task automatic wait_lines(input int count, input int limit);
+    int guard = 0;
+    while (lines_done < count && guard < limit) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (lines_done < count)
+      fail($sformatf("%0d of %0d lines returned", lines_done, count));
+  endtask
+
+  // port closed while the SDRAM is not ready
+  always @(posedge core_clk)
+    if (!core_rst && !mem_ready && (line_req_ready || lib_wr_ready) && current != "")
+      fail($sformatf("line_req_ready %0b lib_wr_ready %0b while mem_ready is 0", line_req_ready, lib_wr_ready));
+
+  task automatic wait_ready(input string what);
+    int guard = 0;
+    while (!mem_ready && guard < 40000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (!mem_ready)
+      fail({"mem_ready never rose ", what});
+  endtask
+
+  initial begin
+    int unsigned lines [$];
+    int refresh_before, count_before;
+    realtime span;
+    real rate;
+
+    clear_tags();
+    stale_beats = 0;
+    current = "";
+    repeat (10) @(posedge core_clk);
+    core_rst <= 1'b0;
+    @(posedge sdram_clk);
+    sdram_rst <= 1'b0;
+
+    // initialization; a request waits on the port from the start
+    begin_test("initialization");
+    line_req_valid <= 1'b0;
+    wait_ready("after power-up");
+    end_test();
+
+    // library writes, then line reads of every written word
+    begin_test("write_then_read");
+    for (int i = 0; i < 48; i++) begin
+      int unsigned line;
+      line = (i * 7919 + 13) % 524288;
+      lines.push_back(line);
+      write_line(line, 1);
+    end
+    write_word(23'h7FFFFF, 32'hCAFEF00D);
+    wait_empty();
+    if (model_writes != 48 * 16 + 1)
+      fail($sformatf("%0d words written, the SDRAM saw %0d writes", 48 * 16 + 1, model_writes));
+    clear_tags();
+    foreach (lines[i])
+      request(lines[i]);
+    wait_lines(lines.size(), 20000);
+    end_test();
+
+    // a stream of consecutive line reads, bank interleaved, through refreshes
+    begin_test("read_efficiency");
+    for (int line = 4096; line < 4096 + 1024; line++)
+      write_line(line, 2);
+    wait_empty();
+    clear_tags();
+    refresh_before = model_refreshes;
+    count_before = refresh_count;
+    for (int line = 4096; line < 4096 + 1024; line++)
+      request(line);
+    wait_lines(1024, 200000);
+    span = last_beat - first_beat;
+    rate = 1024.0 * 64.0 / span * 1.0e3;
+    $display("  1024 lines in %0.1f ns: %0.1f MB/s, %0d refreshes during the stream, longest refresh interval %0d ns",
+             span, rate, model_refreshes - refresh_before, model_gap);
+    if (rate < 350.0)
+      fail($sformatf("line read rate %0.1f MB/s, below 350 MB/s (70%% of 500 MB/s)", rate));
+    if (model_refreshes - refresh_before < 10)
+      fail($sformatf("%0d refreshes during a %0.1f us stream", model_refreshes - refresh_before, span / 1000.0));
+    if (refresh_count - count_before != model_refreshes - refresh_before)
+      fail($sformatf("refresh_count advanced %0d, the SDRAM saw %0d", refresh_count - count_before,
+                     model_refreshes - refresh_before));
+    if (model_gap > 7200)
+      fail($sformatf("refresh interval %0d ns above 7200 ns", model_gap));
+    if (model_collisions == 0)
+      fail("no refresh fell next to a read, so collisions were not exercised");
+    end_test();
+
+    // SDRAM reset alone with reads in flight
+    begin_test("sdram_reset");
+    clear_tags();
+    fork
+      for (int line = 4096; line < 4096 + 64; line++)
+        request(line);
+    join_none
+    repeat (60) @(posedge core_clk);
+    @(posedge sdram_clk);
+    sdram_rst <= 1'b1;
+    repeat (20) @(posedge sdram_clk);
+    sdram_rst <= 1'b0;
+    begin
+      int guard = 0;
+      while (mem_ready && guard < 100) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      if (mem_ready)
+        fail("mem_ready stayed 1 through an SDRAM reset");
+    end
+    // every outstanding request is cancelled, so any later beat is stale
+    disable fork;
+    line_req_valid <= 1'b0;
+    repeat (4) @(posedge core_clk);
+    accept_beats = 1'b0;
+    begin
+      int stale_before;
+      stale_before = stale_beats;
+      wait_ready("after the SDRAM reset");
+      repeat (200) @(posedge core_clk);
+      if (stale_beats != stale_before)
+        fail($sformatf("%0d beats delivered after the SDRAM reset for cancelled requests", stale_beats - stale_before));
+    end
+    accept_beats = 1'b1;
+    clear_tags();
+    for (int line = 4096; line < 4096 + 32; line++)
+      write_line(line, 3);
+    wait_empty();
+    for (int line = 4096; line < 4096 + 32; line++)
+      request(line);
+    wait_lines(32, 20000);
+    end_test();
+
+    // a request offered in the first cycle after mem_ready rises
+    begin_test("first_access_after_reset");
+    clear_tags();
+    @(posedge sdram_clk);
+    sdram_rst <= 1'b1;
+    repeat (20) @(posedge sdram_clk);
+    sdram_rst <= 1'b0;
+    repeat (10) @(posedge core_clk);
+    fork
+      request(4100);
+    join_none
+    wait_ready("after the second SDRAM reset");
+    wait_lines(1, 2000);
+    end_test();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "sdram unit tests failed");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL sdram.%s: simulation time-out", current);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "sdram unit tests timed out");
+  end
+
+endmodule
