@@ -1,0 +1,210 @@
+module rip_framer
+  import rip_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          drain_valid,
+  output logic          drain_ready,
+  input  logic [127:0]  drain_data,
+  input  logic          drain_sot,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic          drain_eot,    // tile ends already follow from the row count
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [15:0]   drain_stripe,
+  input  logic [15:0]   drain_tile,
+  input  logic          drain_last,
+  input  logic [1:0]    ready_frames,
+
+  output logic          fifo_valid,
+  input  logic          fifo_ready,
+  output logic [127:0]  fifo_data,
+  input  logic          fifo_full,
+  input  logic          fifo_in_reset,
+  output logic          fifo_flush,
+
+  output logic          start_toggle,
+  input  logic          end_toggle,
+  input  logic          underrun_toggle,
+  input  logic          tx_sending,
+  input  logic          tx_in_reset,
+
+  input  logic          flush_req,
+  output logic          flushed,
+  output logic          stripe_begin,
+  output logic          stripe_end,
+  output logic          underrun,
+  output logic          beam_blank
+);
+
+  typedef enum logic [2:0] {
+    F_HEADER  = 3'd0,
+    F_PAYLOAD = 3'd1,
+    F_FLUSH   = 3'd2,
+    F_SETTLE  = 3'd3,
+    F_DONE    = 3'd4
+  } framer_state_t;
+
+  framer_state_t state;
+  logic [6:0]    payload_count;
+  logic [7:0]    row;
+  logic          prestart;
+  logic          single_tile;
+  logic          running;
+  logic          aborted;
+  logic [127:0]  header;
+  logic          header_first;
+  logic          header_last;
+
+  logic [2:0]    end_sync;
+  logic [2:0]    underrun_sync;
+  logic [1:0]    sending_sync;
+  logic [3:0]    quiet;
+  logic          end_event;
+  logic          underrun_event;
+
+  // header of the next packet, taken from the word at the drain head
+  always_comb begin
+    logic [7:0] header_row;
+    header_row   = drain_sot ? 8'd0 : row;
+    header_first = drain_tile == 16'd0 && header_row == 8'd0;
+    header_last  = drain_last && header_row == 8'd240;
+    header       = {32'h0, 32'h0, header_row, drain_tile, drain_stripe, 2'b00,
+                    header_last, header_first, OUT_DATA, LINK_SYNC};
+  end
+
+  // fifo write
+  always_comb begin
+    fifo_valid  = 1'b0;
+    fifo_data   = drain_data;
+    drain_ready = 1'b0;
+    case (state)
+      F_HEADER: begin
+        fifo_valid = drain_valid;
+        fifo_data  = header;
+      end
+      F_PAYLOAD: begin
+        fifo_valid  = drain_valid;
+        drain_ready = fifo_ready;
+      end
+      default: drain_ready = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= F_HEADER;
+      payload_count <= '0;
+      row           <= '0;
+      fifo_flush    <= 1'b0;
+      flushed       <= 1'b0;
+    end else begin
+      case (state)
+        F_HEADER: begin
+          if (drain_valid && fifo_ready) begin
+            state         <= F_PAYLOAD;
+            payload_count <= '0;
+            row           <= (drain_sot ? 8'd0 : row) + 8'd16;
+          end
+        end
+        F_PAYLOAD: begin
+          if (drain_valid && fifo_ready) begin
+            payload_count <= payload_count + 7'd1;
+            if (payload_count == 7'd127)
+              state <= F_HEADER;
+          end
+        end
+        F_FLUSH: begin
+          if (fifo_in_reset) begin
+            fifo_flush <= 1'b0;
+            state      <= F_SETTLE;
+          end
+        end
+        F_SETTLE: begin
+          if (!fifo_in_reset)
+            state <= F_DONE;
+        end
+        F_DONE: begin
+          flushed <= flush_req;
+          if (!flush_req)
+            state <= F_HEADER;
+        end
+        default: state <= F_HEADER;
+      endcase
+
+      if (flush_req && (state == F_HEADER || state == F_PAYLOAD)) begin
+        state      <= F_FLUSH;
+        fifo_flush <= 1'b1;
+        row        <= '0;
+      end
+    end
+  end
+
+  // transmit side events
+  // A transmit reset clears the toggles, so events are ignored while that domain is held and
+  // for a few cycles after.
+  always_ff @(posedge clk) begin
+    end_sync      <= {end_sync[1:0], end_toggle};
+    underrun_sync <= {underrun_sync[1:0], underrun_toggle};
+    sending_sync  <= {sending_sync[0], tx_sending};
+    if (rst || tx_in_reset)
+      quiet <= '1;
+    else if (quiet != '0)
+      quiet <= quiet - 4'd1;
+  end
+
+  assign end_event      = end_sync[2] != end_sync[1] && quiet == '0;
+  assign underrun_event = underrun_sync[2] != underrun_sync[1] && quiet == '0;
+
+  // stripe start rule
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prestart     <= 1'b0;
+      single_tile  <= 1'b0;
+      running      <= 1'b0;
+      aborted      <= 1'b0;
+      start_toggle <= 1'b0;
+      stripe_begin <= 1'b0;
+      stripe_end   <= 1'b0;
+      underrun     <= 1'b0;
+    end else begin
+      stripe_begin <= 1'b0;
+      stripe_end   <= 1'b0;
+      underrun     <= underrun_event && running;
+
+      if (state == F_HEADER && drain_valid && fifo_ready && header_first) begin
+        prestart    <= 1'b1;
+        single_tile <= drain_last;
+      end
+
+      if (prestart && !running && fifo_full && (ready_frames >= 2'd2 || single_tile)) begin
+        prestart     <= 1'b0;
+        running      <= 1'b1;
+        aborted      <= 1'b0;
+        start_toggle <= !start_toggle;
+        stripe_begin <= 1'b1;
+      end
+
+      if (underrun_event && running)
+        aborted <= 1'b1;
+
+      if (end_event && running) begin
+        running    <= 1'b0;
+        stripe_end <= !aborted && !underrun_event;
+      end
+
+      if (flush_req && state != F_DONE) begin
+        prestart <= 1'b0;
+        running  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      beam_blank <= 1'b1;
+    else
+      beam_blank <= !sending_sync[1];
+  end
+
+endmodule

@@ -1,0 +1,188 @@
+module rip_stripe_ctrl #(
+  parameter int UNITS = 7
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             stripe_start,
+  input  logic [15:0]      stripe_number,
+  input  logic             stripe_begin,
+  input  logic             stripe_end,
+
+  input  logic             underrun,
+  input  logic             stream_error,
+  input  logic [3:0]       stream_error_cause,
+  input  logic             tx_reset,
+  input  logic             sdram_reset,
+
+  output logic             flush_req,
+  input  logic [UNITS-1:0] flushed,
+
+  input  logic             resume,
+  input  logic             restart_seen,
+  output logic             discard_until_restart,
+  output logic             wait_resume,
+
+  output logic             stripe_open,
+  output logic [15:0]      last_stripe,
+  output logic [1:0]       outcome,
+  output logic [3:0]       abort_cause,
+  output logic [31:0]      start_latency
+);
+
+  localparam logic [3:0] CAUSE_UNDERRUN    = 4'd13;
+  localparam logic [3:0] CAUSE_TX_RESET    = 4'd14;
+  localparam logic [3:0] CAUSE_SDRAM_RESET = 4'd15;
+
+  localparam logic [1:0] OUTCOME_COMPLETE = 2'd1;
+  localparam logic [1:0] OUTCOME_ABORTED  = 2'd2;
+
+  typedef enum logic [1:0] {
+    C_RUN     = 2'd0,
+    C_FLUSH   = 2'd1,
+    C_RELEASE = 2'd2,
+    C_RESUME  = 2'd3
+  } ctrl_state_t;
+
+  ctrl_state_t  state;
+  logic         tx_reset_q, sdram_reset_q;
+  logic         cause_valid;
+  logic [3:0]   cause;
+  logic         resume_seen;
+  logic         restart_pending;
+  logic [31:0]  now;
+
+  // open stripes, oldest first
+  logic [15:0]  open_number [16];
+  logic [31:0]  open_time [16];
+  logic [3:0]   open_head, open_tail;
+  logic [4:0]   kept;
+  logic [16:0]  open_count;
+  logic         push, pop, keep, drop;
+
+  // abort causes, reset causes by their rising edge
+  always_ff @(posedge clk) begin
+    tx_reset_q    <= tx_reset;
+    sdram_reset_q <= sdram_reset;
+  end
+
+  always_comb begin
+    cause_valid = 1'b1;
+    if (tx_reset && !tx_reset_q)
+      cause = CAUSE_TX_RESET;
+    else if (sdram_reset && !sdram_reset_q)
+      cause = CAUSE_SDRAM_RESET;
+    else if (stream_error)
+      cause = stream_error_cause;
+    else if (underrun)
+      cause = CAUSE_UNDERRUN;
+    else begin
+      cause       = 4'd0;
+      cause_valid = 1'b0;
+    end
+  end
+
+  // only the sixteen oldest open stripes keep their numbers
+  assign push = stripe_start && state == C_RUN && open_count != 17'h1_FFFF;
+  assign pop  = stripe_end && open_count != '0;
+  assign keep = push && kept != 5'd16;
+  assign drop = pop && kept != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      now <= '0;
+    else
+      now <= now + 32'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep) begin
+      open_number[open_tail] <= stripe_number;
+      open_time[open_tail]   <= now;
+    end
+  end
+
+  // abort, flush and resume
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state                 <= C_RUN;
+      flush_req             <= 1'b0;
+      discard_until_restart <= 1'b0;
+      resume_seen           <= 1'b0;
+      restart_pending       <= 1'b0;
+      open_head             <= '0;
+      open_tail             <= '0;
+      open_count            <= '0;
+      kept                  <= '0;
+      last_stripe           <= '0;
+      outcome               <= '0;
+      abort_cause           <= '0;
+      start_latency         <= '0;
+    end else begin
+      open_count <= open_count + 17'(push) - 17'(pop);
+      kept       <= kept + 5'(keep) - 5'(drop);
+      if (keep)
+        open_tail <= open_tail + 4'd1;
+      if (drop)
+        open_head <= open_head + 4'd1;
+
+      if (pop) begin
+        last_stripe <= open_number[open_head];
+        outcome     <= OUTCOME_COMPLETE;
+      end
+
+      if (stripe_begin && open_count != '0)
+        start_latency <= now - open_time[open_head];
+
+      if (resume)
+        resume_seen <= 1'b1;
+
+      // a restart counts only after the resume write, and may arrive before the flush ends
+      if (restart_seen && (state == C_RUN || resume_seen || resume))
+        restart_pending <= 1'b1;
+      if (state == C_RUN && (restart_pending || restart_seen)) begin
+        discard_until_restart <= 1'b0;
+        restart_pending       <= 1'b0;
+      end
+
+      case (state)
+        C_RUN: begin
+          if (cause_valid && open_count != '0) begin
+            state                 <= C_FLUSH;
+            flush_req             <= 1'b1;
+            discard_until_restart <= 1'b1;
+            resume_seen           <= 1'b0;
+            restart_pending       <= 1'b0;
+            last_stripe           <= open_number[open_head];
+            outcome               <= OUTCOME_ABORTED;
+            abort_cause           <= cause;
+            open_head             <= '0;
+            open_tail             <= '0;
+            open_count            <= '0;
+            kept                  <= '0;
+          end
+        end
+        C_FLUSH: begin
+          if (&flushed) begin
+            flush_req <= 1'b0;
+            state     <= C_RELEASE;
+          end
+        end
+        C_RELEASE: begin
+          if (flushed == '0)
+            state <= C_RESUME;
+        end
+        C_RESUME: begin
+          if (resume || resume_seen) begin
+            resume_seen <= 1'b0;
+            state       <= C_RUN;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign wait_resume = state != C_RUN;
+  assign stripe_open = open_count != '0;
+
+endmodule
