@@ -1,0 +1,385 @@
+module rip_regs (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        host_irq,
+
+  output logic        rx_reset_request,
+  output logic        sdram_reset_request,
+  output logic        tx_reset_request,
+  output logic        rx_pll_reset,
+  output logic        resume,
+  output logic        counters_clear,
+
+  output logic        seq_write,
+  output logic [31:0] seq_write_value,
+  input  logic [31:0] expected_seq,
+  input  logic        seq_wait,
+  output logic        realign,
+  output logic        retrain,
+  output logic        pause_force,
+
+  input  logic        pause,
+  input  logic        rx_aligned,
+  input  logic        rx_train_fail,
+  input  logic        rx_heartbeat,
+  input  logic        rx_pll_lock,
+  input  logic        packet_ok,
+  input  logic        crc_error,
+  input  logic        framing_error,
+  input  logic        overflow,
+  input  logic        align_lost,
+  input  logic        accepted,
+  input  logic        gap,
+  input  logic        duplicate,
+  input  logic [15:0] packet_seq,
+
+  input  logic        rx_in_reset,
+  input  logic        sdram_in_reset,
+  input  logic        tx_in_reset,
+  input  logic        sdram_ready,
+  input  logic        library_valid,
+  input  logic        discarding,
+
+  input  logic [47:0] cache_reads,
+  input  logic [47:0] cache_hits,
+  input  logic [47:0] cache_bytes,
+  input  logic [47:0] cache_hit_bytes,
+  input  logic [47:0] lines_fetched,
+  input  logic [31:0] sdram_refresh,
+
+  input  logic [15:0] stripe_number,
+  input  logic [1:0]  stripe_outcome,
+  input  logic [3:0]  abort_cause,
+  input  logic [3:0]  stream_error,
+  input  logic        resume_wait,
+  input  logic [15:0] stripe_tile,
+  input  logic        stripe_done,
+  input  logic        stripe_abort
+);
+
+  import rip_regmap_pkg::*;
+
+  logic        reg_write, reg_read;
+  logic [15:0] reg_address;
+  logic [31:0] reg_write_data;
+  logic [31:0] reg_read_data;
+
+  rip_spi_slave spi (
+    .clk            (clk),
+    .rst            (rst),
+    .spi_sck        (spi_sck),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso),
+    .reg_write      (reg_write),
+    .reg_read       (reg_read),
+    .reg_address    (reg_address),
+    .reg_write_data (reg_write_data),
+    .reg_read_data  (reg_read_data)
+  );
+
+  logic [15:0] address;
+  assign address = reg_address;
+
+  function automatic logic written_at(input logic [15:0] target);
+    return reg_write && address == target;
+  endfunction
+
+  // control and timers
+  logic [4:0]  control;
+  logic [31:0] int_status, int_enable;
+  logic [23:0] t_good_wait, t_realign, t_retrain, t_rx_reset, t_pll_reset, t_replay, t_clock_lost;
+  logic        link_retry, log_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control      <= '0;
+      int_enable   <= '0;
+      t_good_wait  <= T_GOOD_WAIT_DEFAULT;
+      t_realign    <= T_REALIGN_DEFAULT;
+      t_retrain    <= T_RETRAIN_DEFAULT;
+      t_rx_reset   <= T_RX_RESET_DEFAULT;
+      t_pll_reset  <= T_PLL_RESET_DEFAULT;
+      t_replay     <= T_REPLAY_DEFAULT;
+      t_clock_lost <= T_CLOCK_LOST_DEFAULT;
+    end else if (reg_write) begin
+      case (address)
+        REG_CONTROL:      control      <= reg_write_data[4:0];
+        REG_INT_ENABLE:   int_enable   <= reg_write_data & ((32'd1 << INT_BITS) - 1);
+        REG_T_GOOD_WAIT:  t_good_wait  <= reg_write_data[23:0];
+        REG_T_REALIGN:    t_realign    <= reg_write_data[23:0];
+        REG_T_RETRAIN:    t_retrain    <= reg_write_data[23:0];
+        REG_T_RX_RESET:   t_rx_reset   <= reg_write_data[23:0];
+        REG_T_PLL_RESET:  t_pll_reset  <= reg_write_data[23:0];
+        REG_T_REPLAY:     t_replay     <= reg_write_data[23:0];
+        REG_T_CLOCK_LOST: t_clock_lost <= reg_write_data[23:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resume          <= !rst && written_at(REG_CONTROL) && reg_write_data[CTRL_RESUME];
+    link_retry      <= !rst && written_at(REG_CONTROL) && reg_write_data[CTRL_LINK_RETRY];
+    counters_clear  <= !rst && written_at(REG_CONTROL) && reg_write_data[CTRL_COUNTER_CLEAR];
+    log_pop         <= !rst && written_at(REG_LOG_POP) && reg_write_data[0];
+    seq_write       <= !rst && written_at(REG_EXPECTED_SEQ);
+    seq_write_value <= reg_write_data;
+  end
+
+  // supervisor
+  logic                 sup_realign, sup_retrain, sup_rx_reset, sup_pll_reset;
+  logic                 clock_alive, replay_wait, link_down;
+  logic                 fault_raised, replay_request, down_raised, up_raised;
+  sup_state_t           sup_state;
+  logic [1:0]           sup_event_valid;
+  logic [1:0][7:0]      sup_event_code;
+  logic [1:0][15:0]     sup_event_argument;
+
+  rip_supervisor supervisor (
+    .clk            (clk),
+    .rst            (rst),
+    .packet_ok      (packet_ok),
+    .crc_error      (crc_error),
+    .framing_error  (framing_error),
+    .overflow       (overflow),
+    .align_lost     (align_lost),
+    .accepted       (accepted),
+    .gap            (gap),
+    .packet_seq     (packet_seq),
+    .expected_seq   (expected_seq[15:0]),
+    .rx_aligned     (rx_aligned),
+    .rx_heartbeat   (rx_heartbeat),
+    .rx_pll_lock    (rx_pll_lock),
+    .rx_in_reset    (rx_in_reset),
+    .pause          (pause),
+    .t_good_wait    (t_good_wait),
+    .t_realign      (t_realign),
+    .t_retrain      (t_retrain),
+    .t_rx_reset     (t_rx_reset),
+    .t_pll_reset    (t_pll_reset),
+    .t_replay       (t_replay),
+    .t_clock_lost   (t_clock_lost),
+    .manual         (control[CTRL_SUP_MANUAL]),
+    .retry          (link_retry),
+    .realign        (sup_realign),
+    .retrain        (sup_retrain),
+    .rx_reset       (sup_rx_reset),
+    .pll_reset      (sup_pll_reset),
+    .clock_alive    (clock_alive),
+    .state          (sup_state),
+    .replay_wait    (replay_wait),
+    .link_down      (link_down),
+    .fault_raised   (fault_raised),
+    .replay_request (replay_request),
+    .down_raised    (down_raised),
+    .up_raised      (up_raised),
+    .event_valid    (sup_event_valid),
+    .event_code     (sup_event_code),
+    .event_argument (sup_event_argument)
+  );
+
+  assign realign     = sup_realign;
+  assign retrain     = sup_retrain;
+  assign pause_force = !clock_alive;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_reset_request    <= 1'b1;
+      sdram_reset_request <= 1'b1;
+      tx_reset_request    <= 1'b1;
+      rx_pll_reset        <= 1'b0;
+    end else begin
+      rx_reset_request    <= control[CTRL_RX_RESET] || sup_rx_reset;
+      sdram_reset_request <= control[CTRL_SDRAM_RESET];
+      tx_reset_request    <= control[CTRL_TX_RESET];
+      rx_pll_reset        <= control[CTRL_RX_PLL_RESET] || sup_pll_reset;
+    end
+  end
+
+  // event log, sources in priority order
+  logic [3:0]       log_valid;
+  logic [3:0][7:0]  log_code;
+  logic [3:0][15:0] log_argument;
+  logic [47:0]      now;
+  logic             head_valid;
+  logic [71:0]      head;
+  logic [9:0]       log_entries;
+  logic [31:0]      lost_events;
+  logic             log_written, log_dropped;
+
+  always_comb begin
+    log_valid[1:0]    = sup_event_valid;
+    log_code[1:0]     = sup_event_code;
+    log_argument[1:0] = sup_event_argument;
+
+    log_valid[2]    = stripe_abort || stripe_done;
+    log_code[2]     = stripe_abort ? EV_STRIPE_ABORT : EV_STRIPE_DONE;
+    log_argument[2] = stripe_abort ? {abort_cause, stream_error, stripe_tile[7:0]} : stripe_number;
+
+    log_valid[3]    = seq_write || resume || link_retry;
+    log_code[3]     = seq_write ? EV_HOST_SEQ_WRITE : resume ? EV_HOST_RESUME : EV_HOST_RETRY;
+    log_argument[3] = seq_write ? seq_write_value[15:0] : '0;
+  end
+
+  rip_event_log event_log (
+    .clk            (clk),
+    .rst            (rst),
+    .event_valid    (log_valid),
+    .event_code     (log_code),
+    .event_argument (log_argument),
+    .now            (now),
+    .head_valid     (head_valid),
+    .head           (head),
+    .pop            (log_pop),
+    .entries        (log_entries),
+    .lost_clear     (counters_clear),
+    .lost_events    (lost_events),
+    .written        (log_written),
+    .dropped        (log_dropped)
+  );
+
+  // link counters
+  logic [6:0][31:0] link_count;
+  logic [6:0]       link_pulse;
+
+  assign link_pulse = {align_lost, framing_error, overflow, duplicate, gap, crc_error, accepted};
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 7; i++)
+      if (rst || counters_clear)
+        link_count[i] <= '0;
+      else if (link_pulse[i])
+        link_count[i] <= link_count[i] + 1'b1;
+
+  // interrupts
+  logic [INT_BITS-1:0] int_set;
+
+  always_comb begin
+    int_set                   = '0;
+    int_set[INT_LINK_FAULT]   = fault_raised;
+    int_set[INT_REPLAY_REQ]   = replay_request;
+    int_set[INT_LINK_DOWN]    = down_raised;
+    int_set[INT_LINK_UP]      = up_raised;
+    int_set[INT_STRIPE_DONE]  = stripe_done;
+    int_set[INT_STRIPE_ABORT] = stripe_abort;
+    int_set[INT_LOG_EVENT]    = log_written;
+    int_set[INT_LOG_OVERFLOW] = log_dropped;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      int_status <= INT_STATUS_RESET;
+    end else begin
+      if (written_at(REG_INT_STATUS))
+        int_status <= (int_status & ~reg_write_data) | 32'(int_set);
+      else
+        int_status <= int_status | 32'(int_set);
+    end
+    host_irq <= !rst && |(int_status & int_enable);
+  end
+
+  // wide counters, reading LO latches HI
+  // The low word is captured in the same cycle, so a carry between the two
+  // reads cannot tear the value.
+  logic [31:0] low_snapshot;
+  logic [15:0] reads_high, hits_high, bytes_high, hit_bytes_high, lines_high, time_high;
+
+  always_ff @(posedge clk) begin
+    if (reg_read) begin
+      case (address)
+        REG_CACHE_READS_LO:     {reads_high, low_snapshot}     <= cache_reads;
+        REG_CACHE_HITS_LO:      {hits_high, low_snapshot}      <= cache_hits;
+        REG_CACHE_BYTES_LO:     {bytes_high, low_snapshot}     <= cache_bytes;
+        REG_CACHE_HIT_BYTES_LO: {hit_bytes_high, low_snapshot} <= cache_hit_bytes;
+        REG_LINES_FETCHED_LO:   {lines_high, low_snapshot}     <= lines_fetched;
+        REG_TIME_LO:            {time_high, low_snapshot}      <= now;
+        default: ;
+      endcase
+    end
+  end
+
+  // the log memory output has no register of its own, so the head is copied
+  // before it meets the read multiplexer
+  logic [71:0] log_head;
+
+  always_ff @(posedge clk)
+    log_head <= head_valid ? head : '0;
+
+  // read data
+  logic [31:0] status;
+
+  always_comb begin
+    status = '0;
+    status[STAT_RX_IN_RESET]    = rx_in_reset;
+    status[STAT_SDRAM_IN_RESET] = sdram_in_reset;
+    status[STAT_TX_IN_RESET]    = tx_in_reset;
+    status[STAT_SEQ_WAIT]       = seq_wait;
+    status[STAT_PAUSE]          = pause;
+    status[STAT_WORD_ALIGNED]   = rx_aligned;
+    status[STAT_RX_CLOCK_ALIVE] = clock_alive;
+    status[STAT_RX_PLL_LOCK]    = rx_pll_lock;
+    status[STAT_REPLAY_WAIT]    = replay_wait;
+    status[STAT_LINK_DOWN]      = link_down;
+    status[STAT_SDRAM_READY]    = sdram_ready;
+    status[STAT_LIBRARY_VALID]  = library_valid;
+    status[STAT_SUP_STEP_LSB +: 4] = sup_state;
+    status[STAT_DISCARDING]     = discarding;
+    status[STAT_TRAIN_FAIL]     = rx_train_fail;
+  end
+
+  always_ff @(posedge clk) begin
+    case (address)
+      REG_ID:                 reg_read_data <= ID_VALUE;
+      REG_CONTROL:            reg_read_data <= {27'd0, control};
+      REG_STATUS:             reg_read_data <= status;
+      REG_INT_STATUS:         reg_read_data <= int_status;
+      REG_INT_ENABLE:         reg_read_data <= int_enable;
+      REG_EXPECTED_SEQ:       reg_read_data <= expected_seq;
+      REG_LAST_GOOD_SEQ:      reg_read_data <= expected_seq - 1'b1;
+      REG_PKT_GOOD:           reg_read_data <= link_count[0];
+      REG_PKT_CRC:            reg_read_data <= link_count[1];
+      REG_PKT_GAP:            reg_read_data <= link_count[2];
+      REG_PKT_DUPLICATE:      reg_read_data <= link_count[3];
+      REG_PKT_OVERFLOW:       reg_read_data <= link_count[4];
+      REG_PKT_FRAMING:        reg_read_data <= link_count[5];
+      REG_ALIGN_LOSS:         reg_read_data <= link_count[6];
+      REG_CACHE_READS_LO:     reg_read_data <= low_snapshot;
+      REG_CACHE_READS_HI:     reg_read_data <= {16'd0, reads_high};
+      REG_CACHE_HITS_LO:      reg_read_data <= low_snapshot;
+      REG_CACHE_HITS_HI:      reg_read_data <= {16'd0, hits_high};
+      REG_CACHE_BYTES_LO:     reg_read_data <= low_snapshot;
+      REG_CACHE_BYTES_HI:     reg_read_data <= {16'd0, bytes_high};
+      REG_CACHE_HIT_BYTES_LO: reg_read_data <= low_snapshot;
+      REG_CACHE_HIT_BYTES_HI: reg_read_data <= {16'd0, hit_bytes_high};
+      REG_LINES_FETCHED_LO:   reg_read_data <= low_snapshot;
+      REG_LINES_FETCHED_HI:   reg_read_data <= {16'd0, lines_high};
+      REG_SDRAM_REFRESH:      reg_read_data <= sdram_refresh;
+      REG_STRIPE_STATUS:      reg_read_data <= {3'd0, resume_wait, stream_error, abort_cause,
+                                                2'd0, stripe_outcome, stripe_number};
+      REG_STRIPE_TILE:        reg_read_data <= {16'd0, stripe_tile};
+      REG_T_GOOD_WAIT:        reg_read_data <= {8'd0, t_good_wait};
+      REG_T_REALIGN:          reg_read_data <= {8'd0, t_realign};
+      REG_T_RETRAIN:          reg_read_data <= {8'd0, t_retrain};
+      REG_T_RX_RESET:         reg_read_data <= {8'd0, t_rx_reset};
+      REG_T_PLL_RESET:        reg_read_data <= {8'd0, t_pll_reset};
+      REG_T_REPLAY:           reg_read_data <= {8'd0, t_replay};
+      REG_T_CLOCK_LOST:       reg_read_data <= {8'd0, t_clock_lost};
+      REG_LOG_STATUS:         reg_read_data <= {14'd0, log_entries == 10'd512, !head_valid,
+                                                6'd0, log_entries};
+      REG_LOG_DATA0:          reg_read_data <= log_head[55:24];
+      REG_LOG_DATA1:          reg_read_data <= {8'd0, log_head[23:16], log_head[71:56]};
+      REG_LOG_DATA2:          reg_read_data <= {16'd0, log_head[15:0]};
+      REG_LOST_EVENTS:        reg_read_data <= lost_events;
+      REG_TIME_LO:            reg_read_data <= low_snapshot;
+      REG_TIME_HI:            reg_read_data <= {16'd0, time_high};
+      default:                reg_read_data <= '0;
+    endcase
+  end
+
+endmodule

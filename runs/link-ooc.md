@@ -1,0 +1,57 @@
+# Input link and control out-of-context timing
+
+The receive side of the input link, the dispatcher and the register unit were each synthesized alone and placed and routed out of context. `rip_rx_link` holds word alignment, deframing, the CRC check, the packet buffer and the core-side sequence check, so it has both clocks. It was run at 107 MHz, a third above the 80 MHz receive clock, and its core-side half was held to the same 107 MHz. `rip_dispatch` and `rip_regs` (with the SPI slave, the link supervisor and the event log) were run at 100 MHz, a third above the 75 MHz core clock. All three meet their targets on the default seed.
+
+```
+yosys: read_verilog -lib +/ecp5/cells_bb.v
+       read_slang rtl/rip_pkg.sv rtl/rip_crc_pkg.sv rtl/rip_rx_align.sv rtl/rip_rx_deframe.sv
+                  rtl/rip_rx_buffer.sv rtl/rip_rx_seq.sv rtl/rip_rx_link.sv --top rip_rx_link
+       synth_ecp5 -nowidelut -top rip_rx_link -json rx_link.json
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 --json rx_link.json
+```
+
+The dispatcher reads `rtl/rip_pkg.sv rtl/rip_dispatch.sv`. The register unit reads `rtl/rip_regmap_pkg.sv rtl/rip_spi_slave.sv rtl/rip_event_log.sv rtl/rip_supervisor.sv rtl/rip_regs.sv`. Both use `--freq 100`. The tools were Yosys 0.69 and nextpnr 0.11.1.
+
+## Results
+
+| Unit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | TRELLIS_COMB | Fmax (MHz) |
+|---|---|---|---|---|---|---|---|
+| rip_rx_link | 1,589 | 181 | 8 | 732 | 4 | 2,157 | 111.46 (rx_sclk), 119.15 (core_clk) |
+| rip_dispatch | 214 | 35 | 0 | 201 | 0 | 314 | 125.82 |
+| rip_regs | 2,106 | 246 | 0 | 1,542 | 2 | 2,684 | 112.26 |
+
+TRELLIS_COMB is the placed LUT count from nextpnr, carry cells and distributed RAM included. The input link and the dispatcher together come to 2,471 LUTs and 4 EBRs against the estimate of 2,500 LUTs and 4 RAMs. The register unit comes to 2,684 LUTs and 2 EBRs against 1,800 LUTs and 2 RAMs, so it is 884 LUTs over. Most of the excess is the 45-way register read multiplexer, the seven 32-bit link counters, the four 72-bit holding registers of the event log and the supervisor timers.
+
+Worst paths after the fixes:
+
+```
+rip_rx_link   Info: Max frequency for clock  'rx_sclk': 111.46 MHz (PASS at 107.00 MHz)
+              gearbox word -> start word check and room -> write pointer enable, 2.67 ns logic, 6.31 ns routing
+              Info: Max frequency for clock 'core_clk': 119.15 MHz (PASS at 107.00 MHz)
+              prefetch queue -> sequence distance -> duplicate flag, 3.27 ns logic, 5.12 ns routing
+              Info: Max delay posedge core_clk -> posedge rx_sclk : 1.29 ns
+              Info: Max delay posedge rx_sclk  -> posedge core_clk: 1.13 ns
+rip_dispatch  Info: Max frequency for clock 'clk': 125.82 MHz (PASS at 100.00 MHz)
+              record type -> library write drain check -> record valid, 2.33 ns logic, 5.62 ns routing
+rip_regs      Info: Max frequency for clock 'clk': 112.26 MHz (PASS at 100.00 MHz)
+              SPI address -> register read multiplexer -> read data, 2.06 ns logic, 6.84 ns routing
+```
+
+## Timing fixes
+
+The first receive run reached 79.81 MHz on rx_sclk. The synchronized read pointer was decoded from Gray code, subtracted from the write pointer and added to the packet length for the room check, all in the cycle that enabled the write pointer. The decoded pointer and the buffer fill are now registered. The fill is then one cycle stale, which only errs toward less room, because a START word never directly follows a payload write. The second run reached 95.59 MHz, limited by the lane-delay training, which compared `run_length + 1` with the best run and fed the result to every state enable. The compare is now `run_length >= best_length`, with the same meaning.
+
+The first dispatcher run reached 75.57 MHz. A record leaving for a walker released the input in the same cycle, so the walker ready signals, the record decode and the pick of the walker with most free space all fed `pkt_ready`. The record stage now takes a new record only when it is empty, which still moves one record per two input words, and the pick is registered one cycle behind the walkers' free counts.
+
+The first register-unit run reached 78.95 MHz. The supervisor selected the step timer limit from its state and compared it with a 24-bit count in one path. The timers now load their limit and count down to zero. A later change to the event log left the log memory output, which has no output register, in front of the read multiplexer (98.79 MHz). The head entry is now copied into a register first.
+
+| Unit | Clock | Before (MHz) | After (MHz) |
+|---|---|---|---|
+| rip_rx_link | rx_sclk | 79.81, then 95.59 | 111.46 |
+| rip_rx_link | core_clk | 110.18 | 119.15 |
+| rip_dispatch | clk | 75.57 | 125.82 |
+| rip_regs | clk | 78.95, then 98.79 | 112.26 |
+
+## Not covered
+
+Only the default seed was run. The path from the IDDR71B outputs to the first fabric register is not part of these runs, because the gearing primitives are in `rip_rx_phy`. The crossing nets are only reported by nextpnr as the maximum delays above. They are not checked against the destination period here, which is left to the full placed design. Hold was not examined separately. The register unit is over its LUT estimate, as stated above.
