@@ -1,0 +1,45 @@
+BUILD ?= ../build/murphi
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS := -O2 -mcx16
+
+.PHONY: all link cache planted clean
+.SECONDARY:
+
+all: link cache
+
+link: $(BUILD)/link_replay $(BUILD)/link_replay_nopause
+	./check.sh pass $(BUILD)/link_replay $(BUILD)/link_replay.log
+	./check.sh pass $(BUILD)/link_replay_nopause $(BUILD)/link_replay_nopause.log
+
+cache: $(BUILD)/cache_miss
+	./check.sh pass $(BUILD)/cache_miss $(BUILD)/cache_miss.log
+
+planted: $(BUILD)/link_replay.m $(BUILD)/cache_miss.m
+	./planted.sh $(BUILD)
+
+# variant in which the server sends one packet past its pause reaction
+$(BUILD)/link_replay_nopause.m: link_replay.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  PAUSE_VIOLATIONS: 0;/  PAUSE_VIOLATIONS: 1;/' \
+	    -e 's/^  FAULTS: 2;/  FAULTS: 1;/' $< > $@
+	grep -q '^  PAUSE_VIOLATIONS: 1;' $@
+	grep -q '^  FAULTS: 1;' $@
+
+$(BUILD)/%.m: %.m
+	mkdir -p $(BUILD)
+	cp $< $@
+
+# the link model ends in a state with nothing left to do, so its deadlock
+# check is the liveness property
+$(BUILD)/link_replay.c $(BUILD)/link_replay_nopause.c: $(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --deadlock-detection off --output $@ $<
+
+$(BUILD)/cache_miss.c: $(BUILD)/cache_miss.m
+	$(RUMUR) --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+clean:
+	rm -rf $(BUILD)

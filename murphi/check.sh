@@ -1,0 +1,33 @@
+#!/bin/sh
+expect=$1
+checker=$2
+log=$3
+
+timeout 300 "$checker" > "$log" 2>&1
+status=$?
+name=$(basename "$checker")
+
+# a planted bug must be caught, never just run out of time
+if [ $status -eq 124 ]; then
+  echo "$name: did not finish in 300 s"
+  exit 1
+fi
+
+states=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired in' "$log" | tail -1 | sed 's/^[[:space:]]*//')
+if [ -z "$states" ]; then
+  echo "$name: no state count in $log (exit $status)"
+  exit 1
+fi
+
+if grep -q 'No error found' "$log" && [ $status -eq 0 ]; then
+  result=pass
+else
+  result=fail
+  reason=$(grep -E -A2 'error trace for the error|violated' "$log" | grep -v -e '^--$' -e 'error trace for' -e '^[[:space:]]*$' | head -1 | sed 's/^[[:space:]]*//')
+fi
+
+if [ "$result" != "$expect" ]; then
+  echo "$name: $result, expected $expect, $states ${reason:+($reason)}"
+  exit 1
+fi
+echo "$name: $result as expected, $states ${reason:+($reason)}"
