@@ -5,11 +5,11 @@ RTL        := $(shell cat rtl/files.f)
 LPF        := constraints/rip_top.lpf
 STAGE      := scripts/stage.sh
 
-.PHONY: ci lint model-test pincheck sim synth pack mutants \
+.PHONY: ci lint model-test pincheck unit sim synth pack mutants \
         model pnr ooc formal fourstate coverage rate release clean
 
 # checks run by continuous integration
-ci: lint model-test pincheck sim synth pack mutants
+ci: lint model-test pincheck unit sim synth pack mutants
 	@echo "ci: all stages passed"
 
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
@@ -18,13 +18,21 @@ lint:
 	verilator --lint-only -Wall --top-module rip_top rtl/lint.vlt $(ECP5_CELLS) $(RTL)
 
 model-test:
-	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
+	python3 scripts/run_suite.py --suite model --log $(BUILD)/logs/model.log -- \
+	  $(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
 
 pincheck:
 	python3 scripts/pincheck.py --lpf $(LPF) --top rtl/rip_top.sv
 
+unit:
+	python3 scripts/run_suite.py --suite unit-render --log $(BUILD)/logs/unit-render.log -- \
+	  $(MAKE) -C tb/unit BUILD=$(abspath $(BUILD))/unit all
+	python3 scripts/run_suite.py --suite unit-link --log $(BUILD)/logs/unit-link.log -- \
+	  $(MAKE) -C tb/unit_link BUILD=$(abspath $(BUILD))/unit_link all
+
 sim:
-	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb sim
+	python3 scripts/run_suite.py --suite top --log $(BUILD)/logs/top.log -- \
+	  $(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb sim
 
 synth: $(BUILD)/synth/rip_top.json
 

@@ -11,7 +11,7 @@ for entry in $units; do
   freq=${entry##*:}
   out=$build/ooc/$unit
   mkdir -p "$out"
-  yosys -q -l "$out/yosys.log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang -F rtl/files.f --top $unit; hierarchy -top $unit; synth_ecp5 -top $unit -nowidelut -json $out/$unit.json; tee -o $out/utilization.txt stat"
+  yosys -q -l "$out/yosys.log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang -f rtl/files.f --top $unit; hierarchy -top $unit; synth_ecp5 -top $unit -nowidelut -json $out/$unit.json; tee -o $out/utilization.txt stat"
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
     --json "$out/$unit.json" --freq "$freq" --report "$out/report.json" \
     -l "$out/nextpnr.log" -q || status=1

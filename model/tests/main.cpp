@@ -39,7 +39,7 @@ void fail(const char *file, int line, const std::string &text) {
 // a crash still ends with the summary line, counting the test that crashed as failed
 static void crashed(int signal_number) {
   static char text[256];
-  int length = std::snprintf(text, sizeof text, "FAILED %s (signal %d)\n%u passed, %u failed\n", running,
+  int length = std::snprintf(text, sizeof text, "FAIL %s: signal %d\n%u passed, %u failed\n", running,
                              signal_number, passed_tests, failed_tests + 1);
   if (length > 0) (void)!write(STDOUT_FILENO, text, size_t(length));
   _exit(2);
@@ -56,8 +56,6 @@ int main() {
     harness::running = entry.name;
     harness::failures = 0;
     harness::printed = 0;
-    std::printf("%s\n", entry.name);
-
     try {
       entry.body();
     } catch (const std::exception &error) {
@@ -67,9 +65,10 @@ int main() {
     }
 
     if (harness::failures) {
-      std::printf("FAILED %s (%u checks)\n", entry.name, harness::failures);
+      std::printf("FAIL %s: %u checks\n", entry.name, harness::failures);
       ++failed;
     } else {
+      std::printf("PASS %s\n", entry.name);
       ++passed;
     }
   }
