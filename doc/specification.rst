@@ -909,12 +909,12 @@ number is the argument of the ladder events in the log.
    * - 1
      - CRC error
      - A packet's CRC word differs from its CRC
-     - Replay wait
+     - Logged
    * - 2
      - Framing error
      - A START fails the checks in `Input packets`_, or a word between
        packets is neither IDLE nor a START
-     - Replay wait
+     - Logged
    * - 3
      - Sequence gap
      - A good packet arrives with 0 < d < 2^31
@@ -922,11 +922,10 @@ number is the argument of the ladder events in the log.
    * - 4
      - Packet buffer overflow
      - A packet does not fit whole in the buffer
-     - Replay wait
+     - Logged
    * - 5
      - Lost word alignment
-     - The forwarded clock lane misses its pattern in four consecutive
-       7-bit slots, or 511 consecutive words carry no IDLE word
+     - 511 consecutive words carry no IDLE word
      - Recovery ladder
    * - 6
      - Lost receive clock
@@ -936,29 +935,52 @@ number is the argument of the ladder events in the log.
    * - 7
      - Receive reset
      - The receive domain was reset, and the packet in progress was lost
-     - Replay wait
+     - Logged
    * - 8
      - Link silent
      - No packet, good or bad, for T_REPLAY while the link is up and pause
        is deasserted
-     - Replay wait
+     - Logged
 
 When faults of several classes are detected in one cycle, the class recorded
 is the first of 6, 5, 4, 1, 2, 3, 7 and 8. A packet is at most 260 words
 including the idle word after it, so 511 words without an IDLE word cannot
-occur on an aligned link. Word alignment is
-regained after 16 consecutive IDLE words with a correct clock pattern.
+occur on an aligned link. Word alignment is regained after 16 consecutive
+IDLE words.
+
+The forwarded clock is not sampled, so lane training and word alignment use
+the idle words alone. Training runs after a receive reset and in the retrain
+step, and takes at most 13,949 rx_sclk cycles (174.4 us). That is 1,024 cycles
+for the server to see pause, a delay sweep of 128 taps at 85 cycles each,
+up to 1,024 cycles to move each lane to the middle of its eye and a word
+alignment budget of 1,024 cycles. The realign step runs the word alignment
+alone, within the same budget (12.8 us). If word alignment has not locked
+when its budget runs out, training starts again with the delay sweep. Pause
+stays asserted throughout, because word alignment is not held.
+
+Word alignment slips all lanes together until lane 0 reads 8'h17, then moves
+each other lane by its own rotation of 8'h17 in the fabric. The gearing
+primitives keep their word boundary (ALIGNWD is not used). A lane is
+therefore deskewed only within three bit periods (5.4 ns) of lane 0 after
+delay training, and a skew of a whole byte cannot be seen on idle words.
 
 Replay wait
 -----------
 
-After a fault of class 1, 2, 3, 4, 7 or 8 on a link that is otherwise up, the
-supervisor enters the replay wait, logs the fault and sets INT_REPLAY_REQ.
-The host reads LAST_GOOD_SEQ and has the server replay from the next number.
-Older numbers that arrive are discarded as duplicates. Good out-of-sequence
-packets and further faults of these classes during the wait are counted, not
-logged one by one, and do not climb the ladder. The wait ends when the
-expected packet is accepted, which is logged as replay done.
+A sequence gap on a link that is otherwise up starts the replay wait. The
+supervisor logs the gap and sets INT_REPLAY_REQ. The host reads
+LAST_GOOD_SEQ and has the server replay from the next number. Older numbers
+that arrive are discarded as duplicates. Further gaps during the wait are
+counted, not logged, and set no new request. The wait ends when the expected
+packet is accepted, which is logged as replay done.
+
+A fault of class 1, 2, 4, 7 or 8 is counted, logged and sets INT_LINK_FAULT,
+inside the wait or outside it, but it neither starts the replay wait nor
+climbs the ladder. Such a fault does not tell which sequence numbers were
+lost. A wait started by it could be ended by a packet committed before the
+fault, and the lost packet would then not be requested. The loss shows
+instead as a gap on the next good packet or KEEPALIVE, which starts the wait.
+This rule comes from the link message model (see `Protocol model results`_).
 
 If no packet is accepted for T_REPLAY during the wait, the supervisor logs a
 replay time-out, sets INT_REPLAY_REQ again and restarts the timer. This

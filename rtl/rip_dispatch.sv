@@ -66,6 +66,8 @@ module rip_dispatch
   logic        record_done;
   logic        lib_accept;
   logic        loading;
+  logic        stripe_open;
+  logic        lib_reject;
   logic        take_high;
   logic        data_error;
   logic [1:0]  lib_settle;
@@ -133,13 +135,11 @@ module rip_dispatch
           lib_first <= pkt_eop;
           if (pkt_sop || lib_first) begin
             lib_wr_addr <= pkt_data[22:0];
-          end else if (!discard) begin
-            if (loading) begin
-              lib_wr_valid <= 1'b1;
-              lib_wr_data  <= pkt_data;
-            end else if (pkt_eop) begin
-              data_error <= 1'b1;
-            end
+            lib_reject  <= !loading || stripe_open;
+            data_error  <= !discard && (!loading || stripe_open);
+          end else if (!discard && !lib_reject) begin
+            lib_wr_valid <= 1'b1;
+            lib_wr_data  <= pkt_data;
           end
         end
       end
@@ -149,13 +149,13 @@ module rip_dispatch
   // record stage
   lib_phase_t                lib_phase;
   logic                      lib_dirty;
-  logic                      stripe_open;
   logic [15:0]               last_tile;
   logic [4:0]                depth;
   logic [1:0]                walker;
   logic [1:0]                chosen, most_free;
   logic [3:0]                sent;
   logic                      broadcast, placement, library_record, to_walker;
+  logic                      lib_error;
   logic                      lib_clear;
   rec_type_t                 held_type;
 
@@ -166,6 +166,11 @@ module rip_dispatch
                           held_type == REC_LIB_BEGIN || held_type == REC_LIB_END;
   assign placement      = !library_record;
   assign lib_clear      = !lib_dirty || (lib_wr_empty && !lib_wr_valid && lib_settle == '0);
+
+  // a library record inside an open stripe, or DESC and LIB_END outside a
+  // load, is dropped as a stream error
+  assign lib_error      = held && !flush_req && library_record &&
+                          (stripe_open || (held_type != REC_LIB_BEGIN && !loading));
 
   // most free space, lowest index on a tie, one cycle behind the walkers
   always_comb begin
@@ -186,8 +191,8 @@ module rip_dispatch
   assign to_walker  = held && !flush_req &&
                       ((placement && lib_clear) ||
                        ((held_type == REC_LIB_BEGIN) && lib_phase == L_SEND) ||
-                       (held_type == REC_LIB_END && !stripe_open));
-  assign desc_valid = held && !flush_req && held_type == REC_DESC && !stripe_open;
+                       (held_type == REC_LIB_END && !lib_error));
+  assign desc_valid = held && !flush_req && held_type == REC_DESC && !lib_error;
 
   always_comb begin
     rec_valid = '0;
@@ -202,10 +207,10 @@ module rip_dispatch
   always_comb begin
     record_done = 1'b0;
     if (held && !flush_req) begin
-      if (held_type == REC_DESC)
-        record_done = stripe_open || &desc_ready;
-      else if (library_record && stripe_open)
+      if (lib_error)
         record_done = 1'b1;
+      else if (held_type == REC_DESC)
+        record_done = &desc_ready;
       else if (to_walker)
         record_done = broadcast ? &(sent | rec_ready) : |(rec_valid & rec_ready);
     end
@@ -263,9 +268,9 @@ module rip_dispatch
         loading       <= 1'b1;
         library_valid <= 1'b0;
       end
-      if (record_done && held_type == REC_LIB_END && !stripe_open) begin
+      if (record_done && held_type == REC_LIB_END && !lib_error) begin
         loading       <= 1'b0;
-        library_valid <= loading;
+        library_valid <= 1'b1;
       end
 
       if (lib_wr_valid && lib_wr_ready)
@@ -311,10 +316,9 @@ module rip_dispatch
       library_valid <= 1'b0;
   end
 
-  // library data outside a load and library records inside a stripe
+  // library data and records out of place share one cause
   always_ff @(posedge clk) begin
-    err_valid <= !rst && (data_error ||
-                          (!flush_req && held && library_record && stripe_open));
+    err_valid <= !rst && (data_error || lib_error);
     err_cause <= ERR_LIB_IN_STRIPE;
   end
 

@@ -52,16 +52,20 @@ module rip_event_log #(
   logic [9:0]  stored;
   logic        full;
   logic        write;
+  logic        write_overflow;
   logic [71:0] write_data;
   logic        fetch;
   logic        overflow_pending;
   logic [15:0] overflow_count;
+  logic [16:0] overflow_sum;
   logic [71:0] chosen;
-  logic [2:0]  busy_losses;
-  logic [2:0]  lost_now;
+  logic [SOURCES-1:0] freed;
+  logic [2:0]  drops_now, busy_now;
+  logic [2:0]  drop_losses, busy_losses;
+  logic [32:0] lost_sum;
 
-  assign full    = entries == 10'(DEPTH);
-  assign fetch   = stored != '0 && (!head_valid || pop);
+  assign full  = entries == 10'(DEPTH);
+  assign fetch = stored != '0 && (!head_valid || pop);
 
   always_comb begin
     chosen = '0;
@@ -70,26 +74,29 @@ module rip_event_log #(
         chosen = held[i];
   end
 
-  // the overflow entry takes the first free slot, ahead of any waiting event
+  // the overflow entry takes the first free slot, ahead of any held event
   always_comb begin
-    write      = 1'b0;
-    write_data = chosen;
-    if (!full) begin
-      if (overflow_pending) begin
-        write      = 1'b1;
-        write_data = {now, EV_LOG_OVERFLOW, overflow_count};
-      end else if (any_pending) begin
-        write = 1'b1;
-      end
+    write_overflow = !full && overflow_pending;
+    write          = !full && (overflow_pending || any_pending);
+    write_data     = write_overflow ? {now, EV_LOG_OVERFLOW, overflow_count} : chosen;
+  end
+
+  // A full log drops every held event at once, so each source is free again
+  // for its next event and the losses are counted in the cycle they happen.
+  always_comb begin
+    freed     = full ? pending : (write && !write_overflow ? serve : '0);
+    drops_now = '0;
+    busy_now  = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      if (full && pending[i])
+        drops_now = drops_now + 1'b1;
+      if (event_valid[i] && pending[i] && !freed[i])
+        busy_now = busy_now + 1'b1;
     end
   end
 
-  always_comb begin
-    busy_losses = '0;
-    for (int i = 0; i < SOURCES; i++)
-      if (event_valid[i] && pending[i] && !(serve[i] && (full || !overflow_pending)))
-        busy_losses = busy_losses + 1'b1;
-  end
+  assign overflow_sum = 17'(overflow_count) + 17'(drops_now);
+  assign lost_sum     = 33'(lost_events) + 33'(drop_losses) + 33'(busy_losses);
 
   always_ff @(posedge clk)
     if (write)
@@ -109,7 +116,8 @@ module rip_event_log #(
       read_pointer     <= '0;
       stored           <= '0;
       entries          <= '0;
-      lost_now         <= '0;
+      drop_losses      <= '0;
+      busy_losses      <= '0;
       head_valid       <= 1'b0;
       overflow_pending <= 1'b0;
       overflow_count   <= '0;
@@ -127,39 +135,40 @@ module rip_event_log #(
       else if (pop)
         head_valid <= 1'b0;
 
-      // a source is freed when its entry is written or, while full, dropped
       for (int i = 0; i < SOURCES; i++) begin
-        if (serve[i] && (full || !overflow_pending))
+        if (freed[i])
           pending[i] <= 1'b0;
-        if (event_valid[i] && (!pending[i] || (serve[i] && (full || !overflow_pending)))) begin
+        if (event_valid[i] && (!pending[i] || freed[i])) begin
           pending[i] <= 1'b1;
           held[i]    <= {now, event_code[i], event_argument[i]};
         end
       end
 
-      if (write) begin
-        written <= 1'b1;
-        if (overflow_pending) begin
-          overflow_pending <= 1'b0;
-          overflow_count   <= '0;
-        end
-      end
+      written <= write;
 
+      // overflow entry argument, events dropped while full, saturated
+      if (write_overflow) begin
+        overflow_pending <= 1'b0;
+        overflow_count   <= '0;
+      end
       if (full && any_pending) begin
         overflow_pending <= 1'b1;
         dropped          <= 1'b1;
         if (overflow_count != '1)
-          overflow_count <= overflow_count + 1'b1;
+          overflow_count <= overflow_sum[16] ? '1 : overflow_sum[15:0];
       end
 
       // counted a cycle late to keep the adder off the arbitration path
-      lost_now <= 3'(full && any_pending) + busy_losses;
+      drop_losses <= drops_now;
+      busy_losses <= busy_now;
       if (lost_clear)
         lost_events <= '0;
-      else if (lost_events < 32'hFFFF_FFF0)
-        lost_events <= lost_events + 32'(lost_now);
+      else if (lost_sum >= 33'h0_FFFF_FFF0)
+        lost_events <= 32'hFFFF_FFF0;
+      else
+        lost_events <= lost_sum[31:0];
 
-      if (busy_losses != '0)
+      if (busy_now != '0)
         dropped <= 1'b1;
     end
   end

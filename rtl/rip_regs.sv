@@ -250,9 +250,15 @@ module rip_regs (
 
   assign link_pulse = {align_lost, framing_error, overflow, duplicate, gap, crc_error, accepted};
 
+  // The clear takes effect in the cycle of the write, so the host write wins
+  // over a count in that same cycle.
+  logic clear_now;
+
+  assign clear_now = written_at(REG_CONTROL) && reg_write_data[CTRL_COUNTER_CLEAR];
+
   always_ff @(posedge clk)
     for (int i = 0; i < 7; i++)
-      if (rst || counters_clear)
+      if (rst || clear_now)
         link_count[i] <= '0;
       else if (link_pulse[i])
         link_count[i] <= link_count[i] + 1'b1;

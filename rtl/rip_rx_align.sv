@@ -2,7 +2,6 @@ module rip_rx_align (
   input  logic            clk,
   input  logic            rst,
 
-  input  logic [6:0]      rx_clk_bits,
   input  logic [3:0][6:0] rx_lane_bits,
 
   output logic            rx_align,
@@ -24,10 +23,10 @@ module rip_rx_align (
 
   import rip_pkg::*;
 
-  localparam logic [6:0] CLOCK_PATTERN = 7'b1100011;
   localparam logic [7:0] IDLE_BYTE     = 8'h17;
   localparam int         TAPS          = 128;
   localparam int         MIN_EYE       = 8;
+  localparam int         WORD_BUDGET   = 1023;
 
   typedef enum logic [3:0] {
     A_START,
@@ -37,8 +36,6 @@ module rip_rx_align (
     A_MOVE,
     A_EYE,
     A_CENTER,
-    A_CLOCK_WAIT,
-    A_CLOCK_CHECK,
     A_WORD,
     A_CONFIRM,
     A_LOCKED,
@@ -53,11 +50,6 @@ module rip_rx_align (
         result = {1'b1, 3'(k)};
     return result;
   endfunction
-
-  logic clock_ok;
-
-  always_ff @(posedge clk)
-    clock_ok <= rx_clk_bits == CLOCK_PATTERN;
 
   // 28 to 32 bit gearbox
   // position is the start of lane 0's next byte in the history, offset[l] the
@@ -117,7 +109,7 @@ module rip_rx_align (
   logic [2:0]        skip_words;
   logic [4:0]        idle_run;
   logic [8:0]        idle_absent;
-  logic [2:0]        clock_miss;
+  logic [9:0]        budget;
   logic              word_is_idle;
   logic [3:0]        rotation [4];
 
@@ -130,8 +122,11 @@ module rip_rx_align (
     end
   end
 
+  // ALIGNWD stays low. The slip it gives is shared by all lanes, while the
+  // fabric gearbox above slips each lane on its own.
+  assign rx_align = 1'b0;
+
   always_ff @(posedge clk) begin
-    rx_align   <= 1'b0;
     slip       <= 1'b0;
     align_lost <= 1'b0;
 
@@ -154,8 +149,10 @@ module rip_rx_align (
       locked          <= 1'b0;
       aligned         <= 1'b0;
     end else if (realign) begin
-      state           <= A_CLOCK_WAIT;
+      state           <= A_WORD;
       count           <= '0;
+      skip_words      <= 3'd2;
+      budget          <= 10'(WORD_BUDGET);
       for (int l = 0; l < 4; l++)
         offset[l] <= 3'd3;
       locked          <= 1'b0;
@@ -254,36 +251,23 @@ module rip_rx_align (
               if (back_steps[l] != '0)
                 back_steps[l] <= back_steps[l] - 1'b1;
           end else if (count[2:0] == 3'd7 && !stepping) begin
-            state <= A_CLOCK_WAIT;
-            count <= '0;
-          end
-        end
-
-        // clock lane word alignment
-        A_CLOCK_WAIT: begin
-          count <= count + 1'b1;
-          if (count == 10'd15) begin
-            state <= A_CLOCK_CHECK;
-            count <= '0;
-          end
-        end
-
-        A_CLOCK_CHECK: begin
-          count <= count + 1'b1;
-          if (!clock_ok) begin
-            rx_align <= 1'b1;
-            state    <= A_CLOCK_WAIT;
-            count    <= '0;
-          end else if (count == 10'd7) begin
             state      <= A_WORD;
             count      <= '0;
-            skip_words <= '0;
+            skip_words <= 3'd2;
+            budget     <= 10'(WORD_BUDGET);
           end
         end
 
         // byte phase of lane 0 by slipping, then the other lanes by offset
+        // Word alignment that has not locked within its budget starts the
+        // whole training again, so a bad eye cannot hold the link forever.
         A_WORD: begin
-          if (byte_valid) begin
+          budget <= budget - 1'b1;
+          if (budget == '0) begin
+            state         <= A_START;
+            count         <= '0;
+            rx_delay_move <= '0;
+          end else if (byte_valid) begin
             if (skip_words != '0) begin
               skip_words <= skip_words - 1'b1;
             end else if (rotation[0][3] && rotation[0][2:0] != 3'd0) begin
@@ -317,7 +301,12 @@ module rip_rx_align (
         end
 
         A_CONFIRM: begin
-          if (byte_valid) begin
+          budget <= budget - 1'b1;
+          if (budget == '0) begin
+            state         <= A_START;
+            count         <= '0;
+            rx_delay_move <= '0;
+          end else if (byte_valid) begin
             if (skip_words != '0) begin
               skip_words <= skip_words - 1'b1;
             end else if (!word_is_idle) begin
@@ -338,7 +327,7 @@ module rip_rx_align (
         // a packet is at most 260 words and is followed by an idle, so 511
         // words without one mean the byte phase has moved
         A_LOCKED: begin
-          if (clock_miss == 3'd4 || (&idle_absent)) begin
+          if (&idle_absent) begin
             state      <= A_LOST;
             aligned    <= 1'b0;
             align_lost <= 1'b1;
@@ -348,7 +337,7 @@ module rip_rx_align (
 
         A_LOST: begin
           if (byte_valid) begin
-            if (!word_is_idle || !clock_ok)
+            if (!word_is_idle)
               idle_run <= '0;
             else if (idle_run == 5'd15) begin
               state   <= A_LOCKED;
@@ -363,22 +352,14 @@ module rip_rx_align (
     end
   end
 
-  // loss monitors
+  // loss monitor
   always_ff @(posedge clk) begin
-    if (rst || state != A_LOCKED) begin
-      clock_miss  <= '0;
+    if (rst || state != A_LOCKED)
       idle_absent <= '0;
-    end else begin
-      if (clock_ok)
-        clock_miss <= '0;
-      else if (clock_miss != 3'd4)
-        clock_miss <= clock_miss + 1'b1;
-
-      if (word_is_idle)
-        idle_absent <= '0;
-      else if (byte_valid && !(&idle_absent))
-        idle_absent <= idle_absent + 1'b1;
-    end
+    else if (word_is_idle)
+      idle_absent <= '0;
+    else if (byte_valid && !(&idle_absent))
+      idle_absent <= idle_absent + 1'b1;
   end
 
 endmodule

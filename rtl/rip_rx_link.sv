@@ -1,7 +1,6 @@
 module rip_rx_link (
   input  logic            rx_sclk,
   input  logic            rx_rst,
-  input  logic [6:0]      rx_clk_bits,
   input  logic [3:0][6:0] rx_lane_bits,
   output logic            rx_align,
   output logic [3:0]      rx_delay_load_n,
@@ -91,7 +90,6 @@ module rip_rx_link (
   rip_rx_align align (
     .clk                (rx_sclk),
     .rst                (rx_rst),
-    .rx_clk_bits        (rx_clk_bits),
     .rx_lane_bits       (rx_lane_bits),
     .rx_align           (rx_align),
     .rx_delay_load_n    (rx_delay_load_n),

@@ -42,11 +42,18 @@ module rip_spi_slave (
   logic        armed;
 
   // a transaction already under way when reset ends is ignored
-  always_ff @(posedge clk)
-    if (rst)
+  // CS_N must be seen high in a sample taken at or after the last reset edge.
+  // The synchronizer output in the first cycle after reset still holds a
+  // sample from inside the reset, so arming waits one cycle more.
+  logic reset_last;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+    if (rst || reset_last)
       armed <= 1'b0;
     else if (!selected)
       armed <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     reg_write <= 1'b0;

@@ -112,10 +112,10 @@ module rip_supervisor
     fault = FAULT_NONE;
     if (clock_lost)          fault = FAULT_CLOCK;
     else if (align_lost)     fault = FAULT_ALIGN;
-    else if (gap)            fault = FAULT_GAP;
     else if (overflow)       fault = FAULT_OVERFLOW;
     else if (crc_error)      fault = FAULT_CRC;
     else if (framing_error)  fault = FAULT_FRAMING;
+    else if (gap)            fault = FAULT_GAP;
     else if (rx_reset_seen)  fault = FAULT_RX_RESET;
     else if (silent)         fault = FAULT_SILENT;
   end

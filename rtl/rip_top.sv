@@ -1,0 +1,385 @@
+module rip_top
+  import rip_pkg::*;
+(
+  input  logic        clk100,
+  input  logic        rst_n,
+
+  input  logic        rx_clk,
+  input  logic [3:0]  rx_data,
+  output logic        pause,
+
+  output logic [15:0] tx_data,
+  output logic [1:0]  tx_clk,
+  output logic        beam_blank,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [11:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq,
+
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        host_irq
+);
+
+  // clocks and resets
+  logic core_clk, core_rst;
+  logic sdram_clk_int, sdram_clk_shift, sdram_rst;
+  logic rx_eclk, rx_sclk, rx_rst;
+  logic tx_eclk, tx_sclk, tx_rst;
+  logic rx_rst_core, sdram_rst_core, tx_rst_core, rx_pll_locked;
+  logic rx_reset_request, sdram_reset_request, tx_reset_request, rx_pll_reset;
+
+  rip_clocks clocks (
+    .clk100, .rst_n, .rx_clk,
+    .rx_reset_req(rx_reset_request),
+    .sdram_reset_req(sdram_reset_request),
+    .tx_reset_req(tx_reset_request),
+    .rx_pll_reset,
+    .core_clk, .core_rst,
+    .sdram_clk(sdram_clk_int), .sdram_clk_shift, .sdram_rst,
+    .rx_eclk, .rx_sclk, .rx_rst,
+    .tx_eclk, .tx_sclk, .tx_rst,
+    .rx_rst_core, .sdram_rst_core, .tx_rst_core, .rx_pll_locked
+  );
+
+  // input link
+  logic            rx_align;
+  logic [3:0]      rx_delay_load_n, rx_delay_move, rx_delay_direction, rx_delay_limit;
+  logic [3:0][6:0] rx_lane_bits;
+
+  rip_rx_phy rx_phy (
+    .rx_eclk, .rx_sclk, .rx_rst, .rx_data,
+    .rx_align, .rx_delay_load_n, .rx_delay_move, .rx_delay_direction, .rx_delay_limit,
+    .rx_lane_bits
+  );
+
+  logic        realign, retrain, pause_force, pause_req;
+  logic        seq_write;
+  logic [31:0] seq_write_value, expected_seq;
+  logic        seq_wait;
+  logic        pkt_valid, pkt_ready, pkt_sop, pkt_eop, pkt_empty;
+  logic [31:0] pkt_data;
+  logic [3:0]  pkt_type;
+  logic        rx_aligned, rx_train_fail, rx_heartbeat;
+  logic        packet_ok, crc_error, framing_error, overflow, align_lost, accepted, gap, duplicate;
+  logic [15:0] packet_seq;
+
+  rip_rx_link rx_link (
+    .rx_sclk, .rx_rst, .rx_lane_bits,
+    .rx_align, .rx_delay_load_n, .rx_delay_move, .rx_delay_direction, .rx_delay_limit,
+    .core_clk, .core_rst, .rx_in_reset(rx_rst_core),
+    .realign, .retrain, .pause_force, .pause(pause_req),
+    .seq_write, .seq_write_value, .expected_seq, .seq_wait,
+    .pkt_valid, .pkt_ready, .pkt_data, .pkt_sop, .pkt_eop, .pkt_empty, .pkt_type,
+    .rx_aligned, .rx_train_fail, .rx_heartbeat,
+    .packet_ok, .crc_error, .framing_error, .overflow, .align_lost, .accepted, .gap, .duplicate,
+    .packet_seq
+  );
+
+  // dispatcher
+  logic [3:0]       rec_valid, rec_ready;
+  logic [63:0]      rec_data;
+  logic [3:0][5:0]  rec_free;
+  logic             desc_valid;
+  logic [3:0]       desc_ready;
+  logic [9:0]       desc_cell, desc_w_m1, desc_h_m1;
+  logic [15:0]      desc_base;
+  logic             lib_wr_valid, lib_wr_ready, lib_wr_empty;
+  logic [22:0]      lib_wr_addr;
+  logic [31:0]      lib_wr_data;
+  logic             render_idle, miss_empty;
+  logic             cache_inval_valid, cache_inval_ready;
+  logic             flush_req, discard_until_restart;
+  logic             dispatch_idle, restart_seen, library_valid;
+  logic             dispatch_err_valid;
+  stream_err_t      dispatch_err_cause;
+
+  rip_dispatch dispatch (
+    .clk(core_clk), .rst(core_rst),
+    .pkt_valid, .pkt_ready, .pkt_data, .pkt_sop, .pkt_eop, .pkt_empty, .pkt_type,
+    .rec_valid, .rec_ready, .rec_data, .rec_free,
+    .desc_valid, .desc_ready, .desc_cell, .desc_w_m1, .desc_h_m1, .desc_base,
+    .lib_wr_valid, .lib_wr_ready, .lib_wr_addr, .lib_wr_data, .lib_wr_empty,
+    .render_idle, .miss_empty,
+    .cache_inval_valid, .cache_inval_ready,
+    .lib_invalidate(sdram_rst_core),
+    .flush_req, .discard(discard_until_restart),
+    .flushed(dispatch_idle), .restart(restart_seen),
+    .library_valid,
+    .err_valid(dispatch_err_valid), .err_cause(dispatch_err_cause)
+  );
+
+  // walkers
+  logic [3:0]       walker_idle, walker_err_valid;
+  stream_err_t [3:0] walker_err_cause;
+  logic [3:0]       walker_cmd_valid, walker_cmd_ready;
+  stamp_cmd_t [3:0] walker_cmd;
+
+  for (genvar index = 0; index < WALKERS; index++) begin : walkers
+    rip_walker walker (
+      .clk(core_clk), .rst(core_rst), .flush_req, .idle(walker_idle[index]),
+      .rec_valid(rec_valid[index]), .rec_ready(rec_ready[index]), .rec_data,
+      .rec_free(rec_free[index]),
+      .desc_valid, .desc_ready(desc_ready[index]), .desc_cell, .desc_w_m1, .desc_h_m1,
+      .desc_base, .lib_invalidate(sdram_rst_core),
+      .err_valid(walker_err_valid[index]), .err_cause(walker_err_cause[index]),
+      .cmd_valid(walker_cmd_valid[index]), .cmd_ready(walker_cmd_ready[index]),
+      .cmd(walker_cmd[index])
+    );
+  end
+
+  // distributor and engines
+  logic             distributor_idle;
+  logic [3:0]       engine_cmd_valid, engine_cmd_ready;
+  stamp_cmd_t [3:0] engine_cmd;
+
+  rip_distributor distributor (
+    .clk(core_clk), .rst(core_rst), .flush_req, .idle(distributor_idle),
+    .walker_valid(walker_cmd_valid), .walker_ready(walker_cmd_ready), .walker_cmd,
+    .engine_valid(engine_cmd_valid), .engine_ready(engine_cmd_ready), .engine_cmd
+  );
+
+  logic [3:0]             engine_idle;
+  logic [3:0]             lreq_valid, lreq_ready, lrsp_valid;
+  logic [3:0][18:0]       lreq_line;
+  logic [3:0][127:0]      lrsp_data;
+  logic [3:0]             upd_valid, upd_ready, upd_mark, upd_last;
+  logic [3:0][7:0]        upd_row;
+  logic [3:0][2:0]        upd_col;
+  logic [3:0][127:0]      upd_data;
+  logic [3:0][15:0]       upd_stripe, upd_tile;
+
+  for (genvar index = 0; index < ENGINES; index++) begin : engines
+    rip_engine engine (
+      .clk(core_clk), .rst(core_rst), .flush_req, .idle(engine_idle[index]),
+      .cmd_valid(engine_cmd_valid[index]), .cmd_ready(engine_cmd_ready[index]),
+      .cmd(engine_cmd[index]),
+      .lreq_valid(lreq_valid[index]), .lreq_ready(lreq_ready[index]),
+      .lreq_line(lreq_line[index]),
+      .lrsp_valid(lrsp_valid[index]), .lrsp_data(lrsp_data[index]),
+      .upd_valid(upd_valid[index]), .upd_ready(upd_ready[index]), .upd_mark(upd_mark[index]),
+      .upd_row(upd_row[index]), .upd_col(upd_col[index]), .upd_data(upd_data[index]),
+      .upd_stripe(upd_stripe[index]), .upd_tile(upd_tile[index]), .upd_last(upd_last[index])
+    );
+  end
+
+  assign render_idle = &walker_idle && distributor_idle && &engine_idle;
+
+  // cache and sdram
+  logic             cache_flushed, cache_invalidating, mem_ready;
+  logic             line_req_valid, line_req_ready, line_rsp_valid, line_rsp_ready;
+  logic [18:0]      line_req_line;
+  logic [3:0]       line_req_tag, line_rsp_tag;
+  logic [63:0]      line_rsp_data;
+  logic [2:0]       line_rsp_index;
+  logic [47:0]      cache_reads, cache_hits, cache_bytes, cache_hit_bytes, lines_fetched;
+  logic             cache_inval_pending;
+
+  // an invalidation request is held until the cache reports it started
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      cache_inval_pending <= 1'b0;
+    else if (cache_inval_valid && cache_inval_ready)
+      cache_inval_pending <= 1'b0;
+    else if (cache_inval_valid)
+      cache_inval_pending <= 1'b1;
+  end
+
+  assign cache_inval_ready = cache_inval_pending && !cache_invalidating;
+
+  rip_cache cache (
+    .clk(core_clk), .rst(core_rst),
+    .lreq_valid, .lreq_ready, .lreq_line, .lreq_rows({4{4'hf}}),
+    .lrsp_valid, .lrsp_data,
+    .flush_req, .flushed(cache_flushed),
+    .invalidate(cache_inval_valid && !cache_inval_pending), .invalidating(cache_invalidating),
+    .miss_empty, .mem_ready,
+    .line_req_valid, .line_req_ready, .line_req_line, .line_req_tag,
+    .line_rsp_valid, .line_rsp_ready, .line_rsp_data, .line_rsp_tag, .line_rsp_index,
+    .count_reads(cache_reads), .count_hits(cache_hits), .count_bytes(cache_bytes),
+    .count_hit_bytes(cache_hit_bytes), .count_lines_fetched(lines_fetched)
+  );
+
+  logic [31:0] refresh_count;
+
+  rip_sdram_ctrl sdram (
+    .core_clk, .core_rst,
+    .line_req_valid, .line_req_ready, .line_req_line, .line_req_tag,
+    .line_rsp_valid, .line_rsp_ready, .line_rsp_data, .line_rsp_tag, .line_rsp_index,
+    .lib_wr_valid, .lib_wr_ready, .lib_wr_addr, .lib_wr_data, .lib_wr_empty,
+    .mem_ready, .refresh_count, .refresh_forced_count(),
+    .sdram_clk(sdram_clk_int), .sdram_clk_shift, .sdram_rst,
+    .sdram_clk_pin(sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n,
+    .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+
+  // merge
+  logic         drain_valid, drain_ready, drain_sot, drain_eot, drain_last;
+  logic [127:0] drain_data;
+  logic [15:0]  drain_stripe, drain_tile;
+  logic [1:0]   ready_frames;
+  logic         merge_flushed;
+
+  rip_merge merge (
+    .clk(core_clk), .rst(core_rst),
+    .upd_valid, .upd_ready, .upd_mark, .upd_row, .upd_col, .upd_data,
+    .upd_stripe, .upd_tile, .upd_last,
+    .drain_valid, .drain_ready, .drain_data, .drain_sot, .drain_eot,
+    .drain_stripe, .drain_tile, .drain_last, .ready_frames,
+    .flush_req, .flushed(merge_flushed)
+  );
+
+  // output framer, fifo and gearbox
+  logic         fifo_valid, fifo_ready, fifo_full, fifo_in_reset, fifo_flush;
+  logic [127:0] fifo_data;
+  logic         start_toggle, end_toggle, underrun_toggle, sending;
+  logic         framer_flushed, stripe_begin, stripe_end, underrun;
+  logic         out_rd_valid, out_rd_ready, out_rd_busy;
+  logic [127:0] out_rd_data;
+  logic [10:0]  out_rd_count;
+  logic [15:0][6:0] tx_lane_bits;
+  logic [1:0][6:0]  tx_clk_bits;
+
+  rip_framer framer (
+    .clk(core_clk), .rst(core_rst),
+    .drain_valid, .drain_ready, .drain_data, .drain_sot, .drain_eot,
+    .drain_stripe, .drain_tile, .drain_last, .ready_frames,
+    .fifo_valid, .fifo_ready, .fifo_data, .fifo_full, .fifo_in_reset, .fifo_flush,
+    .start_toggle, .end_toggle, .underrun_toggle,
+    .tx_sending(sending), .tx_in_reset(tx_rst_core),
+    .flush_req, .flushed(framer_flushed),
+    .stripe_begin, .stripe_end, .underrun, .beam_blank
+  );
+
+  rip_out_fifo out_fifo (
+    .wr_clk(core_clk), .wr_rst(core_rst || fifo_flush),
+    .wr_valid(fifo_valid), .wr_ready(fifo_ready), .wr_data(fifo_data), .wr_count(),
+    .wr_full(fifo_full), .wr_in_reset(fifo_in_reset),
+    .rd_clk(tx_sclk), .rd_rst(tx_rst), .rd_busy(out_rd_busy),
+    .rd_valid(out_rd_valid), .rd_ready(out_rd_ready), .rd_data(out_rd_data),
+    .rd_count(out_rd_count), .rd_in_reset()
+  );
+
+  rip_tx_gearbox tx_gearbox (
+    .clk(tx_sclk), .rst(tx_rst),
+    .fifo_valid(out_rd_valid), .fifo_ready(out_rd_ready), .fifo_data(out_rd_data),
+    .fifo_count(out_rd_count), .fifo_busy(out_rd_busy),
+    .start_toggle, .end_toggle, .underrun_toggle, .sending,
+    .tx_lane_bits, .tx_clk_bits
+  );
+
+  rip_tx_phy tx_phy (
+    .tx_eclk, .tx_sclk, .tx_rst, .tx_lane_bits, .tx_clk_bits, .tx_data, .tx_clk,
+    .core_clk, .core_rst, .rx_rst, .pause_req, .pause
+  );
+
+  // stripe control
+  logic        stripe_start;
+  logic [15:0] stripe_number, last_stripe;
+  logic        wait_resume, stripe_open;
+  logic [1:0]  stripe_outcome;
+  logic [3:0]  stripe_cause;
+  logic        resume;
+  logic        stream_error;
+  stream_err_t stream_error_cause;
+
+  // the dispatcher broadcasts STRIPE_START to all walkers, so walker 0 sees every one
+  assign stripe_start  = rec_valid[0] && rec_ready[0] && rec_data[63:60] == REC_STRIPE_START;
+  assign stripe_number = rec_data[47:32];
+
+  // lowest cause wins when several units report in one cycle
+  always_comb begin
+    stream_error       = 1'b0;
+    stream_error_cause = ERR_NONE;
+    if (dispatch_err_valid) begin
+      stream_error       = 1'b1;
+      stream_error_cause = dispatch_err_cause;
+    end
+    for (int index = 0; index < WALKERS; index++) begin
+      if (walker_err_valid[index] && (!stream_error || walker_err_cause[index] < stream_error_cause)) begin
+        stream_error       = 1'b1;
+        stream_error_cause = walker_err_cause[index];
+      end
+    end
+  end
+
+  rip_stripe_ctrl stripe_ctrl (
+    .clk(core_clk), .rst(core_rst),
+    .stripe_start, .stripe_number, .stripe_begin, .stripe_end, .underrun,
+    .stream_error, .stream_error_cause(4'(stream_error_cause)),
+    .tx_reset(tx_rst_core), .sdram_reset(sdram_rst_core),
+    .flush_req,
+    .flushed({dispatch_idle, &walker_idle, distributor_idle, &engine_idle, cache_flushed,
+              merge_flushed, framer_flushed}),
+    .resume, .restart_seen, .discard_until_restart, .wait_resume, .stripe_open,
+    .last_stripe, .outcome(stripe_outcome), .abort_cause(stripe_cause), .start_latency()
+  );
+
+  // stripe status as the register map codes it
+  logic [1:0]  status_outcome;
+  logic [3:0]  status_cause, status_error;
+  logic [21:0] status_last;
+  logic        stripe_abort_event;
+
+  always_comb begin
+    status_error = '0;
+    case (stripe_cause)
+      4'd13:   status_cause = rip_regmap_pkg::ABORT_UNDERRUN;
+      4'd14:   status_cause = rip_regmap_pkg::ABORT_TX_RESET;
+      4'd15:   status_cause = rip_regmap_pkg::ABORT_SDRAM_RESET;
+      4'd0:    status_cause = rip_regmap_pkg::ABORT_NONE;
+      default: begin
+        status_cause = rip_regmap_pkg::ABORT_STREAM;
+        status_error = stripe_cause;
+      end
+    endcase
+    if (stripe_outcome == 2'd2)
+      status_outcome = rip_regmap_pkg::OUTCOME_ABORTED;
+    else if (stripe_open)
+      status_outcome = rip_regmap_pkg::OUTCOME_RUNNING;
+    else if (stripe_outcome == 2'd1)
+      status_outcome = rip_regmap_pkg::OUTCOME_DONE;
+    else
+      status_outcome = rip_regmap_pkg::OUTCOME_NONE;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      status_last <= '0;
+    else
+      status_last <= {last_stripe, stripe_outcome, stripe_cause};
+  end
+
+  assign stripe_abort_event = stripe_outcome == 2'd2 && status_last != {last_stripe, stripe_outcome, stripe_cause};
+
+  // registers, supervisor and event log
+
+  rip_regs regs (
+    .clk(core_clk), .rst(core_rst),
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .host_irq,
+    .rx_reset_request, .sdram_reset_request, .tx_reset_request, .rx_pll_reset,
+    .resume, .counters_clear(),
+    .seq_write, .seq_write_value, .expected_seq, .seq_wait,
+    .realign, .retrain, .pause_force,
+    .pause(pause_req), .rx_aligned, .rx_train_fail, .rx_heartbeat, .rx_pll_lock(rx_pll_locked),
+    .packet_ok, .crc_error, .framing_error, .overflow, .align_lost, .accepted, .gap,
+    .duplicate, .packet_seq,
+    .rx_in_reset(rx_rst_core), .sdram_in_reset(sdram_rst_core), .tx_in_reset(tx_rst_core),
+    .sdram_ready(mem_ready), .library_valid, .discarding(discard_until_restart),
+    .cache_reads, .cache_hits, .cache_bytes, .cache_hit_bytes, .lines_fetched,
+    .sdram_refresh(refresh_count),
+    .stripe_number(last_stripe), .stripe_outcome(status_outcome), .abort_cause(status_cause),
+    .stream_error(status_error), .resume_wait(wait_resume),
+    .stripe_tile(drain_tile), .stripe_done(stripe_end), .stripe_abort(stripe_abort_event)
+  );
+
+endmodule

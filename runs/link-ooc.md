@@ -55,3 +55,36 @@ The first register-unit run reached 78.95 MHz. The supervisor selected the step 
 ## Not covered
 
 Only the default seed was run. The path from the IDDR71B outputs to the first fabric register is not part of these runs, because the gearing primitives are in `rip_rx_phy`. The crossing nets are only reported by nextpnr as the maximum delays above. They are not checked against the destination period here, which is left to the full placed design. Hold was not examined separately. The register unit is over its LUT estimate, as stated above.
+
+## Input link without the forwarded clock lane
+
+The forwarded receive clock cannot also feed an IDDR71B, because its pad drives the receive PLL and nextpnr refuses a gearing primitive on that net. `rip_rx_link` therefore lost its clock-lane input, and `rip_rx_align` lost the two states that slipped ALIGNWD until the clock lane read 1100011. Lane training and word alignment now work from the idle words alone. ALIGNWD is held low, the fabric gearbox slips lane 0 to the byte phase of 8'h17 and moves each other lane by its own rotation, and a word alignment budget of 1,024 cycles restarts the training when it does not lock. `rip_rx_link` was run again out of context at 107 MHz on the default seed, with the black boxes read the way the synthesis flow now reads them.
+
+```
+yosys: read_slang --empty-blackboxes -v <yosys datdir>/ecp5/cells_bb.v -f rtl/files.f --top rip_rx_link
+       hierarchy -top rip_rx_link
+       synth_ecp5 -top rip_rx_link -nowidelut -json rx_link.json
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107 --json rx_link.json
+```
+
+The earlier RTL was run with the same commands for the comparison below, and it gave the figures recorded above.
+
+| Item | With clock lane | Idle words only |
+|---|---|---|
+| LUT4 | 1,999 | 2,018 |
+| TRELLIS_COMB | 2,157 | 2,180 |
+| FF | 732 | 735 |
+| DP16KD | 4 | 4 |
+| Fmax rx_sclk (MHz) | 111.46 | 121.04 |
+| Fmax core_clk (MHz) | 119.15 | 114.96 |
+
+```
+Info: Max frequency for clock  'rx_sclk': 121.04 MHz (PASS at 107.00 MHz)
+      gearbox word -> lane offset update -> alignment state, 2.12 ns logic, 6.14 ns routing
+Info: Max frequency for clock 'core_clk': 114.96 MHz (PASS at 107.00 MHz)
+      prefetch queue read -> sequence check -> read state, 3.19 ns logic, 5.51 ns routing
+Info: Max delay posedge core_clk -> posedge rx_sclk : 1.30 ns
+Info: Max delay posedge rx_sclk  -> posedge core_clk: 1.29 ns
+```
+
+The core-side logic did not change, so its lower figure comes from a different placement. Only the default seed was run, and hold was not examined. The training was checked in simulation only against the unit testbench's lane model, with its skews of up to three bits and a slipped word boundary, and not on hardware.
