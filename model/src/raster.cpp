@@ -50,11 +50,11 @@ void Rasterizer::fail(unsigned cause) {
   error.tile = next_tile_;
   result_.errors.push_back(error);
 
-  // every stream error discards input until RESTART
-  discarding_ = true;
+  // an error outside a stripe drops only its record
   stack_.clear();
   if (!open_)
     return;
+  discarding_ = true;
 
   tile_stats_.lines = tile_lines_.size();
   current_.stats.push_back(tile_stats_);

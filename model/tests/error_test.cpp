@@ -319,10 +319,10 @@ TEST(discard_until_restart) {
   // the library stays valid across the abort
   feed(raster, {rec_stripe_start(2, 1), rec_leaf(OR_R0, 7, 4, 4), rec_tile_end(2, 0)});
 
-  // an error with no stripe open also discards
-  feed(raster, {rec_desc(1, 1, 1, 0), rec_stripe_start(3, 1), rec_tile_end(3, 0)});
-  CHECK(raster.discarding());
-  raster.restart();
+  // an error with no stripe open drops only its record
+  feed(raster, {rec_desc(1, 1, 1, 0)});
+  CHECK(!raster.discarding());
+  feed(raster, {rec_stripe_start(3, 1), rec_tile_end(3, 0)});
   feed(raster, {rec_stripe_start(4, 1), rec_tile_end(4, 0)});
   raster.finish();
   RasterResult result = raster.take();
@@ -333,12 +333,14 @@ TEST(discard_until_restart) {
     CHECK_EQ(result.errors[1].cause, 13u);
     CHECK(!result.errors[1].in_stripe);
   }
-  if (!CHECK_EQ(result.stripes.size(), size_t(3))) return;
+  if (!CHECK_EQ(result.stripes.size(), size_t(4))) return;
   CHECK_EQ(result.stripes[0].stripe, 0u);
   CHECK(result.stripes[0].aborted());
   CHECK_EQ(result.stripes[1].stripe, 2u);
   CHECK(!result.stripes[1].aborted());
   CHECK_EQ(result.stripes[1].tiles.at(0).at(4, 4), 9u);
-  CHECK_EQ(result.stripes[2].stripe, 4u);
+  CHECK_EQ(result.stripes[2].stripe, 3u);
   CHECK(!result.stripes[2].aborted());
+  CHECK_EQ(result.stripes[3].stripe, 4u);
+  CHECK(!result.stripes[3].aborted());
 }
