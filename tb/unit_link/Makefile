@@ -98,7 +98,12 @@ $(OUT)/sdram/sdram_test: sdram_tb.sv ../sdram_model.sv $(COMMON) $(RTL_FILES)
 
 # Each planted bug is one sed edit in a copy of one unit file, and the named unit test must fail
 # on it. The copy is searched ahead of rtl/, so nothing in rtl/ changes.
-PLANTED := rx_commit rx_expected rx_threshold dispatch_choice event_lost event_saturate sdram_init
+PLANTED := rx_commit rx_expected rx_threshold dispatch_choice event_busy_lost event_overflow_wrap event_priority \
+           sdram_init
+
+# Shown equivalent and kept for the record, but not run. The overflow count already saturates
+# where its sum is formed, so the guard it removes never changes the result.
+EQUIVALENT := event_saturate
 
 rx_commit_UNIT       := rx_link
 rx_commit_FILE       := rip_rx_seq.sv
@@ -112,9 +117,15 @@ rx_threshold_EDIT    := s/LOW_WATER    = 512;/LOW_WATER    = 128;/
 dispatch_choice_UNIT := dispatch
 dispatch_choice_FILE := rip_dispatch.sv
 dispatch_choice_EDIT := s/if (rec_free\[i\] > rec_free\[chosen\])/if (rec_free[i] < rec_free[chosen])/
-event_lost_UNIT      := event_log
-event_lost_FILE      := rip_event_log.sv
-event_lost_EDIT      := s/ + 32'(busy_losses);/;/
+event_busy_lost_UNIT := event_log
+event_busy_lost_FILE := rip_event_log.sv
+event_busy_lost_EDIT := s/ + 33'(busy_losses);/;/
+event_overflow_wrap_UNIT := event_log
+event_overflow_wrap_FILE := rip_event_log.sv
+event_overflow_wrap_EDIT := s/overflow_sum\[16\] ? '1 : overflow_sum\[15:0\]/overflow_sum[15:0]/
+event_priority_UNIT  := event_log
+event_priority_FILE  := rip_event_log.sv
+event_priority_EDIT  := s/for (int i = SOURCES - 1; i >= 0; i--)/for (int i = 0; i < SOURCES; i++)/
 event_saturate_UNIT  := event_log
 event_saturate_FILE  := rip_event_log.sv
 event_saturate_EDIT  := s/if (overflow_count != '1)/if (1'b1)/
@@ -124,7 +135,8 @@ sdram_init_EDIT      := s/INIT_WAIT        = 25000/INIT_WAIT        = 2500/
 
 planted: model
 	@result=0; for bug in $(PLANTED); do \
-	  $(MAKE) --no-print-directory planted-$$bug || result=1; done; exit $$result
+	  $(MAKE) --no-print-directory planted-$$bug || result=1; done; \
+	for bug in $(EQUIVALENT); do echo "planted $$bug: equivalent, not run"; done; exit $$result
 
 planted-%:
 	@mkdir -p $(OUT)/planted/$*/rtl

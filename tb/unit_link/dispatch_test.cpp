@@ -46,7 +46,7 @@ class Bench {
     d.cache_inval_ready = 1;
     d.lib_invalidate = 0;
     d.flush_req = 0;
-    d.discard_set = 0;
+    d.discard = 0;
     set_free();
     d.eval();
   }
@@ -58,7 +58,7 @@ class Bench {
   // stimulus controls
   unsigned source_percent = 80, drain_percent = 30, desc_percent = 70, write_percent = 70;
   unsigned empty_delay = 200;  // cycles the write path takes to drain after its last write
-  bool render_idle = true, miss_empty = true;
+  bool render_idle = true, miss_empty = true, walkers_stalled = false;
 
   void send(const Packet &packet) { packets_.push_back(packet); }
   void send_records(const std::vector<rip::Record> &records, unit::Random &random) {
@@ -85,6 +85,7 @@ class Bench {
   std::vector<std::string> problems;
   unsigned restarts = 0, errors = 0;
   uint64_t last_error_cause = 0;
+  std::vector<unsigned> error_causes;
   std::function<void(Bench &)> on_cycle;
 
   void reset(unsigned cycles) {
@@ -186,7 +187,10 @@ class Bench {
     if (d.err_valid && !in_reset) {
       ++errors;
       last_error_cause = d.err_cause;
+      error_causes.push_back(d.err_cause);
     }
+    if (d.flush_req && d.flushed && !in_reset && (d.rec_valid || d.desc_valid || d.lib_wr_valid))
+      note(format("flushed with work still offered at cycle %llu", (unsigned long long)cycle_));
 
     // packet source
     if (d.pkt_valid && d.pkt_ready && !in_reset)
@@ -202,7 +206,7 @@ class Bench {
         queues_[w].pop_front();
     uint32_t ready = 0;
     for (int w = 0; w < 4; ++w)
-      if (queues_[w].size() < WALKER_DEPTH)
+      if (queues_[w].size() < WALKER_DEPTH && !walkers_stalled)
         ready |= 1u << w;
     d.rec_ready = ready;
     set_free();
@@ -517,8 +521,10 @@ void library_load(Checker &check) {
   all = head;
   all.insert(all.end(), tail.begin(), tail.end());
 
+  check.expect(!bench.dut().library_valid, "library_valid set before the first LIB_END");
   bench.run_until([&] { return bench.drained(); }, 100000, "end of the first library");
   bench.run(300);
+  check.expect(bench.dut().library_valid, "library_valid low after LIB_END");
 
   // the first placement after LIB_END waits for the write path to drain
   uint64_t last_write = bench.write_cycles.empty() ? 0 : bench.write_cycles.back();
@@ -571,10 +577,16 @@ void library_load(Checker &check) {
   bench.render_idle = false;
   bench.run(300);
   quiet("with render_idle low");
+  check.expect(bench.dut().library_valid, "library_valid dropped while LIB_BEGIN waits");
   bench.render_idle = true;
+  bench.run_until([&] { return bench.invalidations.size() > invalidations_before; }, 2000,
+                  "cache invalidation for the second LIB_BEGIN");
+  bench.run(5);
+  check.expect(!bench.dut().library_valid, "library_valid still set after the second LIB_BEGIN");
   bench.send_records({rip::rec_lib_end()}, random);
   bench.run_until([&] { return bench.drained(); }, 100000, "end of the second library");
   bench.run(300);
+  check.expect(bench.dut().library_valid, "library_valid low after the second LIB_END");
   check.expect(bench.invalidations.size() == invalidations_before + 1,
                format("%zu invalidations for the second LIB_BEGIN", bench.invalidations.size() - invalidations_before));
   all.insert(all.end(), second.begin(), second.end());
@@ -598,28 +610,39 @@ void abort_discard(Checker &check) {
   std::vector<rip::Record> head(first.begin(), first.begin() + first.size() / 2);
   setup.insert(setup.end(), head.begin(), head.end());
   bench.send_records(setup, random);
-  bench.run_until([&] { return bench.drained(); }, 100000, "first half of the stripe");
-  bench.run(50);
+  auto placements = [&] {
+    size_t count = 0;
+    for (int w = 0; w < 4; ++w)
+      for (const Transfer &t : bench.walker[w])
+        count += placement(t.record);
+    return count;
+  };
+  bench.run_until([&] { return placements() >= 24; }, 100000, "first records of the stripe");
 
-  // abort: flush until idle, then discard until RESTART
+  // abort in mid-stream, with a record held for a stalled walker: flush, then discard until RESTART
+  bench.walkers_stalled = true;
+  bench.run_until([&] { return bench.dut().rec_valid != 0; }, 2000, "a record held for a stalled walker");
+  check.expect(!bench.drained(), "the first half of the stripe was delivered before the abort");
+  bench.dut().flush_req = 1;
+  bench.dut().discard = 1;
+  bench.run(1);
+  bench.run_until([&] { return bench.dut().flushed != 0; }, 2000, "flushed during the flush");
+  bench.run(5);
+  bench.dut().flush_req = 0;
+  bench.walkers_stalled = false;
+  bench.run(2);
   size_t before[4];
   for (int w = 0; w < 4; ++w)
     before[w] = bench.walker[w].size();
   size_t writes_before = bench.writes.size(), descs_before = bench.descriptors.size();
-  bench.dut().flush_req = 1;
-  bench.dut().discard_set = 1;
-  bench.run(1);
-  bench.dut().discard_set = 0;
-  bench.run_until([&] { return bench.dut().idle != 0; }, 2000, "idle during the flush");
-  bench.run(5);
-  bench.dut().flush_req = 0;
-  bench.run(2);
-  check.expect(bench.dut().discarding, "discarding low after the abort");
 
   std::vector<rip::Record> rest(first.begin() + first.size() / 2, first.end());
   bench.send_records(rest, random);
   bench.send(libdata_packet(random, 0x100, 8));
   bench.send_records({rip::rec_lib_begin(), rip::rec_desc(5, 8, 8, 9), rip::rec_lib_end()}, random);
+  Packet keepalive;
+  keepalive.type = rip::PKT_KEEPALIVE;
+  bench.send(keepalive);
   bench.run_until([&] { return bench.drained(); }, 100000, "discarded packets");
   bench.run(100);
   for (int w = 0; w < 4; ++w)
@@ -627,16 +650,18 @@ void abort_discard(Checker &check) {
                  format("walker %d got %zu records while discarding", w, bench.walker[w].size() - before[w]));
   check.expect(bench.writes.size() == writes_before, "library data written while discarding");
   check.expect(bench.descriptors.size() == descs_before, "descriptor broadcast while discarding");
-  check.expect(bench.dut().discarding, "discarding ended without a RESTART");
   check.expect(bench.restarts == 0, "restart pulsed without a RESTART packet");
 
-  // RESTART ends the discard, the next stripe goes through
+  // RESTART gives one pulse, then the stripe control drops discard and the stripe is resent
   Packet restart;
   restart.type = rip::PKT_RESTART;
   bench.send(restart);
   bench.run_until([&] { return bench.restarts > 0; }, 2000, "restart pulse");
   bench.run(5);
-  check.expect(!bench.dut().discarding, "discarding still 1 after RESTART");
+  check.expect(bench.restarts == 1, format("one RESTART packet gave %u restart pulses", bench.restarts));
+  bench.dut().discard = 0;
+  bench.run(1);
+  unsigned errors_before = bench.errors;
   for (int w = 0; w < 4; ++w)
     before[w] = bench.walker[w].size();
   std::vector<std::vector<rip::Record>> again;
@@ -650,6 +675,115 @@ void abort_discard(Checker &check) {
     copy_view.walker[w].assign(b->walker[w].begin() + before[w], b->walker[w].end());
   copy_view.free_history = bench.free_history;
   check_routing(check, copy_view, second);
+  check.expect(bench.errors == errors_before,
+               format("err_valid raised %u times on the resent stripe (cause %llu)", bench.errors - errors_before,
+                      (unsigned long long)bench.last_error_cause));
+  for (const std::string &text : bench.problems)
+    check.fail(text);
+}
+
+// the stripe control's side of an abort: flush, then discard until the RESTART pulse
+void abort_and_restart(Bench &bench) {
+  bench.dut().flush_req = 1;
+  bench.dut().discard = 1;
+  bench.run(1);
+  bench.run_until([&] { return bench.dut().flushed != 0; }, 2000, "flushed during the flush");
+  bench.dut().flush_req = 0;
+  bench.run(2);
+  unsigned restarts = bench.restarts;
+  Packet restart;
+  restart.type = rip::PKT_RESTART;
+  bench.send(restart);
+  bench.run_until([&] { return bench.restarts > restarts; }, 2000, "restart pulse");
+  bench.dut().discard = 0;
+  bench.run(2);
+}
+
+void library_errors(Checker &check) {
+  Bench bench(34);
+  unit::Random random(44);
+  bench.reset(4);
+  std::vector<rip::Record> load = {rip::rec_lib_begin()};
+  std::vector<rip::Record> descs = library_records(random, 4);
+  load.insert(load.end(), descs.begin(), descs.end());
+  bench.send_records(load, random);
+  bench.send(libdata_packet(random, 0x2000, 32));
+  bench.send_records({rip::rec_lib_end()}, random);
+  bench.run_until([&] { return bench.drained(); }, 100000, "the library load");
+  bench.run(300);
+  check.expect(bench.errors == 0, format("err_valid raised %u times on a legal library load (cause %llu)", bench.errors,
+                                              (unsigned long long)bench.last_error_cause));
+  check.expect(bench.dut().library_valid, "library_valid low after LIB_END");
+
+  // each case is sent alone, and every report it gives must carry cause 11
+  auto expect_cause_11 = [&](const char *what, const std::function<void()> &send, bool open) {
+    size_t reports = bench.error_causes.size();
+    size_t descriptors = bench.descriptors.size(), writes = bench.writes.size();
+    size_t invalidations = bench.invalidations.size();
+    send();
+    bench.run_until([&] { return bench.drained(); }, 20000, what);
+    bench.run(50);
+    std::string causes;
+    bool all_11 = true;
+    for (size_t i = reports; i < bench.error_causes.size(); ++i) {
+      all_11 = all_11 && bench.error_causes[i] == 11;
+      if (i < reports + 4)
+        causes += format(" %u", bench.error_causes[i]);
+    }
+    check.expect(bench.error_causes.size() > reports, format("%s: no stream error reported", what));
+    check.expect(all_11, format("%s: causes%s reported, 11 expected", what, causes.c_str()));
+    check.expect(bench.descriptors.size() == descriptors && bench.writes.size() == writes &&
+                     bench.invalidations.size() == invalidations,
+                 format("%s: acted on (%zu descriptors, %zu writes, %zu invalidations)", what,
+                        bench.descriptors.size() - descriptors, bench.writes.size() - writes,
+                        bench.invalidations.size() - invalidations));
+    check.expect(bench.dut().library_valid, format("%s: library_valid dropped", what));
+    if (open)
+      abort_and_restart(bench);
+  };
+
+  // outside a library load and outside a stripe: the record is dropped
+  expect_cause_11("DESC outside a library load", [&] { bench.send_records({rip::rec_desc(9, 16, 16, 40)}, random); },
+                  false);
+  expect_cause_11("LIB_END outside a library load", [&] { bench.send_records({rip::rec_lib_end()}, random); }, false);
+  expect_cause_11("LIBDATA outside a library load", [&] { bench.send(libdata_packet(random, 0x3000, 8)); }, false);
+
+  // inside an open stripe, each case aborts it
+  auto open_stripe = [&](unsigned stripe) {
+    unsigned errors = bench.errors;
+    bench.send_records({rip::rec_stripe_start(stripe, 2), rip::rec_leaf(0, rip::rec_desc_cell(descs[0]), 10, 10)},
+                       random);
+    bench.run_until([&] { return bench.drained(); }, 20000, "stripe start");
+    bench.run(20);
+    check.expect(bench.errors == errors, format("stripe %u opened after an abort: err_valid raised (cause %llu)",
+                                                stripe, (unsigned long long)bench.last_error_cause));
+  };
+  open_stripe(20);
+  expect_cause_11("LIB_BEGIN inside a stripe", [&] { bench.send_records({rip::rec_lib_begin()}, random); }, true);
+  open_stripe(20);
+  expect_cause_11("DESC inside a stripe", [&] { bench.send_records({rip::rec_desc(9, 16, 16, 40)}, random); }, true);
+  open_stripe(20);
+  expect_cause_11("LIB_END inside a stripe", [&] { bench.send_records({rip::rec_lib_end()}, random); }, true);
+  open_stripe(20);
+  expect_cause_11("LIBDATA inside a stripe", [&] { bench.send(libdata_packet(random, 0x3000, 8)); }, true);
+
+  // an SDRAM reset cancels the load in progress, so its LIB_END finds no load
+  bench.send_records({rip::rec_lib_begin(), rip::rec_desc(3, 8, 8, 7)}, random);
+  bench.run_until([&] { return bench.drained(); }, 20000, "LIB_BEGIN of the cancelled load");
+  bench.run(20);
+  bench.dut().lib_invalidate = 1;
+  bench.run(10);
+  bench.dut().lib_invalidate = 0;
+  bench.run(10);
+  size_t reports = bench.error_causes.size();
+  bench.send_records({rip::rec_lib_end()}, random);
+  bench.run_until([&] { return bench.drained(); }, 20000, "LIB_END of the cancelled load");
+  bench.run(50);
+  bool all_11 = bench.error_causes.size() > reports;
+  for (size_t i = reports; i < bench.error_causes.size(); ++i)
+    all_11 = all_11 && bench.error_causes[i] == 11;
+  check.expect(all_11, "LIB_END after an SDRAM reset cancelled the load: no cause 11 reported");
+  check.expect(!bench.dut().library_valid, "library_valid set by the LIB_END of a cancelled load");
   for (const std::string &text : bench.problems)
     check.fail(text);
 }
@@ -662,6 +796,7 @@ int main(int argc, char **argv) {
       {"routing", routing},
       {"library_load", library_load},
       {"abort_discard", abort_discard},
+      {"library_errors", library_errors},
   };
   return unit::run("dispatch", tests, argc, argv, 60);
 }

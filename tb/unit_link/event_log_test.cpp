@@ -108,18 +108,20 @@ void simultaneous_order(Checker &check) {
   uint64_t first_time = bench.raise({{2, 0x40, 0x1234}});
   check.expect(first_time == 0, format("now = %llu in the first cycle after reset", (unsigned long long)first_time));
 
+  // Events of one cycle leave in source order (0 and 1 supervisor, 2 stripe control, 3 host
+  // writes). The codes run against that order, so a log that sorts by code is caught.
   bench.run(5);
   uint64_t time = bench.raise({{0, 0x31, 7}, {1, 0x03, 0xBEEF}, {2, 0x10, 0x55}, {3, 0x01, 0x99}});
   bench.run(3);
-  uint64_t later = bench.raise({{3, 0x26, 0}, {0, 0x05, 0}});
+  uint64_t later = bench.raise({{3, 0x05, 0}, {0, 0x26, 0}});
   bench.run(10);
 
   check.expect(bench.dut().entries == 7, format("%u entries held, 7 raised", bench.dut().entries));
   struct Want {
     unsigned code, argument;
     uint64_t time;
-  } want[] = {{0x40, 0x1234, first_time}, {0x01, 0x99, time}, {0x03, 0xBEEF, time}, {0x10, 0x55, time},
-              {0x31, 7, time}, {0x05, 0, later}, {0x26, 0, later}};
+  } want[] = {{0x40, 0x1234, first_time}, {0x31, 7, time}, {0x03, 0xBEEF, time}, {0x10, 0x55, time},
+              {0x01, 0x99, time}, {0x26, 0, later}, {0x05, 0, later}};
   for (const Want &w : want) {
     check.expect(bench.dut().head_valid, "head_valid low with entries held");
     Entry e = bench.pop();
@@ -213,6 +215,56 @@ void saturation(Checker &check) {
                       (unsigned long long)(bench.cycle - 4)));
 }
 
+void busy_source(Checker &check) {
+  Bench bench;
+  bench.start();
+  bench.run(3);
+
+  // The log takes one event a cycle, so sources 2 and 3 still hold theirs a cycle later and
+  // source 3 two cycles later. The second event of a busy source is lost and counted.
+  uint64_t time = bench.raise({{0, 0x20, 1}, {1, 0x21, 2}, {2, 0x30, 3}, {3, 0x40, 4}});
+  bench.raise({{2, 0x31, 0xAAAA}, {3, 0x41, 0xBBBB}});
+  bench.raise({{3, 0x42, 0xCCCC}});
+  bench.run(10);
+  check.expect(bench.dut().lost_events == 3, format("lost_events %u, 3 events raised on busy sources",
+                                                    bench.dut().lost_events));
+
+  // an overflow entry may follow, but no lost event may appear
+  std::vector<Entry> entries;
+  for (unsigned i = 0; i < 16 && bench.dut().head_valid; ++i) {
+    Entry e = bench.pop();
+    if (e.code != 0xFF)
+      entries.push_back(e);
+  }
+  const unsigned codes[] = {0x20, 0x21, 0x30, 0x40};
+  check.expect(entries.size() == 4, format("%zu entries besides overflow entries, 4 held events", entries.size()));
+  for (size_t i = 0; i < std::min<size_t>(4, entries.size()); ++i)
+    check.expect(entries[i].code == codes[i] && entries[i].argument == i + 1 && entries[i].time == time,
+                 format("entry %zu code %02x argument %04x time %llu, expected %02x %04zx %llu", i, entries[i].code,
+                        entries[i].argument, (unsigned long long)entries[i].time, codes[i], i + 1,
+                        (unsigned long long)time));
+}
+
+void saturation_in_steps(Checker &check) {
+  Bench bench;
+  bench.start();
+  for (unsigned i = 0; i < 512; ++i)
+    bench.raise({{0, 0x20, i}});
+
+  // two losses a cycle, so the count steps from 0xfffe past 0xffff
+  for (unsigned i = 0; i < 33000; ++i)
+    bench.raise({{1, 0x01, 0}, {2, 0x30, 0}});
+  bench.run(4);
+  check.expect(bench.dut().lost_events == 66000, format("lost_events %u, 66000 lost", bench.dut().lost_events));
+  bench.pop();
+  bench.run(4);
+  for (unsigned i = 0; i < 511; ++i)
+    bench.pop();
+  Entry e = decode(bench.dut().head);
+  check.expect(bench.dut().head_valid && e.code == 0xFF && e.argument == 0xFFFF,
+               format("overflow entry %02x %04x, expected ff ffff", e.code, e.argument));
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -220,7 +272,9 @@ int main(int argc, char **argv) {
   std::vector<unit::Test> tests = {
       {"simultaneous_order", simultaneous_order},
       {"full_and_overflow", full_and_overflow},
+      {"busy_source", busy_source},
       {"saturation", saturation},
+      {"saturation_in_steps", saturation_in_steps},
   };
   return unit::run("event_log", tests, argc, argv, 60);
 }

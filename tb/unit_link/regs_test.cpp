@@ -148,10 +148,11 @@ void reset_values(Checker &check) {
       {0x0048, "CACHE_HITS_LO", 0},   {0x004C, "CACHE_HITS_HI", 0}, {0x0050, "CACHE_BYTES_LO", 0},
       {0x0054, "CACHE_BYTES_HI", 0},  {0x0058, "CACHE_HIT_BYTES_LO", 0}, {0x005C, "CACHE_HIT_BYTES_HI", 0},
       {0x0060, "LINES_FETCHED_LO", 0}, {0x0064, "LINES_FETCHED_HI", 0}, {0x0068, "SDRAM_REFRESH", 0},
-      {0x0070, "STRIPE_STATUS", 0},   {0x0074, "STRIPE_TILE", 0},   {0x0080, "T_GOOD_WAIT", 500},
-      {0x0084, "T_REALIGN", 100},     {0x0088, "T_RETRAIN", 1000},  {0x008C, "T_RX_RESET", 200},
-      {0x0090, "T_PLL_RESET", 2000},  {0x0094, "T_REPLAY", 2000},   {0x0098, "T_CLOCK_LOST", 10},
-      {0x00A0, "LOG_STATUS", 0},      {0x00B0, "LOG_POP", 0},       {0x00B4, "LOST_EVENTS", 0},
+      {0x0070, "STRIPE_STATUS", 0},   {0x0074, "STRIPE_TILE", 0},   {0x0080, "T_GOOD_WAIT", 300},
+      {0x0084, "T_REALIGN", 300},     {0x0088, "T_RETRAIN", 600},   {0x008C, "T_RX_RESET", 600},
+      {0x0090, "T_PLL_RESET", 1000},  {0x0094, "T_REPLAY", 2000},   {0x0098, "T_CLOCK_LOST", 10},
+      {0x00A0, "LOG_STATUS", 0x00010000}, {0x00A4, "LOG_DATA0", 0}, {0x00A8, "LOG_DATA1", 0},
+      {0x00AC, "LOG_DATA2", 0},       {0x00B0, "LOG_POP", 0},       {0x00B4, "LOST_EVENTS", 0},
       {0x001C, "unused 0x001C", 0},   {0x0100, "unused 0x0100", 0}, {0xFFFC, "unused 0xFFFC", 0},
   };
   for (const Register &r : map) {

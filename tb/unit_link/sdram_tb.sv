@@ -72,7 +72,7 @@ module sdram_tb;
       $display("PASS sdram.%s", current);
       passed++;
     end else begin
-      $display("FAIL sdram.%s (%0d problems)", current, problems);
+      $display("FAIL sdram.%s: %0d problems", current, problems);
       failed++;
     end
   endtask

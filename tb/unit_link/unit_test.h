@@ -51,10 +51,12 @@ struct Test {
   std::function<void(Checker &)> body;
 };
 
+inline const char *current_suite = "";
 inline const char *current_test = "";
 
+// the text before the first colon names the check, so details go after it
 inline void on_alarm(int) {
-  std::printf("FAIL %s: wall-clock time-out\n", current_test);
+  std::printf("FAIL %s.%s: wall-clock time-out\n", current_suite, current_test);
   std::fflush(stdout);
   std::_Exit(3);
 }
@@ -63,6 +65,7 @@ inline void on_alarm(int) {
 inline int run(const char *suite, const std::vector<Test> &tests, int argc, char **argv,
                unsigned seconds_per_test = 120) {
   std::signal(SIGALRM, on_alarm);
+  current_suite = suite;
   int passed = 0, failed = 0;
   for (const Test &test : tests) {
     if (argc > 1 && std::strcmp(argv[1], test.name) != 0)
@@ -80,7 +83,8 @@ inline int run(const char *suite, const std::vector<Test> &tests, int argc, char
       std::printf("PASS %s.%s\n", suite, test.name);
       ++passed;
     } else {
-      std::printf("FAIL %s.%s (%u problems)\n", suite, test.name, checker.problems());
+      std::printf("FAIL %s.%s: %u problem%s\n", suite, test.name, checker.problems(),
+                  checker.problems() == 1 ? "" : "s");
       ++failed;
     }
     std::fflush(stdout);
