@@ -1,0 +1,541 @@
+module rip_cache #(
+  parameter int MISS_REGS = 8,
+  parameter int TAG_BITS  = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic [3:0]                 lreq_valid,
+  output logic [3:0]                 lreq_ready,
+  input  logic [3:0][18:0]           lreq_line,
+  input  logic [3:0][3:0]            lreq_rows,
+  output logic [3:0]                 lrsp_valid,
+  output logic [3:0][127:0]          lrsp_data,
+
+  input  logic                       flush_req,
+  output logic                       flushed,
+  input  logic                       invalidate,
+  output logic                       invalidating,
+  output logic                       miss_empty,
+
+  input  logic                       mem_ready,
+  output logic                       line_req_valid,
+  input  logic                       line_req_ready,
+  output logic [18:0]                line_req_line,
+  output logic [TAG_BITS-1:0]        line_req_tag,
+  input  logic                       line_rsp_valid,
+  output logic                       line_rsp_ready,
+  input  logic [63:0]                line_rsp_data,
+  // tag bits above the miss register number are not used
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [TAG_BITS-1:0]        line_rsp_tag,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [2:0]                 line_rsp_index,
+
+  output logic [47:0]                count_reads,
+  output logic [47:0]                count_hits,
+  output logic [47:0]                count_bytes,
+  output logic [47:0]                count_hit_bytes,
+  output logic [47:0]                count_lines_fetched
+);
+
+  localparam int MISS_BITS = $clog2(MISS_REGS);
+  localparam int WAYS      = 3;
+  localparam logic [3:0] LAST_WAY_FIELD = 4'b1000;
+
+  function automatic logic [17:0] make_field(input logic valid, input logic [10:0] tag);
+    return {valid, 6'd0, tag};
+  endfunction
+
+  function automatic logic [2:0] way_bit(input logic [1:0] way);
+    return 3'(1) << way;
+  endfunction
+
+  // callers pass a nonzero set of ways, so bit 2 need not be looked at
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [1:0] first_way(input logic [2:0] ways);
+    return ways[0] ? 2'd0 : ways[1] ? 2'd1 : 2'd2;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // miss registers
+  logic [MISS_REGS-1:0]        miss_pending, miss_generation;
+  logic [MISS_REGS-1:0][18:0]  miss_line;
+  logic [MISS_REGS-1:0][1:0]   miss_way;
+  logic                        generation;
+
+  // fill and engine ports
+  logic                        fill_valid, fill_last, fill_current, fill_tag_write;
+  logic                        fill_write, fill_done;
+  logic [MISS_BITS-1:0]        fill_reg, fill_miss;
+  logic [2:0]                  fill_index;
+  logic [63:0]                 fill_high, fill_low;
+  logic [1:0]                  fill_way;
+  logic [9:0]                  fill_address;
+  logic [127:0]                fill_data;
+
+  logic [3:0]                  push, read_enable, port_empty;
+  logic                        push_waiting, drop_responses;
+  logic [MISS_BITS-1:0]        push_miss;
+  logic [3:0][1:0]             read_way;
+  logic [3:0][9:0]             read_address;
+
+  // invalidation
+  typedef enum logic [1:0] {
+    CACHE_READY,
+    CACHE_WAIT,
+    CACHE_SWEEP
+  } clear_state_t;
+
+  clear_state_t clear_state;
+  logic [7:0]   sweep_set;
+  logic         mem_was_ready, mem_lost, accepting;
+
+  assign mem_lost     = mem_was_ready && !mem_ready;
+  assign invalidating = clear_state != CACHE_READY;
+  assign accepting    = mem_ready && clear_state == CACHE_READY && !flush_req;
+  assign miss_empty   = miss_pending == '0;
+
+  // request arbitration
+  logic [3:0]       credit_ok, grant;
+  logic [1:0]       grant_engine, last_engine;
+  logic [3:0][2:0]  outstanding;
+  logic             s1_ready;
+
+  always_comb begin
+    grant        = '0;
+    grant_engine = '0;
+    for (int k = 1; k <= 4; k++) begin
+      automatic logic [1:0] e = last_engine + 2'(k);
+      if (grant == '0 && lreq_valid[e] && credit_ok[e]) begin
+        grant[e]     = 1'b1;
+        grant_engine = e;
+      end
+    end
+    if (!accepting || !s1_ready)
+      grant = '0;
+  end
+
+  assign lreq_ready = grant;
+
+  // lookup pipeline
+  // s1 reads the tags, s2 compares tags, miss registers and pins, and s3
+  // acts. s3 must decide on the state at the start of its own cycle, so what
+  // changed while the request was in s2 is laid over the s2 results: the
+  // action of the request ahead, and a fill that freed the merge target.
+  logic             s1_valid, s2_valid, s3_valid;
+  logic [1:0]       s1_engine, s2_engine, s3_engine;
+  logic [18:0]      s1_line, s2_line, s3_line;
+  logic [3:0]       s1_rows, s2_rows, s3_rows;
+  logic             s2_ready, s3_ready, s3_done, drop_requests;
+
+  assign s3_ready = !s3_valid || s3_done;
+  assign s2_ready = !s2_valid || s3_ready;
+  assign s1_ready = !s1_valid || s2_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || drop_requests) begin
+      s1_valid    <= 1'b0;
+      last_engine <= 2'd3;
+    end else if (s1_ready) begin
+      s1_valid <= grant != '0;
+      if (grant != '0) begin
+        s1_engine   <= grant_engine;
+        s1_line     <= lreq_line[grant_engine];
+        s1_rows     <= lreq_rows[grant_engine];
+        last_engine <= grant_engine;
+      end
+    end
+  end
+
+  // tag store, fields 0 to 2 are the ways and field 3 the last used way
+  logic [71:0] tag_read_data, tag_write_data;
+  logic [3:0]  tag_write_field;
+  logic [7:0]  tag_write_set;
+
+  rip_cache_tags tags (
+    .clk,
+    .read_enable(s1_valid && s2_ready), .read_set(s1_line[7:0]), .read_data(tag_read_data),
+    .write_field(tag_write_field), .write_set(tag_write_set), .write_data(tag_write_data)
+  );
+
+  // Tag writes made while a request is in s1 or waits in s2 are not in its
+  // read data, so they are collected with the request and laid over it.
+  logic [3:0]  s2_bypass_field;
+  logic [71:0] s2_bypass_data;
+  logic        s2_write_seen;
+
+  assign s2_write_seen = tag_write_set == s2_line[7:0];
+
+  always_ff @(posedge clk) begin
+    if (rst || drop_requests) begin
+      s2_valid <= 1'b0;
+    end else if (s2_ready) begin
+      s2_valid <= s1_valid;
+      if (s1_valid) begin
+        s2_engine       <= s1_engine;
+        s2_line         <= s1_line;
+        s2_rows         <= s1_rows;
+        s2_bypass_field <= tag_write_set == s1_line[7:0] ? tag_write_field : 4'd0;
+        s2_bypass_data  <= tag_write_data;
+      end
+    end else if (s2_write_seen) begin
+      for (int f = 0; f < 4; f++)
+        if (tag_write_field[f]) begin
+          s2_bypass_field[f] <= 1'b1;
+          s2_bypass_data[18*f +: 18] <= tag_write_data[18*f +: 18];
+        end
+    end
+  end
+
+  // pins: a way is pinned while a miss register fills it or an unread
+  // response points at it
+  logic [3:0][3:0]        entry_valid;
+  logic [3:0][3:0][7:0]   entry_set;
+  logic [3:0][3:0][1:0]   entry_way;
+
+  function automatic logic [2:0] pins_of(input logic [7:0] set);
+    logic [2:0] pinned;
+    pinned = '0;
+    for (int e = 0; e < 4; e++)
+      for (int i = 0; i < 4; i++)
+        if (entry_valid[e][i] && entry_set[e][i] == set)
+          pinned |= way_bit(entry_way[e][i]);
+    for (int m = 0; m < MISS_REGS; m++)
+      if (miss_pending[m] && miss_line[m][7:0] == set)
+        pinned |= way_bit(miss_way[m]);
+    return pinned;
+  endfunction
+
+  // s2 compare
+  logic [71:0]          s2_entry;
+  logic [2:0]           s2_hit, s2_way_valid, s2_pins;
+  logic                 s2_merge;
+  logic [MISS_BITS-1:0] s2_merge_miss;
+
+  always_comb begin
+    for (int f = 0; f < 4; f++)
+      s2_entry[18*f +: 18] = s2_bypass_field[f] ? s2_bypass_data[18*f +: 18] : tag_read_data[18*f +: 18];
+    for (int w = 0; w < WAYS; w++) begin
+      s2_way_valid[w] = s2_entry[18*w + 17];
+      s2_hit[w]       = s2_way_valid[w] && s2_entry[18*w +: 11] == s2_line[18:8];
+    end
+
+    s2_merge      = 1'b0;
+    s2_merge_miss = '0;
+    for (int m = MISS_REGS - 1; m >= 0; m--)
+      if (miss_pending[m] && miss_generation[m] == generation && miss_line[m] == s2_line) begin
+        s2_merge      = 1'b1;
+        s2_merge_miss = MISS_BITS'(m);
+      end
+
+    s2_pins = pins_of(s2_line[7:0]);
+  end
+
+  // s3 registers
+  logic [2:0]           s3_hit, s3_way_valid, s3_pins, s3_pins_now;
+  logic [1:0]           s3_last_way;
+  logic                 s3_merge, s3_fresh;
+  logic [MISS_BITS-1:0] s3_merge_miss;
+  logic                 fix_same_set, fix_allocated, fix_same_line;
+  logic [1:0]           fix_way;
+  logic [MISS_BITS-1:0] fix_miss;
+
+  // s3 decision
+  logic [2:0]           hit_now, pins_now, free_ways, invalid_ways, victim_choice;
+  logic                 merge_now, victim_found, free_found, tag_port_free;
+  logic [MISS_BITS-1:0] merge_now_miss, free_miss;
+  logic [1:0]           last_way_now, victim;
+  logic                 act_hit, act_merge, act_allocate;
+  logic [1:0]           act_way;
+
+  always_comb begin
+    hit_now        = s3_hit;
+    merge_now      = s3_merge;
+    merge_now_miss = s3_merge_miss;
+    pins_now       = s3_fresh ? s3_pins : s3_pins_now;
+    invalid_ways   = ~s3_way_valid;
+    last_way_now   = s3_last_way;
+    // The corrections hold for as long as the request waits in s3. Only the
+    // pins are looked up again while it waits.
+    if (fix_same_set) begin
+      if (s3_fresh)
+        pins_now |= way_bit(fix_way);
+      last_way_now = fix_way;
+      if (fix_allocated) begin
+        hit_now      &= ~way_bit(fix_way);
+        invalid_ways &= ~way_bit(fix_way);
+      end
+    end
+    if (fix_same_line) begin
+      merge_now      = 1'b1;
+      merge_now_miss = fix_miss;
+    end
+
+    free_found = 1'b0;
+    free_miss  = '0;
+    for (int m = MISS_REGS - 1; m >= 0; m--)
+      if (!miss_pending[m]) begin
+        free_found = 1'b1;
+        free_miss  = MISS_BITS'(m);
+      end
+
+    // victim: an unpinned invalid way, else an unpinned way other than the
+    // last one used, else the last one used
+    free_ways    = ~pins_now;
+    victim_found = free_ways != '0;
+    if ((free_ways & invalid_ways) != '0)
+      victim_choice = free_ways & invalid_ways;
+    else if ((free_ways & ~way_bit(last_way_now)) != '0)
+      victim_choice = free_ways & ~way_bit(last_way_now);
+    else
+      victim_choice = free_ways;
+    victim = first_way(victim_choice);
+
+    // A request that would merge into a register whose fill is written in
+    // this cycle waits one cycle. The register is then free and its line
+    // valid in its way, so the request is answered as ready, like a hit.
+    act_hit      = s3_valid && hit_now != '0;
+    act_merge    = s3_valid && hit_now == '0 && merge_now && !(fill_done && fill_reg == merge_now_miss);
+    act_allocate = s3_valid && hit_now == '0 && !merge_now && victim_found && free_found
+                && tag_port_free && mem_ready && line_req_ready;
+    act_way      = act_hit ? first_way(hit_now) : act_merge ? miss_way[merge_now_miss] : victim;
+  end
+
+  assign s3_done = act_hit || act_merge || act_allocate;
+
+  always_ff @(posedge clk) begin
+    if (rst || drop_requests) begin
+      s3_valid <= 1'b0;
+      s3_fresh <= 1'b0;
+    end else begin
+      s3_pins_now <= pins_of(s3_line[7:0]);
+      if (s3_ready) begin
+        s3_valid <= s2_valid;
+        s3_fresh <= s2_valid;
+        if (s2_valid) begin
+          s3_engine     <= s2_engine;
+          s3_line       <= s2_line;
+          s3_rows       <= s2_rows;
+          s3_hit        <= s2_hit;
+          s3_way_valid  <= s2_way_valid;
+          s3_last_way   <= s2_entry[55:54];
+          s3_merge      <= s2_merge;
+          s3_merge_miss <= s2_merge_miss;
+          s3_pins       <= s2_pins;
+          fix_same_set  <= s3_done && s3_line[7:0] == s2_line[7:0];
+          fix_allocated <= act_allocate;
+          fix_same_line <= act_allocate && s3_line == s2_line;
+          fix_way       <= act_way;
+          fix_miss      <= free_miss;
+        end
+      end else begin
+        s3_fresh <= 1'b0;
+      end
+    end
+  end
+
+  // fill
+  assign line_rsp_ready = 1'b1;
+
+  // The register's way, set and generation are looked up as the word is
+  // taken, so the port steal that follows is a plain register.
+  logic [MISS_BITS-1:0] arriving_reg;
+  logic [7:0]           fill_set;
+
+  assign arriving_reg = line_rsp_tag[MISS_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst || !mem_ready) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid   <= line_rsp_valid;
+      fill_reg     <= arriving_reg;
+      fill_index   <= line_rsp_index;
+      fill_high    <= line_rsp_data;
+      fill_way     <= miss_way[arriving_reg];
+      fill_set     <= miss_line[arriving_reg][7:0];
+      fill_current <= miss_generation[arriving_reg] == generation;
+      if (fill_valid && !fill_index[0])
+        fill_low <= fill_high;
+    end
+  end
+
+  assign fill_last      = fill_valid && fill_index == 3'd7;
+  assign fill_write     = fill_valid && fill_index[0] && fill_current;
+  assign fill_address   = {fill_set, fill_index[2:1]};
+  assign fill_data      = {fill_high, fill_low};
+  assign fill_done      = fill_last;
+  assign fill_miss      = fill_reg;
+  assign fill_tag_write = fill_last && fill_current;
+
+  // tag writes: sweep, then fill, then s3
+  assign tag_port_free = clear_state != CACHE_SWEEP && !fill_tag_write;
+
+  always_comb begin
+    tag_write_field = '0;
+    tag_write_set   = s3_line[7:0];
+    tag_write_data  = '0;
+    tag_write_data[71:54] = 18'(act_way);
+    for (int w = 0; w < WAYS; w++)
+      tag_write_data[18*w +: 18] = make_field(1'b0, s3_line[18:8]);
+
+    if (clear_state == CACHE_SWEEP) begin
+      tag_write_field = 4'b1111;
+      tag_write_set   = sweep_set;
+      tag_write_data  = '0;
+    end else if (fill_tag_write) begin
+      tag_write_field = 4'(way_bit(fill_way));
+      tag_write_set   = fill_set;
+      tag_write_data  = {4{make_field(1'b1, miss_line[fill_reg][18:8])}};
+    end else if (act_allocate) begin
+      tag_write_field = LAST_WAY_FIELD | 4'(way_bit(act_way));
+    end else if (act_hit || act_merge) begin
+      tag_write_field = LAST_WAY_FIELD;
+    end
+  end
+
+  // miss registers and line requests
+  assign line_req_valid = act_allocate;
+  assign line_req_line  = s3_line;
+  assign line_req_tag   = TAG_BITS'(free_miss);
+
+  always_ff @(posedge clk) begin
+    if (rst || mem_lost) begin
+      miss_pending <= '0;
+    end else begin
+      if (fill_done)
+        miss_pending[fill_reg] <= 1'b0;
+      if (act_allocate) begin
+        miss_pending[free_miss]    <= 1'b1;
+        miss_line[free_miss]       <= s3_line;
+        miss_way[free_miss]        <= act_way;
+        miss_generation[free_miss] <= generation;
+      end
+    end
+  end
+
+  // invalidation: at reset, when the SDRAM is lost, and for a library load
+  // once no lookup or unread response is left and no older fill is pending
+  logic old_fill_pending, lookups_idle;
+
+  always_comb begin
+    old_fill_pending = 1'b0;
+    for (int m = 0; m < MISS_REGS; m++)
+      if (miss_pending[m] && miss_generation[m] != generation)
+        old_fill_pending = 1'b1;
+  end
+
+  assign lookups_idle = !s1_valid && !s2_valid && !s3_valid && port_empty == '1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_state   <= CACHE_SWEEP;
+      sweep_set     <= '0;
+      generation    <= 1'b0;
+      mem_was_ready <= 1'b0;
+    end else begin
+      mem_was_ready <= mem_ready;
+      case (clear_state)
+        CACHE_READY:
+          if (mem_lost) begin
+            clear_state <= CACHE_SWEEP;
+            generation  <= !generation;
+          end else if (invalidate)
+            clear_state <= CACHE_WAIT;
+        CACHE_WAIT:
+          if (mem_lost || (lookups_idle && !old_fill_pending)) begin
+            clear_state <= CACHE_SWEEP;
+            generation  <= !generation;
+          end
+        default: begin
+          sweep_set <= sweep_set + 1'b1;
+          if (sweep_set == 8'hff)
+            clear_state <= CACHE_READY;
+        end
+      endcase
+    end
+  end
+
+  // flush and SDRAM loss drop the lookups and every unread response
+  assign drop_requests  = flush_req || mem_lost;
+  assign drop_responses = flush_req || mem_lost;
+  assign flushed        = lookups_idle;
+
+  // engine response queues and readers
+  assign push         = s3_done ? 4'(1) << s3_engine : 4'd0;
+  assign push_waiting = act_allocate || (act_merge && miss_pending[merge_now_miss]);
+  assign push_miss    = act_allocate ? free_miss : merge_now_miss;
+
+  for (genvar e = 0; e < 4; e++) begin : g_port
+    // engines 1 and 3 share port B with the fills
+    rip_cache_port #(.MISS_BITS(MISS_BITS)) port (
+      .clk, .rst, .drop(drop_responses),
+      .push(push[e]), .push_set(s3_line[7:0]), .push_way(act_way), .push_waiting, .push_miss,
+      .fill_done, .fill_miss,
+      .port_free(e[0] ? !fill_write : 1'b1),
+      .read_enable(read_enable[e]), .read_way(read_way[e]), .read_address(read_address[e]),
+      .data_valid(lrsp_valid[e]),
+      .entry_valid(entry_valid[e]), .entry_set(entry_set[e]), .entry_way(entry_way[e]),
+      .empty(port_empty[e])
+    );
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_replica
+    rip_cache_data #(.WAYS(WAYS)) data (
+      .clk,
+      .a_enable(read_enable[2*r]), .a_way(read_way[2*r]), .a_address(read_address[2*r]),
+      .a_data(lrsp_data[2*r]),
+      .b_enable(read_enable[2*r+1] || fill_write), .b_write(fill_write),
+      .b_way(fill_write ? fill_way : read_way[2*r+1]),
+      .b_address(fill_write ? fill_address : read_address[2*r+1]),
+      .b_write_data(fill_data), .b_data(lrsp_data[2*r+1])
+    );
+  end
+
+  // outstanding requests per engine
+  always_ff @(posedge clk) begin
+    if (rst || drop_responses) begin
+      outstanding <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++)
+        outstanding[e] <= outstanding[e] + 3'(grant[e])
+                        - 3'(read_enable[e] && read_address[e][1:0] == 2'd3);
+    end
+  end
+
+  always_comb
+    for (int e = 0; e < 4; e++)
+      credit_ok[e] = outstanding[e] < 3'd4;
+
+  // counters
+  logic [2:0] rows_used;
+
+  always_comb begin
+    rows_used = '0;
+    for (int i = 0; i < 4; i++)
+      rows_used += 3'(s3_rows[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_reads         <= '0;
+      count_hits          <= '0;
+      count_bytes         <= '0;
+      count_hit_bytes     <= '0;
+      count_lines_fetched <= '0;
+    end else begin
+      if (s3_done) begin
+        count_reads <= count_reads + 1'b1;
+        count_bytes <= count_bytes + 48'({rows_used, 4'd0});
+      end
+      if (act_hit) begin
+        count_hits      <= count_hits + 1'b1;
+        count_hit_bytes <= count_hit_bytes + 48'({rows_used, 4'd0});
+      end
+      if (act_allocate)
+        count_lines_fetched <= count_lines_fetched + 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,71 @@
+# Memory units out-of-context timing
+
+The cell cache and the SDRAM controller were each synthesized alone and placed and routed out of context. The cache meets its aim of 100 MHz, a third above the 75 MHz core clock, on the default seed and on seeds 1 to 3. The SDRAM controller does not reach its aim of 166 MHz, a third above the 125 MHz SDRAM clock. Its best routed result is 155.13 MHz and the default seed gives 141.70 MHz.
+
+```
+yosys: read_verilog -lib +/ecp5/cells_bb.v
+       read_slang rtl/rip_pkg.sv <unit files> --top <unit>
+       synth_ecp5 -nowidelut -top <unit> -json <unit>.json
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq <f> --json <unit>.json
+```
+
+The cache files are `rip_cache_tags.sv`, `rip_cache_data.sv`, `rip_cache_port.sv` and `rip_cache.sv`, run at `--freq 100`. The SDRAM controller files are `rip_async_fifo.sv`, `rip_sdram_phy.sv` and `rip_sdram_ctrl.sv`, run at `--freq 166` with a pre-pack script that sets `core_clk` to 100 MHz, because the controller also holds the core side of its two FIFOs.
+
+nextpnr packs ODDRX1F and IDDRX1F only next to a pin-constrained I/O buffer, which an out-of-context run does not have. For the timing run `rip_sdram_phy` was therefore replaced by a stand-in with plain fabric registers on the same ports. The real I/O cell registers were checked separately in a placed run of the PHY alone with the SDRAM pins locked to banks 6 and 4. All 56 output and 32 input registers went into IOLOGIC and SIOLOGIC sites and the tristate buffers were absorbed into the pads:
+
+```
+Info: 	             IOLOGIC:      42/    224    18%
+Info: 	            SIOLOGIC:      14/    141     9%
+Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 236.91 MHz (PASS at 125.00 MHz)
+```
+
+## Results
+
+| Unit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | TRELLIS_COMB | Fmax (MHz) |
+|---|---|---|---|---|---|---|---|
+| rip_cache | 2,698 | 120 | 0 | 1,527 | 50 | 2,964 | 105.26 |
+| rip_sdram_ctrl, sdram_clk | 671 | 111 | 14 | 851 | 2 | 1,096 | 141.70 |
+| rip_sdram_ctrl, core_clk | | | | | | | 171.82 |
+
+The LUT4, CCU2C and FF counts are from yosys with the real PHY. TRELLIS_COMB is the placed count from nextpnr with the stand-in PHY. The cache is within its estimate of 3,500 LUTs and uses its 50 EBRs: 2 x 24 for the data replicas and 2 for the tags. The SDRAM controller is within 1,500 LUTs and uses its 2 EBRs for the 512 x 71 read data FIFO. The 16 x 56 command FIFO is in distributed RAM.
+
+| Seed | rip_cache (MHz) | rip_sdram_ctrl sdram_clk (MHz) |
+|---|---|---|
+| default | 105.26 | 141.70 |
+| 1 | 105.00 | 151.68 |
+| 2 | 103.72 | 155.13 |
+| 3 | 101.82 | 144.15 |
+
+Worst paths on the default seed:
+
+```
+rip_cache       Info: Max frequency for clock 'clk': 105.26 MHz (PASS at 100.00 MHz)
+                fill_valid -> fill tag write -> tag write set compare -> s2 bypass enable, 2.33 ns logic, 7.17 ns routing
+rip_sdram_ctrl  ERROR: Max frequency for clock 'sdram_clk': 141.70 MHz (FAIL at 166.00 MHz)
+                bank_ready -> access ready -> read issue -> launch register, 2.06 ns logic, 4.99 ns routing
+                Info: Max delay posedge core_clk  -> posedge sdram_clk: 1.34 ns
+                Info: Max delay posedge sdram_clk -> posedge core_clk : 1.30 ns
+```
+
+## Timing fixes
+
+The first cache run reached 51.89 MHz. The allocation wrote its tag field with a variable part-select, `tag_write_data[18*act_way +: 18]`, and yosys built the offset with a MULT18X18D in the path from the s3 decision to the tag EBR. The field data is now written into all three way fields and only the field enable selects the way, which gave 88.51 MHz. The worst path then ran from the fill register through the miss register lookup (way, set and generation of the arriving fill) into the port B steal and the EBR address. That lookup is now made when the word leaves the read data FIFO and is registered with it, so the steal decodes from plain registers.
+
+The first SDRAM controller run reached 82.90 MHz. The head of the command queue was compared with the open row of its bank inside the command select, and every bank timer was updated with a maximum against its old value in the same cycle. The head now carries a `head_open` flag kept up to date by the commands that open and close its bank. Timers are plain loads, and the bank state is updated from the registered command one cycle later, so a command can be issued at most every other cycle. This still leaves eight command slots per line read, and writes run at one every two cycles. Registered timer-ready flags, a registered FIFO level and full flag, and a flat AND-OR command select brought the routed result to between 139 and 157 MHz from run to run. The remaining paths are five LUT levels from the timer flags through the access grant, with two thirds of the delay in routing. No further change was made, since the part runs at 125 MHz.
+
+| Unit | Change | Fmax (MHz) |
+|---|---|---|
+| rip_cache | first run | 51.89 |
+| rip_cache | way field written through field enables | 88.51 |
+| rip_cache | fill register lookup moved to the FIFO output | 105.26 |
+| rip_sdram_ctrl | first run | 82.90 |
+| rip_sdram_ctrl | head_open flag, plain timer loads | 96.83 |
+| rip_sdram_ctrl | bank state updated from the registered command | 94.46 |
+| rip_sdram_ctrl | FIFO level registered | 112.17 |
+| rip_sdram_ctrl | registered timer-ready flags | 146.63 |
+| rip_sdram_ctrl | refresh grants no longer wait on the access grant | 156.99 |
+| rip_sdram_ctrl | flat command select, head taken into an empty stage, FIFO full flag registered | 141.70 |
+
+## Not checked
+
+The 166 MHz aim for the SDRAM controller is missed on all four seeds. The stand-in PHY hides the path from the fabric output registers to the I/O cells, which the placed PHY run covers only with its own shift register. The read capture timing at the pins is not part of these runs and depends on the phase of `sdram_clk_shift`.
