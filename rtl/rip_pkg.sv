@@ -43,8 +43,7 @@ package rip_pkg;
     ERR_STRIPE_OPEN    = 4'd9,
     ERR_TILE_COUNT     = 4'd10,
     ERR_LIB_IN_STRIPE  = 4'd11,
-    ERR_NO_LIBRARY     = 4'd12,
-    ERR_LIB_OUTSIDE    = 4'd13
+    ERR_NO_LIBRARY     = 4'd12
   } stream_err_t;
 
   // input link

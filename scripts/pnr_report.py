@@ -41,7 +41,7 @@ for cell in wanted:
     lines.append(f"  {cell:14s} {entry['used']:6d} / {entry['available']}")
 
 # fmax from the last timing report of the log (after routing)
-fmax_pattern = re.compile(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+fmax_pattern = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 final = {}
 for line in log:
     match = fmax_pattern.search(line)
@@ -68,6 +68,8 @@ for net in report.get("detailed_net_timings", []):
     source = net.get("event", "")
     for endpoint in net.get("endpoints", []):
         sink = endpoint.get("event", "")
+        if "<async>" in (source, sink):
+            continue
         if source and sink and source.split()[-1] != sink.split()[-1]:
             crossings.append((max(endpoint["delay"]), net["net"], source, sink, endpoint["cell"]))
 crossings.sort(reverse=True)

@@ -592,7 +592,7 @@ bool gen_malformed(GenOptions options, Random &random, Layout &layout, std::stri
     aborts = false;
   } else if (name == "no_library") {
     cause = ERR_NO_LIBRARY;
-    aborts = false;
+    k = 0;
   }
   bad.insert(bad.begin() + long(at), insert.begin(), insert.end());
 
@@ -603,7 +603,7 @@ bool gen_malformed(GenOptions options, Random &random, Layout &layout, std::stri
     bool desc = name == "desc_outside_load";
     Section stray;
     stray.records = {desc ? rec_desc(design.cells[0].first, cell.w, cell.h, cell.base) : rec_leaf(OR_R0, 0, 10, 10)};
-    cause = desc ? ERR_LIB_OUTSIDE_LOAD : ERR_NO_STRIPE;
+    cause = desc ? ERR_LIB_IN_STRIPE : ERR_NO_STRIPE;
     stray.note = std::string("stream error ") + std::to_string(cause) + " (" + error_name(cause) + ")";
     layout.sections.push_back(stray);
     aborts = false;
@@ -613,7 +613,7 @@ bool gen_malformed(GenOptions options, Random &random, Layout &layout, std::stri
   if (aborts)
     stripes[1].note = "stream error " + std::to_string(cause) + " (" + error_name(cause) + ") in tile " +
                       std::to_string(k);
-  else if (name == "tile_count0" || name == "no_library")
+  else if (name == "tile_count0")
     stripes[1].note = "stream error " + std::to_string(cause) + " (" + error_name(cause) + ") at STRIPE_START";
   layout.sections.push_back(std::move(stripes[1]));
   if (name == "no_library")
@@ -622,7 +622,7 @@ bool gen_malformed(GenOptions options, Random &random, Layout &layout, std::stri
   if (aborts)
     layout.comments.push_back("expected: stripe " + std::to_string(number) + " aborted in tile " +
                               std::to_string(k) + ", cause " + std::to_string(cause));
-  else if (name == "tile_count0" || name == "no_library")
+  else if (name == "tile_count0")
     layout.comments.push_back("expected: stripe " + std::to_string(number) + " never opens, cause " +
                               std::to_string(cause));
   else

@@ -21,7 +21,8 @@ Word128 Tile::word(int row, int column) const {
 std::vector<size_t> RasterResult::restart_after() const {
   std::set<size_t> sections;
   for (const StreamError &error : errors)
-    sections.insert(error.section);
+    if (error.in_stripe)
+      sections.insert(error.section);
   return std::vector<size_t>(sections.begin(), sections.end());
 }
 
@@ -31,7 +32,7 @@ void Rasterizer::lib_data(uint32_t word_address, uint32_t data) {
   if (discarding_)
     return;
   if (open_ || !loading_) {
-    fail(open_ ? ERR_LIB_IN_STRIPE : ERR_LIB_OUTSIDE_LOAD);
+    fail(ERR_LIB_IN_STRIPE);
     return;
   }
   sdram_.write(word_address, data);
@@ -51,10 +52,10 @@ void Rasterizer::fail(unsigned cause) {
   result_.errors.push_back(error);
 
   // an error outside a stripe drops only its record
-  stack_.clear();
   if (!open_)
     return;
   discarding_ = true;
+  stack_.clear();
 
   tile_stats_.lines = tile_lines_.size();
   current_.stats.push_back(tile_stats_);
@@ -160,15 +161,13 @@ void Rasterizer::record(Record r) {
     case REC_LIB_BEGIN:
     case REC_DESC:
     case REC_LIB_END:
-      if (open_) {
+      if (open_ || (type != REC_LIB_BEGIN && !loading_)) {
         fail(ERR_LIB_IN_STRIPE);
       } else if (type == REC_LIB_BEGIN) {
         loading_ = true;
         library_valid_ = false;
         for (Descriptor &desc : desc_)
           desc = Descriptor();
-      } else if (!loading_) {
-        fail(ERR_LIB_OUTSIDE_LOAD);
       } else if (type == REC_DESC) {
         unsigned cell = rec_desc_cell(r);
         desc_[cell].loaded = true;
@@ -183,10 +182,11 @@ void Rasterizer::record(Record r) {
       break;
 
     case REC_STRIPE_START:
-      if (!library_valid_ || open_ || rec_tile_count(r) == 0) {
-        if (!open_)
-          current_.stripe = rec_stripe(r);
-        fail(!library_valid_ ? ERR_NO_LIBRARY : open_ ? ERR_STRIPE_OPEN : ERR_TILE_COUNT);
+      if (open_) {
+        fail(ERR_STRIPE_OPEN);
+      } else if (rec_tile_count(r) == 0) {
+        current_.stripe = rec_stripe(r);
+        fail(ERR_TILE_COUNT);
       } else {
         open_ = true;
         current_ = StripeResult();
@@ -205,6 +205,12 @@ void Rasterizer::record(Record r) {
     case REC_TILE_END:
       if (!open_) {
         fail(ERR_NO_STRIPE);
+        break;
+      }
+
+      // a stripe opened without a library aborts at its first placement record
+      if (!library_valid_) {
+        fail(ERR_NO_LIBRARY);
         break;
       }
       if (type == REC_PUSH) {

@@ -74,9 +74,8 @@ const char *error_name(unsigned cause) {
                                       "placement outside a stripe",
                                       "STRIPE_START inside a stripe",
                                       "STRIPE_START with tile count 0",
-                                      "library record or data inside a stripe",
-                                      "STRIPE_START without valid library",
-                                      "library record or data outside a load"};
+                                      "library record or data out of place",
+                                      "placement without valid library"};
   return cause < sizeof names / sizeof names[0] ? names[cause] : "unknown cause";
 }
 

@@ -192,28 +192,40 @@ TEST(every_stream_error_and_priority) {
       {"LIB_BEGIN in stripe", [](Rasterizer &r) { open_stripe(r); r.record(rec_lib_begin()); }, 11, true},
       {"LIB_END in stripe", [](Rasterizer &r) { open_stripe(r); r.record(rec_lib_end()); }, 11, true},
       {"LIBDATA in stripe", [](Rasterizer &r) { open_stripe(r); r.lib_data(0, 1); }, 11, true},
-      {"stripe start without library", [](Rasterizer &r) { r.record(rec_stripe_start(0, 1)); }, 12, false},
-      {"stripe start during a load",
+      {"DESC outside load", [](Rasterizer &r) { library(r); r.record(rec_desc(8, 1, 1, 0)); }, 11, false},
+      {"LIB_END outside load", [](Rasterizer &r) { library(r); r.record(rec_lib_end()); }, 11, false},
+      {"LIBDATA outside load", [](Rasterizer &r) { library(r); r.lib_data(0, 1); }, 11, false},
+      {"leaf in a stripe opened without library",
+       [](Rasterizer &r) { feed(r, {rec_stripe_start(0, 2), rec_leaf(OR_R0, 7, 0, 0)}); }, 12, true},
+      {"tile end in a stripe opened during a load",
        [](Rasterizer &r) {
          library(r);
-         feed(r, {rec_lib_begin(), rec_stripe_start(0, 1)});
+         feed(r, {rec_lib_begin(), rec_stripe_start(0, 2), rec_tile_end(0, 0)});
        },
-       12, false},
-      {"DESC outside load", [](Rasterizer &r) { library(r); r.record(rec_desc(8, 1, 1, 0)); }, 13, false},
-      {"LIB_END outside load", [](Rasterizer &r) { library(r); r.record(rec_lib_end()); }, 13, false},
-      {"LIBDATA outside load", [](Rasterizer &r) { library(r); r.lib_data(0, 1); }, 13, false},
+       12, true},
 
-      // several causes, priority 4, 11, 13, 12, 9, 10, 8, 1, 2, 3, 5, 6, 7
-      {"4 over 8: type 15 without library", [](Rasterizer &r) { r.record(raw_type(15)); }, 4, false},
-      {"4 over 13: type 12 during load",
+      // several causes, priority 4, 8, 12, 1, 2, 6, 7, 3, 5, 9, 10, 11
+      {"4: type 15 without stripe or library", [](Rasterizer &r) { r.record(raw_type(15)); }, 4, false},
+      {"4: type 12 during load",
        [](Rasterizer &r) {
          library(r);
          feed(r, {rec_lib_begin(), raw_type(12)});
        },
        4, false},
-      {"11 over 13: DESC in stripe", [](Rasterizer &r) { open_stripe(r); r.record(rec_desc(8, 1, 1, 0)); }, 11, true},
-      {"13 over 12: DESC with no library", [](Rasterizer &r) { r.record(rec_desc(8, 1, 1, 0)); }, 13, false},
-      {"12 over 10: count 0 without library", [](Rasterizer &r) { r.record(rec_stripe_start(0, 0)); }, 12, false},
+      {"4: type 9 in a stripe without library",
+       [](Rasterizer &r) { feed(r, {rec_stripe_start(0, 2), raw_type(9)}); }, 4, true},
+      {"11: DESC in stripe with no load", [](Rasterizer &r) { open_stripe(r); r.record(rec_desc(8, 1, 1, 0)); },
+       11, true},
+      {"11: DESC with no library", [](Rasterizer &r) { r.record(rec_desc(8, 1, 1, 0)); }, 11, false},
+      {"11: LIB_END in a stripe opened during a load",
+       [](Rasterizer &r) {
+         library(r);
+         feed(r, {rec_lib_begin(), rec_stripe_start(0, 2), rec_lib_end()});
+       },
+       11, true},
+      {"10: count 0 without library", [](Rasterizer &r) { r.record(rec_stripe_start(0, 0)); }, 10, false},
+      {"9: stripe start in a stripe without library",
+       [](Rasterizer &r) { feed(r, {rec_stripe_start(0, 2), rec_stripe_start(1, 1)}); }, 9, true},
       {"9 over 10: count 0 inside stripe",
        [](Rasterizer &r) {
          open_stripe(r);
@@ -223,14 +235,26 @@ TEST(every_stream_error_and_priority) {
       {"8 over 2: POP outside stripe", [](Rasterizer &r) { library(r); r.record(rec_pop()); }, 8, false},
       {"8 over 5: unknown cell outside stripe", [](Rasterizer &r) { library(r); r.record(rec_leaf(OR_R0, 8, 0, 0)); },
        8, false},
-      {"8 over 5: LEAF without library", [](Rasterizer &r) { r.record(rec_leaf(OR_R0, 7, 0, 0)); }, 8, false},
-      {"8: LEAF during a load",
+      {"8 over 12: LEAF without library", [](Rasterizer &r) { r.record(rec_leaf(OR_R0, 7, 0, 0)); }, 8, false},
+      {"8 over 12: LEAF during a load",
        [](Rasterizer &r) {
          library(r);
          feed(r, {rec_lib_begin(), rec_leaf(OR_R0, 7, 0, 0)});
        },
        8, false},
-      {"8 over 7: TILE_END without library", [](Rasterizer &r) { r.record(rec_tile_end(5, 5)); }, 8, false},
+      {"8 over 12 and 7: TILE_END without library", [](Rasterizer &r) { r.record(rec_tile_end(5, 5)); }, 8, false},
+      {"12 over 2: POP at depth 0 without library", [](Rasterizer &r) { feed(r, {rec_stripe_start(0, 2), rec_pop()}); },
+       12, true},
+      {"12 over 5: unknown cell without library",
+       [](Rasterizer &r) { feed(r, {rec_stripe_start(0, 2), rec_leaf(OR_R0, 8, 0, 0)}); }, 12, true},
+      {"12 over 7: wrong tile without library",
+       [](Rasterizer &r) { feed(r, {rec_stripe_start(0, 2), rec_tile_end(0, 1)}); }, 12, true},
+      {"12 over 5: cell of a load cut short by a stripe",
+       [](Rasterizer &r) {
+         library(r);
+         feed(r, {rec_lib_begin(), rec_stripe_start(0, 2), rec_leaf(OR_R0, 9, 0, 0)});
+       },
+       12, true},
       {"1 over 3: push at depth 16 that overflows",
        [](Rasterizer &r) {
          open_stripe(r);
@@ -330,7 +354,7 @@ TEST(discard_until_restart) {
   if (CHECK_EQ(result.errors.size(), size_t(2))) {
     CHECK_EQ(result.errors[0].cause, 2u);
     CHECK(result.errors[0].in_stripe);
-    CHECK_EQ(result.errors[1].cause, 13u);
+    CHECK_EQ(result.errors[1].cause, 11u);
     CHECK(!result.errors[1].in_stripe);
   }
   if (!CHECK_EQ(result.stripes.size(), size_t(4))) return;
@@ -343,4 +367,135 @@ TEST(discard_until_restart) {
   CHECK(!result.stripes[2].aborted());
   CHECK_EQ(result.stripes[3].stripe, 4u);
   CHECK(!result.stripes[3].aborted());
+}
+
+TEST(stripe_opened_without_library) {
+  Rasterizer raster;
+
+  // the stripe opens and a NOP is no placement record
+  feed(raster, {rec_stripe_start(6, 3), rec_nop()});
+  CHECK(raster.stripe_open());
+  CHECK(!raster.discarding());
+
+  // its first placement record aborts it in tile 0, and what follows is discarded
+  feed(raster, {rec_leaf(OR_R0, 7, 0, 0), rec_tile_end(6, 0), rec_pop(), raw_type(10)});
+  CHECK(!raster.stripe_open());
+  CHECK(raster.discarding());
+  raster.restart();
+
+  // a load completed after the RESTART lets the next stripe through
+  library(raster);
+  feed(raster, {rec_stripe_start(7, 1), rec_leaf(OR_R0, 7, 1, 1), rec_tile_end(7, 0)});
+  raster.finish();
+  RasterResult result = raster.take();
+
+  if (CHECK_EQ(result.errors.size(), size_t(1))) {
+    CHECK_EQ(result.errors[0].cause, unsigned(ERR_NO_LIBRARY));
+    CHECK_EQ(result.errors[0].cause, 12u);
+    CHECK(result.errors[0].in_stripe);
+    CHECK_EQ(result.errors[0].stripe, 6u);
+    CHECK_EQ(result.errors[0].tile, 0u);
+    CHECK_EQ(result.errors[0].record, size_t(2));
+  }
+  if (!CHECK_EQ(result.stripes.size(), size_t(2))) return;
+  CHECK_EQ(result.stripes[0].stripe, 6u);
+  CHECK(result.stripes[0].aborted());
+  CHECK_EQ(result.stripes[0].cause, 12u);
+  CHECK_EQ(result.stripes[0].error_tile, 0u);
+  CHECK(result.stripes[0].tiles.empty());
+  CHECK_EQ(result.stripes[1].stripe, 7u);
+  CHECK(!result.stripes[1].aborted());
+  CHECK_EQ(result.stripes[1].tiles.at(0).at(3, 2), 9u);
+}
+
+TEST(resume_only_after_an_abort) {
+  Layout layout;
+  Section library_section;
+  library_section.kind = Section::LIBRARY;
+  Cell cell;
+  cell.w = 2;
+  cell.h = 2;
+  cell.base = 3;
+  cell.pixels.assign(4, 5);
+  library_section.cells.push_back({4, cell});
+  layout.sections.push_back(library_section);
+
+  // 1: errors with no stripe open, 2: an aborted stripe, 3: an exact stripe
+  Section stray, broken, good;
+  stray.records = {rec_desc(4, 2, 2, 3), rec_lib_end(), rec_pop(), rec_stripe_start(1, 0)};
+  broken.records = {rec_stripe_start(2, 2), rec_tile_end(2, 0), rec_lib_begin(), rec_tile_end(2, 1)};
+  good.records = {rec_stripe_start(3, 1), rec_leaf(OR_R0, 4, 0, 0), rec_tile_end(3, 0)};
+  layout.sections.push_back(stray);
+  layout.sections.push_back(broken);
+  layout.sections.push_back(good);
+
+  RasterResult result = rasterize(layout);
+  std::vector<unsigned> causes;
+  for (const StreamError &error : result.errors) causes.push_back(error.cause);
+  CHECK(causes == std::vector<unsigned>({11, 11, 8, 10, 11}));
+  CHECK(result.restart_after() == std::vector<size_t>({2}));
+  if (!CHECK_EQ(result.stripes.size(), size_t(2))) return;
+  CHECK(result.stripes[0].aborted());
+  CHECK_EQ(result.stripes[0].cause, 11u);
+  CHECK_EQ(result.stripes[0].error_tile, 1u);
+  CHECK(!result.stripes[1].aborted());
+  CHECK_EQ(result.stripes[1].tiles.at(0).at(1, 1), 5u);
+}
+
+TEST(malformed_generator_causes) {
+  // middle stripe 1 of three 3-tile stripes, broken in tile 1 unless noted
+  struct Expect {
+    const char *error;
+    unsigned cause;
+    bool aborts;
+    unsigned tile;
+    bool middle_result;
+  };
+  const std::vector<Expect> cases = {
+      {"missing_pop", 6, true, 1, true},    {"extra_pop", 2, true, 1, true},     {"stack_overflow", 1, true, 1, true},
+      {"unknown_type", 4, true, 1, true},   {"wrong_tile", 7, true, 1, true},    {"wrong_stripe", 7, true, 1, true},
+      {"coord_overflow", 3, true, 1, true}, {"leaf_overflow", 3, true, 1, true}, {"unknown_cell", 5, true, 1, true},
+      {"stripe_open", 9, true, 1, true},    {"lib_in_stripe", 11, true, 1, true}, {"tile_count0", 10, false, 0, false},
+      {"no_stripe", 8, false, 0, true},     {"no_library", 12, true, 0, true},   {"desc_outside_load", 11, false, 0, true},
+  };
+
+  for (const Expect &c : cases) {
+    GenOptions options;
+    options.kind = "malformed";
+    options.seed = 8;
+    options.tiles = 3;
+    options.params["error"] = c.error;
+    Layout layout;
+    std::string error, name = c.error;
+    if (!CHECK_MSG(generate(options, layout, error), name + ": " + error)) continue;
+    RasterResult result = rasterize(layout);
+
+    if (!CHECK_MSG(!result.errors.empty(), name + ": no stream error")) continue;
+    CHECK_MSG(result.errors[0].cause == c.cause,
+              name + ": cause " + std::to_string(result.errors[0].cause) + ", expected " + std::to_string(c.cause));
+    CHECK_MSG(result.errors[0].in_stripe == c.aborts, name + ": in_stripe " + std::to_string(result.errors[0].in_stripe));
+
+    // the records of a refused stripe each meet cause 8
+    for (size_t i = 1; i < result.errors.size(); ++i)
+      CHECK_MSG(c.cause == 10 && result.errors[i].cause == 8 && !result.errors[i].in_stripe,
+                name + ": further error " + std::to_string(result.errors[i].cause));
+
+    std::vector<size_t> resume;
+    for (const StripeResult &stripe : result.stripes) {
+      if (stripe.stripe != 1) {
+        CHECK_MSG(!stripe.aborted(), name + ": stripe " + std::to_string(stripe.stripe) + " aborted");
+        continue;
+      }
+      CHECK_MSG(stripe.aborted() == c.aborts, name + ": middle stripe status");
+      if (c.aborts) {
+        CHECK_MSG(stripe.cause == c.cause && stripe.error_tile == c.tile,
+                  name + ": middle stripe aborted with cause " + std::to_string(stripe.cause) + " in tile " +
+                      std::to_string(stripe.error_tile));
+        resume.push_back(stripe.section);
+      }
+    }
+    CHECK_MSG(result.stripes.size() == (c.middle_result ? 3u : 2u),
+              name + ": " + std::to_string(result.stripes.size()) + " stripe results");
+    CHECK_MSG(result.restart_after() == resume, name + ": resume wait after the wrong sections");
+  }
 }

@@ -56,7 +56,8 @@ struct RasterResult {
   std::vector<StripeResult> stripes;
   std::vector<StreamError> errors;
 
-  // sections with a stream error, after which the server waits for the host's resume and sends RESTART
+  // sections with a stream error that aborted a stripe, after which the server waits for the host's
+  // resume and sends RESTART
   std::vector<size_t> restart_after() const;
 };
 
@@ -67,7 +68,7 @@ class Rasterizer {
   // stream input in link order
   void lib_data(uint32_t word_address, uint32_t data);
   void record(Record r);
-  void restart();  // RESTART packet: ends the discard state that follows every stream error
+  void restart();  // RESTART packet: ends the discard state that follows an abort
   void section(const Section &section);
   void finish();  // end of input: a stripe still open is reported aborted with cause ERR_NONE
 

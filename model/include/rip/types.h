@@ -62,8 +62,7 @@ enum StreamErr : unsigned {
   ERR_STRIPE_OPEN = 9,
   ERR_TILE_COUNT = 10,
   ERR_LIB_IN_STRIPE = 11,
-  ERR_NO_LIBRARY = 12,
-  ERR_LIB_OUTSIDE_LOAD = 13
+  ERR_NO_LIBRARY = 12
 };
 
 enum PktType : unsigned {
