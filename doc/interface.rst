@@ -345,9 +345,10 @@ Merge to output framer
    * - ``drain_stripe[15:0]``, ``drain_tile[15:0]``, ``drain_last``
      - out
      - Tile identity, ``drain_last`` on the last tile of the stripe
-   * - ``tile_ready``
+   * - ``ready_frames[1:0]``
      - out
-     - Count of READY frames not yet draining, for the stripe start rule
+     - Count of frames in READY or DRAIN, counted in output order from the oldest; the
+       stripe's second tile is ready when this is 2 or more while its first tile drains
 
 Flush
 -----

@@ -200,6 +200,9 @@ module rip_framer
     end
   end
 
+  // the power-up value blanks the beam from configuration, before the first clock edge
+  initial beam_blank = 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst)
       beam_blank <= 1'b1;
