@@ -4,6 +4,8 @@ JOBS      ?= 4
 TIMEOUT   ?= 150
 VERILATOR ?= verilator
 
+MAKEFLAGS += --no-print-directory
+
 BUILD_DIR := $(abspath $(BUILD))
 RTL_DIR   := $(abspath $(RTL))
 MODEL_LIB := $(BUILD_DIR)/model/libripmodel.a
@@ -42,33 +44,44 @@ framer_CPP      := framer/framer_test.cpp
 
 .PHONY: all binaries all-binaries planted model clean
 
+# Every line printed is PASS or FAIL, the test name and a fixed check name, then a colon and any
+# figures. A test that crashes, times out, prints a stray line or ends without its summary fails
+# its "run completes" check.
 all: model
-	-@$(MAKE) --no-print-directory -k -j $(words $(TESTS)) binaries
+	@$(MAKE) -k -j $(words $(TESTS)) binaries > $(BUILD_DIR)/binaries.log 2>&1 || true
 	@status=0; for test in $(TESTS); do \
 	  log=$(BUILD_DIR)/$$test.log; \
-	  if [ ! -x $(BUILD_DIR)/$$test/$$test ]; then \
-	    echo "FAIL $$test: harness or design did not build, see $(BUILD_DIR)/$$test/build.log"; status=1; continue; \
+	  rm -f $$log; \
+	  if ! $(MAKE) -q $(BUILD_DIR)/$$test/$$test > /dev/null 2>&1; then \
+	    echo "FAIL $$test build: harness or design did not build, see $(BUILD_DIR)/$$test/build.log"; status=1; continue; \
 	  fi; \
 	  timeout $(TIMEOUT) $(BUILD_DIR)/$$test/$$test > $$log 2>&1; rc=$$?; \
-	  grep -E "^(FAIL|INFO)" $$log; \
-	  summary=$$(tail -n 1 $$log); \
-	  if [ $$rc -eq 124 ]; then echo "FAIL $$test: time-out after $(TIMEOUT) s"; status=1; \
-	  elif [ $$rc -ne 0 ] || ! echo "$$summary" | grep -Eq '^[0-9]+ passed, 0 failed$$'; then \
-	    echo "FAIL $$test: exit $$rc, $$summary"; status=1; \
-	  else echo "PASS $$test: $$summary"; fi; \
+	  sed -n -E '/^PASS run completes:/d; s/^(PASS|FAIL) /\1 '"$$test"' /p' $$log; \
+	  stray=$$(grep -cvE '^(PASS|FAIL) ' $$log); \
+	  summary=$$(sed -n 's/^PASS run completes: //p' $$log); \
+	  failed=$$(grep -c '^FAIL ' $$log); \
+	  if [ $$rc -eq 124 ]; then echo "FAIL $$test run completes: time-out after $(TIMEOUT) s"; status=1; \
+	  elif [ -z "$$summary" ]; then echo "FAIL $$test run completes: exit $$rc without a summary, see $$log"; status=1; \
+	  elif [ $$stray -ne 0 ]; then echo "FAIL $$test run completes: $$stray lines other than PASS or FAIL, see $$log"; status=1; \
+	  elif [ $$rc -ne $$([ $$failed -eq 0 ] && echo 0 || echo 1) ]; then \
+	    echo "FAIL $$test run completes: exit $$rc with $$failed failing checks"; status=1; \
+	  else echo "PASS $$test run completes: $$summary"; fi; \
+	  [ $$failed -eq 0 ] || status=1; \
 	done; exit $$status
 
 model:
-	$(MAKE) -C ../../model BUILD=$(BUILD_DIR)/model $(MODEL_LIB)
+	@mkdir -p $(BUILD_DIR)
+	@$(MAKE) -C ../../model BUILD=$(BUILD_DIR)/model $(MODEL_LIB) > $(BUILD_DIR)/model.log 2>&1 \
+	  || { echo "FAIL model build: see $(BUILD_DIR)/model.log"; exit 1; }
 
 binaries: $(foreach test,$(TESTS),$(BUILD_DIR)/$(test)/$(test))
 
 define build_test
 $(BUILD_DIR)/$(1)/$(1): $$($(1)_SV) $$($(1)_CPP) $$(wildcard common/*.h) $$(PACKAGES) $$(MODEL_LIB)
-	mkdir -p $(BUILD_DIR)/$(1)
-	$$(VERILATOR) $$(VFLAGS) --top-module $$($(1)_TOP) -Mdir $(BUILD_DIR)/$(1) -o $(1) \
+	@mkdir -p $(BUILD_DIR)/$(1)
+	@$$(VERILATOR) $$(VFLAGS) --top-module $$($(1)_TOP) -Mdir $(BUILD_DIR)/$(1) -o $(1) \
 	  $$(PACKAGES) $$($(1)_SV) $$(abspath $$($(1)_CPP)) > $(BUILD_DIR)/$(1)/build.log 2>&1 \
-	  || { tail -n 20 $(BUILD_DIR)/$(1)/build.log; exit 1; }
+	  || { echo "FAIL $(1) build: see $(BUILD_DIR)/$(1)/build.log"; exit 1; }
 endef
 $(foreach test,$(TESTS),$(eval $(call build_test,$(test))))
 
@@ -77,7 +90,7 @@ clean:
 
 # each planted bug must fail a check that passes on the unchanged design
 planted: all-binaries
-	python3 planted.py --build $(BUILD_DIR) --rtl $(RTL_DIR) --timeout $(TIMEOUT)
+	@python3 planted.py --build $(BUILD_DIR) --rtl $(RTL_DIR) --timeout $(TIMEOUT)
 
 all-binaries: model
-	$(MAKE) --no-print-directory -k -j $(words $(TESTS)) binaries
+	@$(MAKE) -k -j $(words $(TESTS)) binaries > $(BUILD_DIR)/binaries.log 2>&1 || true

@@ -48,13 +48,14 @@ def main():
     baseline = {}
 
     for number, (test, name, original, planted) in enumerate(BUGS):
+        check = f"planted {number} {test}"
         work = build / f"{number}_{test}"
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(args.rtl, work / "rtl")
         path = work / "rtl" / name
         text = path.read_text()
         if text.count(original) != 1:
-            print(f"FAIL {test}: '{original}' found {text.count(original)} times in {name}, bug not planted")
+            print(f"FAIL {check}: '{original}' found {text.count(original)} times in {name}, bug not planted")
             missed += 1
             continue
         path.write_text(text.replace(original, planted))
@@ -64,33 +65,27 @@ def main():
                 str(binary)]
         built = subprocess.run(make, capture_output=True, text=True)
         if built.returncode != 0:
-            print(f"FAIL {test}: the planted copy did not build")
+            print(f"FAIL {check}: the planted copy did not build")
             missed += 1
             continue
         # a bug is caught by a check that passes on the unchanged design
         if test not in baseline:
             clean = pathlib.Path(args.build).resolve() / test / test
             if not clean.exists():
-                print(f"FAIL {test}: no build of the unchanged design at {clean}")
+                print(f"FAIL {check}: no build of the unchanged design at {clean}")
                 missed += 1
                 continue
             baseline[test] = failed_checks(run_test(clean, args.timeout)[0])
         output, code = run_test(binary, args.timeout)
         new = sorted(failed_checks(output) - baseline[test])
-        fails = [line for line in output.splitlines() if line.startswith("FAIL") and
-                 line[5:].split(": ", 1)[0] in new]
-        summary = output.strip().splitlines()[-1] if output.strip() else "no output"
         if code == 124 or code < 0:
-            fails = [f"FAIL time-out or crash, exit {code}"]
-        if fails:
-            print(f"PASS {test} caught '{planted}' in {name}: {summary}")
-            for line in fails[:3]:
-                print(f"  {line[:300]}")
+            new = [f"time-out or crash, exit {code}"]
+        if new:
+            print(f"PASS {check}: '{planted}' in {name} caught by {len(new)} checks, first '{new[0]}'")
         else:
-            print(f"FAIL {test} missed '{planted}' in {name}: {summary}")
+            print(f"FAIL {check}: '{planted}' in {name} missed, no check fails beyond those failing without it")
             missed += 1
 
-    print(f"{len(BUGS) - missed} passed, {missed} failed")
     return 1 if missed else 0
 
 

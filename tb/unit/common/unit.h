@@ -19,12 +19,16 @@ inline std::string format(const char *text, ...) {
   return buffer;
 }
 
-// one PASS or FAIL line per check, then "N passed, N failed"
+// Every line starts with PASS or FAIL and a fixed check name, and any figures follow the
+// first colon, because the suite runner keys on the text before it.
 class Report {
  public:
-  void pass(const std::string &name) {
+  void pass(const std::string &name, const std::string &figures = "") {
     ++passed_;
-    std::printf("PASS %s\n", name.c_str());
+    if (figures.empty())
+      std::printf("PASS %s\n", name.c_str());
+    else
+      std::printf("PASS %s: %s\n", name.c_str(), figures.c_str());
   }
   void fail(const std::string &name, const std::string &detail) {
     ++failed_;
@@ -36,10 +40,16 @@ class Report {
     else
       fail(name, detail);
   }
-  void info(const std::string &text) { std::printf("INFO %s\n", text.c_str()); }
+  // figures shown whether the check passes or fails
+  void measure(bool ok, const std::string &name, const std::string &figures) {
+    if (ok)
+      pass(name, figures);
+    else
+      fail(name, figures);
+  }
   int failed() const { return failed_; }
   int finish() {
-    std::printf("%d passed, %d failed\n", passed_, failed_);
+    std::printf("PASS run completes: %d passed, %d failed\n", passed_, failed_);
     std::fflush(stdout);
     return failed_ ? 1 : 0;
   }

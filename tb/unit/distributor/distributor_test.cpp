@@ -247,12 +247,13 @@ void Bench::run(const Phase &phase, uint64_t seed) {
   for (int e = 0; e < 4; ++e)
     if (engine_tile[e] != phase.tiles)
       order.add(format("engine %d got %u of %u marks", e, engine_tile[e], phase.tiles));
-  report_.info(format("%s: %zu stamps, %zu delivered, %zu judged for the queue choice, %zu decided next to a queued mark",
-                      phase.name.c_str(), accepted.size(), delivered_stamps, judged, skipped));
+  std::string counts = format("%zu stamps, %zu delivered, %zu judged for the queue choice, %zu decided next to a "
+                              "queued mark", accepted.size(), delivered_stamps, judged, skipped);
   report_.check(fields.empty(), phase.name + " every stamp delivered once, unchanged", fields.summary());
   report_.check(order.empty(), phase.name + " marks split the stamps by tile on every engine", order.summary());
   report_.check(timing.empty(), phase.name + " mark only after all four walkers", timing.summary());
-  report_.check(balance.empty(), phase.name + " stamp goes to the least-full queue", balance.summary());
+  report_.measure(balance.empty(), phase.name + " stamp goes to the least-full queue",
+                  balance.empty() ? counts : balance.summary() + "; " + counts);
   report_.check(handshake.empty(), phase.name + " handshake", handshake.summary());
 }
 

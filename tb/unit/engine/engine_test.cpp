@@ -263,8 +263,8 @@ void Bench::run(const std::string &name, const Library &library, const std::vect
     progress.add(format("time-out at cycle %llu in tile %zu with %zu of %zu commands taken, %zu line requests open",
                         (unsigned long long)cycle_, tile, next_command, commands.size(), requests.size()));
 
-  report_.info(name + ": word updates per tile (engine/model row formula)" + update_counts);
-  report_.check(progress.empty(), name + " completes", progress.summary());
+  std::string counts = "word updates per tile (engine/model row formula)" + update_counts;
+  report_.measure(progress.empty(), name + " completes", progress.empty() ? counts : progress.summary() + "; " + counts);
   report_.check(pixels.empty(), name + " tiles match the model pixel by pixel", pixels.summary());
   report_.check(marks.empty(), name + " tile marks", marks.summary());
   report_.check(lines.empty() && outstanding.empty(), name + " line requests (addresses, at most four open)",
@@ -341,11 +341,10 @@ int main(int argc, char **argv) {
       if (rates[o] < 0.95)
         (o < 4 ? plain_ok : swap_ok) = false;
     }
-    report.info(format("update rate per cycle, shift %d:", shift) + text);
-    report.check(plain_ok, format("one word update per cycle without transpose, shift %d", shift),
-                 "rates" + text);
-    report.check(swap_ok, format("one word update per cycle through the transpose buffer, shift %d", shift),
-                 "rates" + text);
+    report.measure(plain_ok, format("one word update per cycle without transpose, shift %d", shift),
+                   "rates" + text);
+    report.measure(swap_ok, format("one word update per cycle through the transpose buffer, shift %d", shift),
+                   "rates" + text);
     bench.run(format("full tiles shift %d, %s", shift, stall.name.c_str()), library, full, stall, 20 + shift);
   }
   return report.finish();

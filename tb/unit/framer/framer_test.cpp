@@ -33,8 +33,7 @@ struct Wire {
 
 class Bench {
  public:
-  Bench(Report &report, const std::string &prefix, bool count_draining)
-      : report_(report), prefix_(prefix), count_draining_(count_draining), top_(new Voutput_path) {}
+  explicit Bench(Report &report) : report_(report), top_(new Voutput_path) {}
   ~Bench() { top_->final(); }
   void run(const std::vector<Plan> &plans);
 
@@ -44,13 +43,9 @@ class Bench {
   void word(const Wire &wire);
   void queue(size_t plan);
 
-  void check(bool ok, const std::string &name, const std::string &detail) {
-    report_.check(ok, prefix_ + name, detail);
-  }
+  void check(bool ok, const std::string &name, const std::string &detail) { report_.check(ok, name, detail); }
 
   Report &report_;
-  std::string prefix_;
-  bool count_draining_;
   std::unique_ptr<Voutput_path> top_;
   Random random_{3};
   uint64_t trace_ = getenv("FRAMER_TRACE") ? strtoull(getenv("FRAMER_TRACE"), nullptr, 10) : 0;
@@ -166,10 +161,9 @@ void Bench::core_edge() {
     top_->drain_tile = unsigned(head_);
     top_->drain_last = head_ + 1 == tiles_.size();
   }
+  // frames in READY or DRAIN from the oldest; the head frame stays in DRAIN until its last word is taken
   size_t ready = active_ ? next_ready_ - head_ : 0;
-  // READY frames behind the one being drained
-  size_t behind = ready > 0 ? ready - 1 : 0;
-  top_->ready_frames = uint8_t(std::min<size_t>(count_draining_ ? ready : behind, 3));
+  top_->ready_frames = uint8_t(std::min<size_t>(ready, 3));
   top_->flush_req = flushing_;
   top_->eval();
   if (trace_ && core_cycle_ % trace_ == 0)
@@ -383,8 +377,8 @@ void Bench::word(const Wire &wire) {
   bool abort = p == plan.abort_packet;
   rip::OutputHeader want;
   want.type = abort ? rip::OUT_ABORT : rip::OUT_DATA;
-  want.first = p == 0;
-  want.last = p == count - 1;
+  want.first = !abort && p == 0;
+  want.last = abort || p == count - 1;
   want.stripe = plan.stripe;
   want.tile = unsigned(p / 16);
   want.row = unsigned(16 * (p % 16));
@@ -460,15 +454,13 @@ void Bench::run(const std::vector<Plan> &plans) {
       break;
     }
     ++e;
-    bool ok = e < edges.size() && edges[e].second;
-    if (ok && span.aborted)
-      ok = edges[e].first <= span.abort_header_start;
-    else if (ok)
-      ok = edges[e].first + slack >= span.last_end && edges[e].first <= span.last_end + slack;
+    uint64_t boundary = span.aborted ? span.abort_header_start : span.last_end;
+    bool ok = e < edges.size() && edges[e].second && edges[e].first + slack >= boundary &&
+              edges[e].first <= boundary + slack;
     if (!ok) {
       blank.add(format("stripe %u: %s at %llu ps, beam_blank rise %s", span.stripe,
                        span.aborted ? "ABORT header" : "end of last packet",
-                       (unsigned long long)(span.aborted ? span.abort_header_start : span.last_end),
+                       (unsigned long long)boundary,
                        e < edges.size() ? format("at %llu ps", (unsigned long long)edges[e].first).c_str()
                                         : "missing"));
       break;
@@ -505,10 +497,9 @@ void Bench::run(const std::vector<Plan> &plans) {
           abort_reached ? "underrun never asserted" : "the underrun stripe was never reached");
   std::string verdicts;
   for (const auto &v : checker_.verdicts())
-    verdicts += format(" stripe %u %s%s%s;", v.stripe, rip::verdict_name(v.verdict), v.reason.empty() ? "" : " ",
-                       v.reason.c_str());
-  report_.info(prefix_ + "output checker:" + verdicts);
-  check(checker_.failed() == 0, "output checker verdicts", checker_.summary());
+    verdicts += format("%sstripe %u %s%s%s", verdicts.empty() ? "" : "; ", v.stripe, rip::verdict_name(v.verdict),
+                       v.reason.empty() ? "" : " ", v.reason.c_str());
+  report_.measure(checker_.failed() == 0, "output checker verdicts", checker_.summary() + "; " + verdicts);
 }
 
 }  // namespace
@@ -523,10 +514,6 @@ int main(int argc, char **argv) {
       {"underrun in tile 3", 23, {0, 0, 0, NEVER, 0}, 48},
       {"resent stripe", 23, {0, 100, 200, 300, 400}, -1},
   };
-  Bench(report, "", false).run(plans);
-
-  // ready_frames also counting the frame being drained, which is not the interface definition, so
-  // that the rest of the output path is exercised when the start rule is read the other way
-  Bench(report, "[ready_frames counts the draining frame] ", true).run(plans);
+  Bench(report).run(plans);
   return report.finish();
 }

@@ -75,13 +75,18 @@ struct Traffic {
 struct Options {
   double offer = 1.0;        // chance that an idle engine offers its next item
   double drain_ready = 1.0;  // chance that the framer takes a word
-  bool measure = false;      // bank cycles while all four engines offer updates
+  bool measure = false;      // bank use while every engine has traffic left
 };
 
+// The measurement window opens in the first cycle in which all four engines offer and closes
+// when the first engine has nothing left, so every engine offers in every cycle of it. Marks
+// stay in the window and count as cycles without an update.
 struct Outcome {
   uint64_t cycles = 0;
-  uint64_t busy_cycles = 0;  // all four engines offering word updates
-  uint64_t busy_updates = 0;
+  uint64_t window_cycles = 0;
+  uint64_t window_updates = 0;
+  uint64_t window_marks = 0;
+  uint64_t longest_mark_wait = 0;  // from a mark to the engine's next update
   size_t drained = 0;
 };
 
@@ -135,10 +140,12 @@ Outcome Bench::play(const std::string &name, Traffic &traffic, const Options &op
   rip::Word128 last_word;
   uint64_t start = cycle_, quiet = 0;
   size_t tile_index = 0;
+  bool measuring = false, measured = false;
+  uint64_t mark_at[4] = {};
+  bool after_mark[4] = {};
 
   for (uint64_t limit = cycle_ + 400000; cycle_ < limit;) {
     unsigned valid = 0;
-    bool all_updates = true;
     for (int e = 0; e < 4; ++e) {
       if (!offering[e] && !traffic.engine[e].empty()) {
         Item &next = traffic.engine[e].front();
@@ -147,13 +154,10 @@ Outcome Bench::play(const std::string &name, Traffic &traffic, const Options &op
         else if (random.chance(options.offer))
           offering[e] = true;
       }
-      if (!offering[e]) {
-        all_updates = false;
+      if (!offering[e])
         continue;
-      }
       const Item &item = traffic.engine[e].front();
       valid |= 1u << e;
-      all_updates = all_updates && !item.mark;
       set_bits(&top_->upd_row, e * 8, 8, item.row);
       uint32_t col = top_->upd_col;
       set_bits(&col, e * 3, 3, item.col);
@@ -169,23 +173,32 @@ Outcome Bench::play(const std::string &name, Traffic &traffic, const Options &op
       top_->upd_last = uint8_t((top_->upd_last & ~(1u << e)) | (item.last ? 1u << e : 0));
     }
     top_->upd_valid = uint8_t(valid);
+    if (options.measure && !measured && valid == 15u)
+      measuring = true;
+    if (measuring)
+      ++outcome.window_cycles;
     top_->drain_ready = random.chance(options.drain_ready);
     top_->eval();
 
-    // ready_frames while a tile is part way out: the later tiles that are READY
+    // ready_frames while a tile is part way out: the draining frame, then the READY frames
+    // that follow it without a gap. A READY frame must have all four marks. The frame behind
+    // the draining one is expected READY 64 cycles after its last mark. The frame after that may
+    // stay in RENDER until a frame is freed, so only its marks are checked.
     if (!words.empty()) {
-      unsigned complete = 0, marked = 0;
-      for (size_t t = tile_index + 1; t < traffic.tiles.size(); ++t)
-        if (mark_cycles[t].size() == 4) {
-          ++marked;
-          if (*std::max_element(mark_cycles[t].begin(), mark_cycles[t].end()) + 64 < cycle_)
-            ++complete;
-        }
+      unsigned complete = 1, marked = 1;
+      bool settled = true;
+      for (size_t t = tile_index + 1; t < traffic.tiles.size() && mark_cycles[t].size() == 4; ++t) {
+        ++marked;
+        settled = settled && *std::max_element(mark_cycles[t].begin(), mark_cycles[t].end()) + 64 < cycle_;
+        if (settled)
+          ++complete;
+      }
+      complete = std::min(complete, 2u);
       unsigned count = top_->ready_frames;
       if (count < complete || count > marked)
-        ready_count.add(format("cycle %llu: ready_frames %u while tile %zu drains, %u later tiles with all marks "
-                               "(%u of them 64 cycles ago)",
-                               (unsigned long long)cycle_, count, tile_index, marked, complete));
+        ready_count.add(format("cycle %llu: ready_frames %u while tile %zu drains (word %zu), expected %u to %u",
+                               (unsigned long long)cycle_, count, tile_index, words.size(), complete,
+                               std::min(marked, 3u)));
     }
 
     // drain side
@@ -241,9 +254,6 @@ Outcome Bench::play(const std::string &name, Traffic &traffic, const Options &op
     }
 
     // engine side
-    bool busy = all_updates && valid == 15u;
-    if (busy)
-      ++outcome.busy_cycles;
     for (int e = 0; e < 4; ++e) {
       if (!offering[e] || !((top_->upd_ready >> e) & 1u))
         continue;
@@ -251,14 +261,27 @@ Outcome Bench::play(const std::string &name, Traffic &traffic, const Options &op
       traffic.engine[e].pop_front();
       offering[e] = false;
       waited[e] = 0;
-      if (busy)
-        ++outcome.busy_updates;
+      if (measuring && item.mark) {
+        ++outcome.window_marks;
+        mark_at[e] = cycle_;
+        after_mark[e] = true;
+      } else if (measuring) {
+        ++outcome.window_updates;
+        if (after_mark[e])
+          outcome.longest_mark_wait = std::max(outcome.longest_mark_wait, cycle_ - mark_at[e]);
+        after_mark[e] = false;
+      }
       if (item.mark) {
         for (size_t t = 0; t < traffic.tiles.size(); ++t)
           if (traffic.tiles[t].stripe == item.stripe && traffic.tiles[t].tile == item.tile)
             mark_cycles[t].push_back(cycle_);
       }
     }
+    for (int e = 0; e < 4; ++e)
+      if (measuring && traffic.engine[e].empty() && !offering[e]) {
+        measuring = false;
+        measured = true;
+      }
 
     tick();
     if (stop && stop())
@@ -285,7 +308,7 @@ Outcome Bench::play(const std::string &name, Traffic &traffic, const Options &op
   report_.check(pixels.empty(), name + " drained tiles equal the software max", pixels.summary());
   report_.check(framing.empty(), name + " tile order and framing", framing.summary());
   report_.check(ready_rule.empty(), name + " no drain before all four marks", ready_rule.summary());
-  report_.check(ready_count.empty(), name + " ready_frames counts the READY frames behind the drain",
+  report_.check(ready_count.empty(), name + " ready_frames counts the DRAIN and READY frames from the oldest",
                 ready_count.summary());
   report_.check(handshake.empty(), name + " handshake", handshake.summary());
   return outcome;
@@ -376,27 +399,39 @@ int main(int argc, char **argv) {
     bench.play("before flush", stale, stuck, 3, [&]() { return bench.cycle() >= stop_at; });
     uint64_t cycles = 0;
     bool flushed = bench.flush(cycles);
-    report.info(format("flush: flushed after %llu cycles", (unsigned long long)cycles));
-    report.check(flushed, "flush completes", format("flushed still 0 after %llu cycles", (unsigned long long)cycles));
+    report.measure(flushed, "flush completes",
+                   format("flushed %s after %llu cycles", flushed ? "1" : "still 0", (unsigned long long)cycles));
     Traffic fresh;
     random_tiles(fresh, random, 5, 4, 60, 0.8);
     bench.play("after flush", fresh, Options(), 4);
   }
 
-  // bank cycles granted with every engine offering a random update each cycle
+  // Bank use with four saturated engines on uniformly random words. Each engine has 3,072
+  // updates a tile, so a tile renders in more cycles than its 2,048-cycle drain even at full
+  // bank use, and the drain never holds an engine back at a mark.
   {
     bench.reset();
     Traffic traffic;
-    random_tiles(traffic, random, 6, 8, 1282, 0.5);
+    for (unsigned t = 0; t < 10; ++t) {
+      traffic.begin(6, t, t == 9);
+      for (int e = 0; e < 4; ++e) {
+        for (unsigned i = 0; i < 3072; ++i)
+          traffic.update(e, random.below(256), random.below(8), random_word(random, 0.5));
+        traffic.mark(e);
+      }
+    }
     Options options;
     options.measure = true;
     Outcome outcome = bench.play("rate", traffic, options, 6);
-    double granted = outcome.busy_cycles ? double(outcome.busy_updates) / (4.0 * double(outcome.busy_cycles)) : 0;
-    report.info(format("bank cycles granted: %llu updates in %llu cycles with four engines offering, %.1f%%",
-                       (unsigned long long)outcome.busy_updates, (unsigned long long)outcome.busy_cycles,
-                       100.0 * granted));
-    report.check(granted >= 0.85, "at least 85% of bank cycles granted on random traffic",
-                 format("%.1f%%", 100.0 * granted));
+    double cycles = 4.0 * double(outcome.window_cycles);
+    double granted = cycles > 0 ? double(outcome.window_updates) / cycles : 0;
+    report.measure(outcome.window_cycles > 30000 && granted >= 0.85,
+                   "at least 85% of bank cycles granted to four saturated random requesters",
+                   format("%.1f%%, %llu updates in %llu cycles of 4 banks, %llu marks, longest wait after a mark "
+                          "%llu cycles",
+                          100.0 * granted, (unsigned long long)outcome.window_updates,
+                          (unsigned long long)outcome.window_cycles, (unsigned long long)outcome.window_marks,
+                          (unsigned long long)outcome.longest_mark_wait));
   }
   return report.finish();
 }

@@ -247,11 +247,12 @@ void Bench::run(const std::string &name, const rip::Layout &layout, double hold,
   }
 
   std::string mode = hold > 0 ? "engines stalling" : "engines ready";
-  report_.info(format("%s (%s): %zu tiles, %llu records, stamps per engine %llu %llu %llu %llu", name.c_str(),
-                      mode.c_str(), marks.size(), (unsigned long long)records,
-                      (unsigned long long)stamps_per_engine[0], (unsigned long long)stamps_per_engine[1],
-                      (unsigned long long)stamps_per_engine[2], (unsigned long long)stamps_per_engine[3]));
-  report_.check(content.empty(), name + " stamps of each tile (" + mode + ")", content.summary());
+  std::string spread = format("%zu tiles, %llu records, stamps per engine %llu %llu %llu %llu", marks.size(),
+                              (unsigned long long)records, (unsigned long long)stamps_per_engine[0],
+                              (unsigned long long)stamps_per_engine[1], (unsigned long long)stamps_per_engine[2],
+                              (unsigned long long)stamps_per_engine[3]);
+  report_.measure(content.empty(), name + " stamps of each tile (" + mode + ")",
+                  content.empty() ? spread : content.summary() + "; " + spread);
   report_.check(order.empty(), name + " marks in order on every engine (" + mode + ")", order.summary());
   report_.check(timing.empty(), name + " mark after all four walkers (" + mode + ")", timing.summary());
   report_.check(handshake.empty(), name + " handshake (" + mode + ")", handshake.summary());

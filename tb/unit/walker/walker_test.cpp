@@ -298,10 +298,9 @@ int main(int argc, char **argv) {
 
   // one record per cycle while the output is ready
   double per_cycle = rate.cycles ? double(rate.records) / double(rate.cycles) : 0.0;
-  report.info(format("walker rate: %llu records in %llu cycles (%.4f per cycle), %llu stall cycles",
-                     (unsigned long long)rate.records, (unsigned long long)rate.cycles, per_cycle,
-                     (unsigned long long)rate.stalls));
-  report.check(rate.records > 1000 && per_cycle >= 0.99, "walker sustains one record per cycle",
-               format("%.4f records per cycle over %llu records", per_cycle, (unsigned long long)rate.records));
+  report.measure(rate.records > 1000 && per_cycle >= 0.99, "walker sustains one record per cycle",
+                 format("%llu records in %llu cycles (%.4f per cycle), %llu stall cycles",
+                        (unsigned long long)rate.records, (unsigned long long)rate.cycles, per_cycle,
+                        (unsigned long long)rate.stalls));
   return report.finish();
 }
