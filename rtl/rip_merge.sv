@@ -567,6 +567,19 @@ module rip_merge (
   assign drain_tile   = buffer_head.tile;
   assign drain_last   = buffer_head.last;
 
+  // A frame is freed when its last word leaves the banks, while up to 16 of its words still
+  // wait in the output buffer. It is counted as draining until its last word is taken, so
+  // the framer never sees the next READY tile as the first one.
+  logic signed [2:0] freed_in_buffer;
+
+  always_ff @(posedge clk) begin
+    if (rst || !run)
+      freed_in_buffer <= '0;
+    else
+      freed_in_buffer <= freed_in_buffer + 3'(drain_active && drain_count[11] && drain_done)
+                         - 3'(drain_valid && drain_ready && drain_eot);
+  end
+
   // frames ready in output order
   always_ff @(posedge clk) begin
     if (rst || !run) begin
@@ -577,11 +590,11 @@ module rip_merge (
       logic [1:0] count;
       frame = head_ptr;
       chain = 1'b1;
-      count = '0;
+      count = 2'(freed_in_buffer > 0);
       for (int n = 0; n < 3; n++) begin
         chain = chain && 2'(n) < frames_used
                 && (frame_state[frame] == READY || frame_state[frame] == DRAIN);
-        if (chain)
+        if (chain && count != 2'd3)
           count = count + 2'd1;
         frame = next_frame(frame);
       end

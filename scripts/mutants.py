@@ -122,10 +122,31 @@ def run(args):
         print("mutants: table is empty")
         return 1
     build = Path(args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
     caught = 0
     missed = 0
+
+    # a catch means something only where the check passes on the design as it is
+    baseline = {}
+    for check in sorted({row["check"] for row in rows}):
+        work = build / "baseline"
+        if work.exists():
+            shutil.rmtree(work)
+        shutil.copytree(ROOT, work, ignore=shutil.ignore_patterns(".git", "build"), symlinks=False)
+        (work / "build").mkdir()
+        result = subprocess.run(check, shell=True, cwd=work, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
+        (build / f"baseline-{check.split()[-1]}.log").write_text(result.stdout)
+        baseline[check] = result.returncode == 0
+        print(f"baseline '{check}': {'passes' if baseline[check] else 'FAILS'}")
+        shutil.rmtree(work)
+
     for row in rows:
         if args.only and row["id"] not in args.only:
+            continue
+        if not baseline[row["check"]]:
+            print(f"mutant {row['id']}: FAILED, '{row['check']}' already fails on the design")
+            missed += 1
             continue
         work = build / f"mutant{row['id']}"
         if work.exists():
