@@ -68,3 +68,47 @@ The engine first reached 82.95 MHz, limited by the block row offset (block row t
 Only the default seed was run, and hold was not examined. The units were not timed in context with the cache and the merge. The engine area overrun is not resolved.
 
 No committed test covers these units yet. Simulation benches outside the repository compared about 320 random stamps in all eight orientations with a per-pixel reference, under random cache and merge stalls and with a flush during a stamp. They also ran the walker errors and the distributor tile barrier. With an ideal cache and merge, those benches showed one word update per cycle for unswapped orientations and about 47% of that for swapped ones, because the single transpose buffer is filled and then drained.
+
+## Walker logic depth
+
+The first full-device place and route (LFE5U-85F-7, 57% of LUTs) reached 65.4 MHz on core_clk against 75 MHz. Its worst path ran inside a walker over 16 LUT levels, with 4.14 ns of logic and 11.14 ns of routing, from the stage-1 record through the push enable, the library and descriptor checks and the stripe state into the synchronous reset of `tile_next`. Routing on the full device costs about 0.7 ns per level, so a path must stay within about six levels to meet 75 MHz with margin. Out of context the same walker missed 100 MHz on seed 2, and its deepest path had nine levels.
+
+The walker now has a decode stage between the record FIFO and the transform stack. Stage 0 registers the type flags, the depth and tile number checks and two cause codes per record, one for inside an open stripe and one for outside. The depth counter and the tile numbers are updated in stage 0 on every record, accepted or not. A record that fails always closes the stripe, and the next STRIPE_START reloads them. The top-of-stack registers load on the registered PUSH, POP and STRIPE_START flags, so no error decision reaches their enables or resets. Stage 1 decides acceptance from registers in at most four levels, and `stripe_open` and `discard` take their next value on the data input instead of a set or reset.
+
+The offset compose keeps its add between the top-of-stack registers and the stage-2 registers. The axis select and negation come from registered flip flags, so one LUT sits in front of the carry chain. Stage 1 also registers the clip extents for the composed orientation, so the clip add in stage 2 starts from registers, and its result is registered apart from the command and gates the queue write in stage 3.
+
+Descriptors are written one cycle after they are accepted. The FIFO full and empty flags and the queue's not-empty flag are registered, and record issue stops while more than nine commands are queued, in place of the per-cycle sum of pipeline occupancy. The descriptor table is marked `no_rw_check` because no record is issued in a cycle that writes it. That removes the collision bypass that yosys otherwise builds, with its address compare from the FIFO head. Records, stream errors and descriptor errors now take one more cycle through the walker. The throughput stays at one record per cycle.
+
+Levels below count every cell entered from routing (LUT4, distributed RAM read and the first cell of a carry chain). Ripple inside a chain is not counted. Each run used the synthesis of `rtl/files.f` with `--empty-blackboxes`, seeds 1 to 3 and `--placer static --freq 100`. The 106.94 MHz in the table above was on the default seed.
+
+| Seed | Fmax before (MHz) | Levels before | Fmax after (MHz) | Levels after |
+|---|---|---|---|---|
+| 1 | 101.36 | 7 | 162.36 | 0 |
+| 2 | 96.70 | 7 | 159.29 | 5 |
+| 3 | 104.06 | 9 | 156.69 | 5 |
+
+| Item | Before | After |
+|---|---|---|
+| Deepest path in the netlist (levels) | 9 | 6 |
+| Deepest synchronous reset input (levels) | 9 | 3 |
+| LUT4 | 485 | 478 |
+| CCU2C | 119 | 91 |
+| DPR16X4 | 61 | 61 |
+| FF | 500 | 607 |
+| DP16KD | 3 | 3 |
+| TRELLIS_COMB | 1,163 | 1,088 |
+
+```
+before, seed 2  ERROR: Max frequency for clock 'clk': 96.70 MHz (FAIL at 100.00 MHz)
+                s1_valid -> issue credit -> fifo_pop -> fifo_count -> rec_free, 3.74 ns logic, 6.60 ns routing
+before, seed 3  Info: Max frequency for clock 'clk': 104.06 MHz (PASS at 100.00 MHz)
+                s1_rec -> stage 1 checks -> sweep_busy LSR, 2.69 ns logic, 6.92 ns routing
+after, seed 1   Info: Max frequency for clock 'clk': 162.36 MHz (PASS at 100.00 MHz)
+                desc_mem DOB -> s1_desc, 5.05 ns logic (EBR clock to output), 1.11 ns routing
+after, seed 3   Info: Max frequency for clock 'clk': 156.69 MHz (PASS at 100.00 MHz)
+                s2_x -> clip add -> tile range check -> s3_inside, 2.29 ns logic, 4.09 ns routing
+```
+
+Lint is clean, and the walker, front and distributor unit tests pass (115, 25 and 20 checks), with 3,916 records in 3,916 cycles in the walker rate check. A differential bench outside the repository ran the previous and the new walker side by side on random streams with every stream error cause, descriptor loads, backpressure, input gaps and flushes. Four runs of 30,000 segments gave the same commands and error causes from both. The bench keeps a placement record right behind every PUSH and LEAF, because the previous walker cancels that record after a stage-2 error only when it follows without a gap. The bench caught a planted fault (stage-2 errors no longer cancelling the command) and a sign error in an earlier draft of the queue counter, which cut the rate to one record per 1.39 cycles.
+
+The full device was not placed and routed again, and hold was not examined. The handshake with the distributor was not timed in context. The distributor's grant still sees `cmd` through the read port of the distributed-RAM queue and returns `cmd_ready` combinationally into the queue counters.
