@@ -175,7 +175,8 @@ module rip_engine
   logic [4:0] valid_first, valid_last;
   logic [2:0] group_hi;
   logic [4:0] column_now;
-  logic [8:0] column_wide;
+  logic [8:0] column_start, column_at;
+  logic [3:0] tail_first, tail_last;
   logic       main_ok, tail_ok;
   logic [3:0] row_mask;
   logic [4:0] index_lo, index_hi;
@@ -186,11 +187,10 @@ module rip_engine
   assign valid_first = inner == q_lo[9:5] ? q_lo[4:0] : 5'd0;
   assign valid_last  = inner == q_hi[9:5] ? q_hi[4:0] : 5'd31;
   assign group_hi    = valid_last[4:2];
-  assign column_wide = left ? column_base - {4'd0, inner} : column_base + {4'd0, inner};
-  assign column_now  = column_wide[4:0];
-  assign main_ok     = !column_wide[8] && column_wide[7:0] >= {5'd0, column_first} && column_wide[7:0] <= {5'd0, column_last};
-  assign tail_ok     = shift != 0 && $signed(column_wide) + 9'sd1 >= 9'sd0 &&
-                       column_wide[7:0] + 8'd1 >= {5'd0, column_first} && column_wide[7:0] + 8'd1 <= {5'd0, column_last};
+  assign column_now  = column_at[4:0];
+  assign main_ok     = $signed(column_at) >= $signed({6'd0, column_first}) && $signed(column_at) <= $signed({6'd0, column_last});
+  assign tail_ok     = shift != 0 && $signed(column_at) >= $signed({{5{tail_first[3]}}, tail_first}) &&
+                       $signed(column_at) <= $signed({{5{tail_last[3]}}, tail_last});
 
   always_comb
     for (int k = 0; k < 4; k++)
@@ -297,9 +297,12 @@ module rip_engine
         end
 
         GEN_OFFSET: begin
-          offset_low  <= block_offset(row_block_q[2:0], blocks_wide);
-          offset_high <= block_offset({1'b0, row_block_q[4:3]}, blocks_wide);
-          gen_state   <= GEN_BASE;
+          offset_low   <= block_offset(row_block_q[2:0], blocks_wide);
+          offset_high  <= block_offset({1'b0, row_block_q[4:3]}, blocks_wide);
+          column_start <= left ? column_base - {4'd0, inner_first} : column_base + {4'd0, inner_first};
+          tail_first   <= {1'b0, column_first} - 4'd1;
+          tail_last    <= {1'b0, column_last} - 4'd1;
+          gen_state    <= GEN_BASE;
         end
 
         GEN_BASE: begin
@@ -307,6 +310,7 @@ module rip_engine
           block_base <= {1'b0, offset_low} + {offset_high[6:0], 3'd0};
           outer      <= outer_lo;
           inner      <= inner_first;
+          column_at  <= column_start;
           row_at     <= row_start;
           group      <= inner_first == q_lo[9:5] ? q_lo[4:2] : 3'd0;
           gen_state  <= GEN_LINES;
@@ -320,7 +324,8 @@ module rip_engine
 
             if (!swap) begin
               if (inner_done) begin
-                inner <= inner_first;
+                inner     <= inner_first;
+                column_at <= column_start;
                 if (outer_done) begin
                   gen_state <= GEN_IDLE;
                 end else begin
@@ -330,11 +335,13 @@ module rip_engine
                     block_base <= block_base + {4'd0, blocks_wide};
                 end
               end else begin
-                inner <= inner_next;
+                inner     <= inner_next;
+                column_at <= column_at + 9'd1;
               end
             end else if (group_done) begin
               if (inner_done) begin
                 inner      <= inner_first;
+                column_at  <= column_start;
                 block_base <= base_start;
                 group      <= inner_first == q_lo[9:5] ? q_lo[4:2] : 3'd0;
                 if (outer_done) begin
@@ -345,6 +352,7 @@ module rip_engine
                 end
               end else begin
                 inner      <= inner_next;
+                column_at  <= column_at + 9'd1;
                 block_base <= left ? block_base - {4'd0, blocks_wide} : block_base + {4'd0, blocks_wide};
                 group      <= group_lo_next;
               end
@@ -414,20 +422,8 @@ module rip_engine
 
   // beat sequencing
 
-  typedef enum logic [1:0] {
-    SEQ_RUN,
-    SEQ_SETTLE,
-    SEQ_DRAIN
-  } seq_state_t;
-
-  seq_state_t  seq_state;
   logic [1:0]  beat;
   logic        advance;
-  logic [4:0]  drain_index;
-  meta_t       drain_meta;
-  logic [7:0]  drain_row;
-  logic        fill_busy;
-
   logic        room;
   logic        item_valid;
   kind_t       item_kind;
@@ -439,12 +435,34 @@ module rip_engine
   meta_t       item_meta;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [127:0] transpose_data;
   logic         beat_ready;
   logic [3:0]   head_rows;
+  logic         head_fill, head_end;
 
   assign beat_ready = stage_count != 0;
   assign head_rows  = meta_head.row_mask;
+  assign head_fill  = meta_count != 0 && meta_head.kind == KIND_FILL;
+  assign head_end   = beat == 2'd3 && meta_head.block_end;
+
+  // transpose buffers, one filled from the stage while the other drains
+
+  logic         fill_take, fill_write;
+  logic         fill_valid, fill_end, fill_buffer, fill_target;
+  logic [4:0]   fill_row;
+  logic [127:0] fill_data;
+  logic [1:0]   buffer_full;
+  meta_t        buffer_meta [2];
+
+  logic         drain_buffer, drain_now, drain_last, transpose_busy;
+  logic [4:0]   drain_index;
+  meta_t        drain_meta;
+  logic [127:0] transpose_data;
+
+  assign fill_write     = fill_valid && !buffer_full[fill_buffer];
+  assign fill_take      = head_fill && beat_ready && (!fill_valid || fill_write);
+  assign drain_now      = buffer_full[drain_buffer];
+  assign drain_last     = drain_index == drain_meta.last_index;
+  assign transpose_busy = fill_valid || buffer_full != 2'b00;
 
   always_comb begin
     item_valid  = 1'b0;
@@ -454,88 +472,87 @@ module rip_engine
     item_row    = meta_head.row_down ? meta_head.row - 8'(beat) : meta_head.row + 8'(beat);
     item_slot   = {3'd0, beat};
     item_meta   = meta_head;
-    stage_pop   = 1'b0;
+    stage_pop   = fill_take;
     meta_pop    = 1'b0;
     credit_return = 1'b0;
 
-    if (seq_state == SEQ_DRAIN) begin
+    if (drain_now) begin
       item_kind   = KIND_ROWS;
       item_data   = transpose_data;
       item_meta   = drain_meta;
-      item_row    = drain_meta.row_down ? drain_row - {3'd0, drain_index} : drain_row + {3'd0, drain_index};
+      item_row    = drain_meta.row_down ? drain_meta.row - {3'd0, drain_index} : drain_meta.row + {3'd0, drain_index};
       item_rotate = drain_meta.reverse ? drain_meta.shift + drain_index : drain_meta.shift - drain_index;
       item_slot   = drain_index;
       item_valid  = advance;
-    end else if (seq_state == SEQ_RUN && meta_count != 0) begin
+    end else if (meta_count != 0 && !transpose_busy) begin
       case (meta_head.kind)
         KIND_MARK: begin
           item_data  = {95'd0, meta_head.mark};
           item_valid = advance;
           meta_pop   = advance;
         end
-        KIND_FILL: begin
-          item_rotate = {meta_head.group, beat};
-          item_valid  = advance && beat_ready;
-        end
-        default: begin
+        KIND_ROWS: begin
           item_valid = beat_ready && head_rows[beat] && advance;
+          stage_pop  = beat_ready && (advance || !head_rows[beat]);
         end
+        default: ;
       endcase
-      if (meta_head.kind != KIND_MARK) begin
-        stage_pop = beat_ready && (advance || (meta_head.kind == KIND_ROWS && !head_rows[beat]));
-        if (stage_pop && beat == 2'd3) begin
-          meta_pop      = 1'b1;
-          credit_return = 1'b1;
-        end
-      end
+    end
+
+    if (stage_pop && beat == 2'd3) begin
+      meta_pop      = 1'b1;
+      credit_return = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || flush_req) begin
-      seq_state <= SEQ_RUN;
-      beat      <= '0;
+      beat         <= '0;
+      fill_valid   <= 1'b0;
+      fill_target  <= 1'b0;
+      drain_buffer <= 1'b0;
+      buffer_full  <= 2'b00;
     end else begin
-      case (seq_state)
-        SEQ_RUN:
-          if (stage_pop) begin
-            beat <= beat + 1'b1;
-            if (beat == 2'd3 && meta_head.kind == KIND_FILL && meta_head.block_end) begin
-              drain_meta  <= meta_head;
-              drain_row   <= meta_head.row;
-              drain_index <= meta_head.first_index;
-              seq_state   <= SEQ_SETTLE;
-            end
-          end
-        // the last block rows are still in the pipe on their way to the transpose buffer
-        SEQ_SETTLE:
-          if (!fill_busy)
-            seq_state <= SEQ_DRAIN;
-        SEQ_DRAIN:
-          if (advance) begin
-            drain_index <= drain_index + 1'b1;
-            if (drain_index == drain_meta.last_index)
-              seq_state <= SEQ_RUN;
-          end
-        default: seq_state <= SEQ_RUN;
-      endcase
+      if (stage_pop)
+        beat <= beat + 1'b1;
+
+      if (fill_take) begin
+        fill_valid <= 1'b1;
+        if (head_end)
+          fill_target <= !fill_target;
+      end else if (fill_write) begin
+        fill_valid <= 1'b0;
+      end
+
+      if (fill_write && fill_end)
+        buffer_full[fill_buffer] <= 1'b1;
+      if (drain_now && advance && drain_last) begin
+        buffer_full[drain_buffer] <= 1'b0;
+        drain_buffer              <= !drain_buffer;
+      end
     end
-  end
 
-  // transpose buffer, block row r is stored rotated by r so that a column reads one pixel from every bank
+    if (fill_take) begin
+      fill_data   <= stage_mem[stage_rd_ptr];
+      fill_row    <= {meta_head.group, beat};
+      fill_end    <= head_end;
+      fill_buffer <= fill_target;
+    end
+    if (fill_take && head_end)
+      buffer_meta[fill_target] <= meta_head;
 
-  logic         transpose_we;
-  logic [4:0]   transpose_addr;
-  logic [127:0] transpose_wdata;
-
-  for (genvar j = 0; j < 32; j++) begin : g_transpose
-    logic [3:0] bank [32];
-
-    always_ff @(posedge clk)
-      if (transpose_we)
-        bank[transpose_addr] <= transpose_wdata[4*j +: 4];
-
-    assign transpose_data[4*j +: 4] = bank[5'(j) - drain_index];
+    // a block's work is written one cycle or more before its buffer is full, so it is reloaded until then
+    if (drain_now && advance) begin
+      if (drain_last) begin
+        drain_index <= buffer_meta[!drain_buffer].first_index;
+        drain_meta  <= buffer_meta[!drain_buffer];
+      end else begin
+        drain_index <= drain_index + 1'b1;
+      end
+    end else if (!drain_now) begin
+      drain_index <= buffer_meta[drain_buffer].first_index;
+      drain_meta  <= buffer_meta[drain_buffer];
+    end
   end
 
   // stage 1, selected source
@@ -548,7 +565,6 @@ module rip_engine
   logic [4:0]   e1_slot;
   logic [2:0]   e1_column;
   logic         e1_reverse, e1_main_ok, e1_tail_ok, e1_first, e1_last;
-  logic [4:0]   e1_fill_row;
 
   always_ff @(posedge clk) begin
     if (rst || flush_req)
@@ -571,7 +587,6 @@ module rip_engine
       e1_tail_ok  <= item_meta.tail_ok;
       e1_first    <= item_meta.first;
       e1_last     <= item_meta.last;
-      e1_fill_row <= {item_meta.group, beat};
     end
   end
 
@@ -613,6 +628,22 @@ module rip_engine
     return result;
   endfunction
 
+  // transpose buffer storage, block row r is stored rotated by r so that a column reads one pixel from every bank
+
+  logic [127:0] fill_pixels;
+
+  assign fill_pixels = rotate_pixels(fill_data, fill_row);
+
+  for (genvar j = 0; j < 32; j++) begin : g_transpose
+    logic [3:0] bank [64];
+
+    always_ff @(posedge clk)
+      if (fill_write)
+        bank[{fill_buffer, fill_row}] <= fill_pixels[4*j +: 4];
+
+    assign transpose_data[4*j +: 4] = bank[{drain_buffer, 5'(j) - drain_index}];
+  end
+
   // stage 2, reverse and valid pixel range
 
   logic         e2_valid;
@@ -624,7 +655,6 @@ module rip_engine
   logic [4:0]   e2_slot;
   logic [2:0]   e2_column;
   logic         e2_main_ok, e2_tail_ok, e2_first, e2_last;
-  logic [4:0]   e2_fill_row;
 
   always_ff @(posedge clk) begin
     if (rst || flush_req)
@@ -646,7 +676,6 @@ module rip_engine
       e2_tail_ok  <= e1_tail_ok;
       e2_first    <= e1_first;
       e2_last     <= e1_last;
-      e2_fill_row <= e1_fill_row;
     end
   end
 
@@ -660,7 +689,6 @@ module rip_engine
   logic [4:0]   e3_slot;
   logic [2:0]   e3_column;
   logic         e3_need_main, e3_need_tail, e3_first, e3_last;
-  logic [4:0]   e3_fill_row;
 
   logic [31:0]  e2_rotated_range, e2_upper;
 
@@ -688,7 +716,6 @@ module rip_engine
       e3_need_tail <= e2_kind == KIND_ROWS && e2_last && e2_tail_ok;
       e3_first     <= e2_first || e2_kind != KIND_ROWS;
       e3_last      <= e2_last;
-      e3_fill_row  <= e2_fill_row;
     end else if (e3_valid && e3_kind == KIND_ROWS && e3_need_main && room) begin
       e3_need_main <= 1'b0;
     end
@@ -707,9 +734,7 @@ module rip_engine
     emit_tail = 1'b0;
     e3_done   = 1'b0;
     if (e3_valid) begin
-      if (e3_kind == KIND_FILL) begin
-        e3_done = 1'b1;
-      end else if (e3_need_main) begin
+      if (e3_need_main) begin
         emit    = room;
         e3_done = room && !e3_need_tail;
       end else if (e3_need_tail) begin
@@ -722,17 +747,11 @@ module rip_engine
     end
   end
 
-  assign advance         = !e3_valid || e3_done;
-  assign transpose_we    = e3_valid && e3_kind == KIND_FILL;
-  assign transpose_addr  = e3_fill_row;
-  assign transpose_wdata = e3_data;
+  assign advance = !e3_valid || e3_done;
 
   always_ff @(posedge clk)
     if (e3_done && e3_kind == KIND_ROWS && !e3_last)
       residue[e3_slot] <= word_tail;
-
-  assign fill_busy = (e1_valid && e1_kind == KIND_FILL) || (e2_valid && e2_kind == KIND_FILL) ||
-                     (e3_valid && e3_kind == KIND_FILL);
 
   // output with one skid entry
 
@@ -787,7 +806,7 @@ module rip_engine
   assign upd_last   = out_word.data[0];
 
   assign idle = gen_state == GEN_IDLE && !lreq_valid && meta_count == 0 && stage_count == 0 &&
-                seq_state == SEQ_RUN && !e1_valid && !e2_valid && !e3_valid && !upd_valid &&
+                !transpose_busy && !e1_valid && !e2_valid && !e3_valid && !upd_valid &&
                 !skid_valid && beats_due == 0;
 
 endmodule

@@ -112,3 +112,45 @@ after, seed 3   Info: Max frequency for clock 'clk': 156.69 MHz (PASS at 100.00 
 Lint is clean, and the walker, front and distributor unit tests pass (115, 25 and 20 checks), with 3,916 records in 3,916 cycles in the walker rate check. A differential bench outside the repository ran the previous and the new walker side by side on random streams with every stream error cause, descriptor loads, backpressure, input gaps and flushes. Four runs of 30,000 segments gave the same commands and error causes from both. The bench keeps a placement record right behind every PUSH and LEAF, because the previous walker cancels that record after a stage-2 error only when it follows without a gap. The bench caught a planted fault (stage-2 errors no longer cancelling the command) and a sign error in an earlier draft of the queue counter, which cut the rate to one record per 1.39 cycles.
 
 The full device was not placed and routed again, and hold was not examined. The handshake with the distributor was not timed in context. The distributor's grant still sees `cmd` through the read port of the distributed-RAM queue and returns `cmd_ready` combinationally into the queue counters.
+
+## Engine transpose double buffer
+
+With an ideal cache and merge the four swapped orientations reached 0.47 word updates per cycle in the engine unit test, against 1.000 for the other four. The single transpose buffer was filled through the main pipeline and then drained through it, so a block of 32 fill beats and 32 drained columns took about 68 cycles.
+
+The engine now has two transpose buffers in distributed RAM (32 banks of 64 x 4, one half per buffer). Block rows go from the line stage to the buffer on a separate fill path with its own register stage and its own 32-position rotator, so the main pipeline carries only drained columns, row updates and marks. A buffer is marked full in the cycle its last row is written and freed by the read of its last column. The fill then writes the next block into it from the following cycle, while the other buffer drains. Row updates and marks wait until both buffers are empty and the fill register is idle. The drain parameters of each buffer are kept with it, and the settle state of the old sequencer is gone.
+
+Seed 1 already missed 100 MHz before the change, on the word column range check (`column_base` plus `inner`, then the tail compare) into the work queue RAM. The word column is now a counter that steps with `inner`, with its start and the tail bounds computed in the setup cycles, so the range checks compare registers with constants.
+
+Each run used the synthesis of `rtl/files.f` with `--empty-blackboxes` and `--placer static --freq 100`. Levels are counted as in the walker record above.
+
+| Item | Before | After |
+|---|---|---|
+| Fmax, seed 1 (MHz) | 98.32 | 109.99 |
+| Fmax, seed 2 (MHz) | 102.64 | 110.75 |
+| Deepest path in the netlist (levels) | 9 | 9 |
+| Register and RAM input bits deeper than 6 levels | 103 | 59 |
+| LUT4 | 2,759 | 3,638 |
+| CCU2C | 276 | 274 |
+| DPR16X4 | 182 | 258 |
+| FF | 1,226 | 1,371 |
+| DP16KD | 0 | 0 |
+| TRELLIS_COMB | 4,717 | 6,046 |
+
+```
+before, seed 1  ERROR: Max frequency for clock 'clk': 98.32 MHz (FAIL at 100.00 MHz)
+                inner -> column_wide -> tail_ok -> meta_mem WD, 3.53 ns logic, 6.64 ns routing
+after, seed 1   Info: Max frequency for clock 'clk': 109.99 MHz (PASS at 100.00 MHz)
+                stamp -> range clip -> range_empty -> gen_state, 3.81 ns logic, 5.28 ns routing
+after, seed 2   Info: Max frequency for clock 'clk': 110.75 MHz (PASS at 100.00 MHz)
+                stamp -> range clip -> range_empty -> gen_state, 3.75 ns logic, 5.28 ns routing
+```
+
+| Orientation | Updates per cycle before, shift 0 / 5 | After, shift 0 / 5 |
+|---|---|---|
+| R0, MY, MX, R180 | 1.000 / 1.000 | 1.000 / 1.000 |
+| T | 0.473 / 0.476 | 0.983 / 0.983 |
+| R270, R90, TR180 | 0.474 / 0.478 | 0.984 / 0.984 |
+
+The change costs 1,329 placed LUTs per engine and 5,316 for four, which raises the engine overrun from 6,868 to 12,184 LUTs against the estimate. The fill rotator takes about 640 LUT4, the four-way read select of the 64-deep banks about 256, and the second buffer 64 DPR16X4. No EBR is used.
+
+All engine unit checks pass (39, including both rate checks), as do the walker, front, distributor, merge and framer tests. Lint of `rip_top` is clean with the engine and the committed versions of the other files. Only seeds 1 and 2 were run, hold was not examined, and the full device was not placed and routed again. The deepest paths are still eight and nine levels, from the line stage pop through `meta_pop` into `meta_count` and `credits`, and from the stamp setup into `gen_state`. No unit test flushes the engine during a stamp, so flush with both buffers in use was not simulated.
