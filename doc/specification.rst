@@ -1162,7 +1162,13 @@ in the first cycle after its reset ends.
        library marked invalid and a library load in progress cancelled. The
        miss path and the library write path refuse requests until the SDRAM
        initialization completes. A stripe in progress is aborted, and input
-       is discarded until RESTART only if one was in progress.
+       is discarded until RESTART only if one was in progress. The cache
+       issues its cancelled line reads again once the SDRAM is ready, so
+       every request it has accepted is still answered unless a flush drops
+       it. Refresh stops while the domain is in reset, so the SDRAM contents
+       are lost and must be loaded again. After the first initialization the
+       controller skips the power-up wait and precharges every bank and
+       refreshes within tRFC of the reset ending.
    * - Transmit
      - Both sides of the output FIFO held in reset until each acknowledges.
        All lanes and forwarded clocks are held at 0. beam_blank asserted

@@ -26,10 +26,7 @@ module rip_cache #(
   input  logic                       line_rsp_valid,
   output logic                       line_rsp_ready,
   input  logic [63:0]                line_rsp_data,
-  // tag bits above the miss register number are not used
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [TAG_BITS-1:0]        line_rsp_tag,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [2:0]                 line_rsp_index,
 
   output logic [47:0]                count_reads,
@@ -40,6 +37,11 @@ module rip_cache #(
 );
 
   localparam int MISS_BITS = $clog2(MISS_REGS);
+
+  // the tag carries the miss register and the issue epoch above it
+  if (TAG_BITS != MISS_BITS + 1) begin : g_tag_check
+    $error("TAG_BITS must be one more than the miss register number");
+  end
   localparam int WAYS      = 3;
   localparam logic [3:0] LAST_WAY_FIELD = 4'b1000;
 
@@ -59,10 +61,11 @@ module rip_cache #(
   // verilator lint_on UNUSEDSIGNAL
 
   // miss registers
-  logic [MISS_REGS-1:0]        miss_pending, miss_generation;
+  logic [MISS_REGS-1:0]        miss_pending, miss_generation, miss_issued;
   logic [MISS_REGS-1:0][18:0]  miss_line;
   logic [MISS_REGS-1:0][1:0]   miss_way;
-  logic                        generation;
+  logic                        generation, reissue_found;
+  logic [MISS_BITS-1:0]        reissue_miss;
 
   // fill and engine ports
   logic                        fill_valid, fill_last, fill_current, fill_tag_write;
@@ -89,7 +92,7 @@ module rip_cache #(
 
   clear_state_t clear_state;
   logic [7:0]   sweep_set;
-  logic         mem_was_ready, mem_lost, accepting;
+  logic         mem_was_ready, mem_lost, accepting, epoch;
 
   assign mem_lost     = mem_was_ready && !mem_ready;
   assign invalidating = clear_state != CACHE_READY;
@@ -298,7 +301,7 @@ module rip_cache #(
     act_hit      = s3_valid && hit_now != '0;
     act_merge    = s3_valid && hit_now == '0 && merge_now && !(fill_done && fill_reg == merge_now_miss);
     act_allocate = s3_valid && hit_now == '0 && !merge_now && victim_found && free_found
-                && tag_port_free && mem_ready && line_req_ready;
+                && tag_port_free && mem_ready && line_req_ready && !reissue_found;
     act_way      = act_hit ? first_way(hit_now) : act_merge ? miss_way[merge_now_miss] : victim;
   end
 
@@ -345,11 +348,13 @@ module rip_cache #(
 
   assign arriving_reg = line_rsp_tag[MISS_BITS-1:0];
 
+  // A word of a read issued before the SDRAM was lost is ignored. Its
+  // register has been issued again under the new epoch.
   always_ff @(posedge clk) begin
     if (rst || !mem_ready) begin
       fill_valid <= 1'b0;
     end else begin
-      fill_valid   <= line_rsp_valid;
+      fill_valid   <= line_rsp_valid && line_rsp_tag[MISS_BITS] == epoch;
       fill_reg     <= arriving_reg;
       fill_index   <= line_rsp_index;
       fill_high    <= line_rsp_data;
@@ -396,18 +401,39 @@ module rip_cache #(
   end
 
   // miss registers and line requests
-  assign line_req_valid = act_allocate;
-  assign line_req_line  = s3_line;
-  assign line_req_tag   = TAG_BITS'(free_miss);
+  // An SDRAM reset cancels the reads in flight but not the misses. Each
+  // pending register is issued again once the SDRAM is ready, ahead of new
+  // allocations, so every accepted request is still answered.
+  always_comb begin
+    reissue_found = 1'b0;
+    reissue_miss  = '0;
+    for (int m = MISS_REGS - 1; m >= 0; m--)
+      if (miss_pending[m] && !miss_issued[m]) begin
+        reissue_found = 1'b1;
+        reissue_miss  = MISS_BITS'(m);
+      end
+  end
+
+  assign line_req_valid = act_allocate || (reissue_found && mem_ready);
+  assign line_req_line  = reissue_found ? miss_line[reissue_miss] : s3_line;
+  assign line_req_tag   = {epoch, reissue_found ? reissue_miss : free_miss};
 
   always_ff @(posedge clk) begin
-    if (rst || mem_lost) begin
+    if (rst) begin
       miss_pending <= '0;
+      miss_issued  <= '0;
+      epoch        <= 1'b0;
+    end else if (mem_lost) begin
+      miss_issued <= '0;
+      epoch       <= !epoch;
     end else begin
       if (fill_done)
         miss_pending[fill_reg] <= 1'b0;
+      if (reissue_found && mem_ready && line_req_ready)
+        miss_issued[reissue_miss] <= 1'b1;
       if (act_allocate) begin
         miss_pending[free_miss]    <= 1'b1;
+        miss_issued[free_miss]     <= 1'b1;
         miss_line[free_miss]       <= s3_line;
         miss_way[free_miss]        <= act_way;
         miss_generation[free_miss] <= generation;
@@ -416,7 +442,9 @@ module rip_cache #(
   end
 
   // invalidation: at reset, when the SDRAM is lost, and for a library load
-  // once no lookup or unread response is left and no older fill is pending
+  // once no lookup or unread response is left and no older fill is pending.
+  // Losing the SDRAM only sweeps the tags. The generation stays, because the
+  // reissued misses must still fill, and a load already waiting keeps waiting.
   logic old_fill_pending, lookups_idle;
 
   always_comb begin
@@ -438,28 +466,30 @@ module rip_cache #(
       mem_was_ready <= mem_ready;
       case (clear_state)
         CACHE_READY:
-          if (mem_lost) begin
+          if (mem_lost)
             clear_state <= CACHE_SWEEP;
-            generation  <= !generation;
-          end else if (invalidate)
+          else if (invalidate)
             clear_state <= CACHE_WAIT;
         CACHE_WAIT:
-          if (mem_lost || (lookups_idle && !old_fill_pending)) begin
+          if (lookups_idle && !old_fill_pending) begin
             clear_state <= CACHE_SWEEP;
             generation  <= !generation;
           end
-        default: begin
-          sweep_set <= sweep_set + 1'b1;
-          if (sweep_set == 8'hff)
-            clear_state <= CACHE_READY;
-        end
+        default:
+          if (mem_lost) begin
+            sweep_set <= '0;
+          end else begin
+            sweep_set <= sweep_set + 1'b1;
+            if (sweep_set == 8'hff)
+              clear_state <= CACHE_READY;
+          end
       endcase
     end
   end
 
-  // flush and SDRAM loss drop the lookups and every unread response
-  assign drop_requests  = flush_req || mem_lost;
-  assign drop_responses = flush_req || mem_lost;
+  // a flush drops the lookups and every unread response
+  assign drop_requests  = flush_req;
+  assign drop_responses = flush_req;
   assign flushed        = lookups_idle;
 
   // engine response queues and readers
@@ -533,7 +563,7 @@ module rip_cache #(
         count_hits      <= count_hits + 1'b1;
         count_hit_bytes <= count_hit_bytes + 48'({rows_used, 4'd0});
       end
-      if (act_allocate)
+      if (line_req_valid && line_req_ready)
         count_lines_fetched <= count_lines_fetched + 1'b1;
     end
   end

@@ -2,8 +2,8 @@ module rip_sdram_ctrl #(
   parameter int TAG_BITS         = 4,
   parameter int INIT_WAIT        = 25000,
   parameter int REFRESH_REQUEST  = 780,
-  parameter int REFRESH_DEADLINE = 900,
-  parameter int READ_LATENCY     = 7
+  parameter int REFRESH_DEADLINE = 860,
+  parameter int READ_LATENCY     = 6
 ) (
   input  logic                core_clk,
   input  logic                core_rst,
@@ -152,6 +152,12 @@ module rip_sdram_ctrl #(
   logic [3:0]          init_refreshes;
   logic                init_done;
 
+  // Cleared by configuration alone and kept through domain resets, because
+  // only the first initialization needs the power-up wait.
+  // verilator lint_off PROCASSINIT
+  logic                initialized = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   logic [3:0]          row_open;
   logic [11:0]         open_row [4];
   logic [3:0]          activate_wait [4];
@@ -281,10 +287,19 @@ module rip_sdram_ctrl #(
   end
 
   // initialization
+  // After a domain reset the part is still powered, with banks possibly open
+  // and refresh stopped. The wait is then only tRFC, which covers tRAS and tWR
+  // of any command cut off by the reset, and the precharge and refreshes of
+  // the sequence follow at once to stay within tRAS max and the refresh
+  // interval.
+  always_ff @(posedge sdram_clk)
+    if (init_done)
+      initialized <= 1'b1;
+
   always_ff @(posedge sdram_clk) begin
     if (sdram_rst) begin
       init_state     <= INIT_WAIT_POWER;
-      init_count     <= 15'(INIT_WAIT - 1);
+      init_count     <= initialized ? 15'(T_RFC - 1) : 15'(INIT_WAIT - 1);
       init_refreshes <= '0;
       init_done      <= 1'b0;
     end else if (!init_done) begin
@@ -540,6 +555,9 @@ module rip_sdram_ctrl #(
     logic [TAG_BITS-1:0] tag;
   } launch_t;
 
+  // word 0 of a burst reaches captured_word READ_LATENCY cycles after its
+  // read is issued: two output registers, the CAS latency, and the
+  // falling-edge sample, which the I/O cell hands over at the next rising edge
   localparam int LAUNCH_STAGES = READ_LATENCY - 1;
 
   launch_t        launch [LAUNCH_STAGES];

@@ -45,11 +45,16 @@ module rip_sdram_phy (
   // data
   // The tristate enable has no register in the I/O cell, so each pin gets its
   // own fabric register to keep the enable nets short.
+  // Read data is taken from the falling-edge sample. With the SDRAM clocked
+  // 4 ns after clk, a word is valid from tAC (5.4 ns) after one SDRAM edge to
+  // tOH (2.5 ns or more) after the next, which is 1.4 ns to 6.5 ns after a
+  // rising edge of clk, so the falling edge sits in the middle and the
+  // rising edge falls where the data changes.
   for (genvar i = 0; i < 32; i++) begin : g_data
     logic pad_out;
     (* keep *) logic drive;
     // verilator lint_off UNUSEDSIGNAL
-    logic falling_sample;
+    logic rising_sample;
     // verilator lint_on UNUSEDSIGNAL
 
     always_ff @(posedge clk)
@@ -58,7 +63,7 @@ module rip_sdram_phy (
     ODDRX1F data_out (.SCLK(clk), .RST(1'b0), .D0(write_data[i]), .D1(write_data[i]), .Q(pad_out));
     assign sdram_dq[i] = drive ? pad_out : 1'bz;
 
-    IDDRX1F data_in (.SCLK(clk), .RST(1'b0), .D(sdram_dq[i]), .Q0(read_data[i]), .Q1(falling_sample));
+    IDDRX1F data_in (.SCLK(clk), .RST(1'b0), .D(sdram_dq[i]), .Q0(rising_sample), .Q1(read_data[i]));
   end
 
 endmodule

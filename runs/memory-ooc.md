@@ -69,3 +69,33 @@ The first SDRAM controller run reached 82.90 MHz. The head of the command queue 
 ## Not checked
 
 The 166 MHz aim for the SDRAM controller is missed on all four seeds. The stand-in PHY hides the path from the fabric output registers to the I/O cells, which the placed PHY run covers only with its own shift register. The read capture timing at the pins is not part of these runs and depends on the phase of `sdram_clk_shift`.
+
+## Cache after the SDRAM-loss fix
+
+The unit test `cache.thrash_and_stalls` hung after its memory was made not ready for 500 cycles. Losing the SDRAM (mem_ready falling) dropped every lookup and unread response and cleared the miss registers, but the engines were never flushed and kept waiting for them. Without the drop the same test passes. The cache now keeps its lookups, responses and miss registers when the SDRAM is lost, sweeps the tags without changing the generation, and issues each pending miss register again once mem_ready returns, ahead of new allocations. The spare top bit of the SDRAM tag carries an issue epoch that flips at each loss, so a word of a read issued before the loss is ignored. Flushes and library loads are unchanged. `count_lines_fetched` now counts every line request the SDRAM accepts, reissues included.
+
+The same synthesis and placement commands were run on the committed cache and on the changed one:
+
+```
+yosys -p "read_slang --empty-blackboxes -v <datdir>/ecp5/cells_bb.v -f rtl/files.f --top rip_cache; synth_ecp5 -top rip_cache -nowidelut -json rip_cache.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 100 [--seed N] --json rip_cache.json
+```
+
+| rip_cache | LUT4 | CCU2C | FF | DP16KD | TRELLIS_COMB | Fmax default seed (MHz) |
+|---|---|---|---|---|---|---|
+| before | 2,698 | 120 | 1,527 | 50 | 2,964 | 105.26 |
+| after | 2,839 | 120 | 1,536 | 50 | 3,105 | 97.59 |
+
+| Seed | after (MHz) |
+|---|---|
+| default | 97.59 |
+| 1 | 98.70 |
+| 2 | 102.43 |
+| 3 | 97.13 |
+
+```
+ERROR: Max frequency for clock 'clk': 97.59 MHz (FAIL at 100.00 MHz)
+       tags.memory DOB -> tag_read_data -> s2_hit compare -> s3_hit, 6.09 ns logic, 4.16 ns routing
+```
+
+The 100 MHz aim is missed on three of the four seeds. Every failing path starts at the unregistered output of a tag EBR (about 5 ns clock to output) and ends at `s3_hit` through the s2 tag compare, which the change did not touch. The 141 added LUTs moved the placement. Registering the tag EBR output would remove the path but adds a pipeline stage to the model-checked lookup, so it was not done here. Only the committed cache was re-run for the before figures, on the default seed.
