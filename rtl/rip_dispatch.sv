@@ -55,43 +55,82 @@ module rip_dispatch
     L_SEND
   } lib_phase_t;
 
-  // input side
-  // Library data waits behind a held record, so it never overtakes the
-  // LIB_BEGIN that opens its load.
+  typedef struct packed {
+    logic [31:0] data;
+    logic        sop;
+    logic        eop;
+    logic        empty;
+    logic [3:0]  kind;
+  } beat_t;
+
+  // input buffer
+  // pkt_ready is a register, so a beat that arrives while the beat stage is busy waits in spare
+  beat_t beat, spare;
+  logic  beat_valid, spare_valid;
+  logic  beat_free, beat_take, pkt_take;
+
+  assign pkt_take  = pkt_valid && pkt_ready;
+  assign beat_free = !beat_valid || beat_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      pkt_ready   <= 1'b0;
+    end else begin
+      if (beat_free) begin
+        beat_valid  <= spare_valid || pkt_take;
+        spare_valid <= 1'b0;
+      end else if (pkt_take) begin
+        spare_valid <= 1'b1;
+      end
+      pkt_ready <= beat_free || !(spare_valid || pkt_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_free)
+      beat <= spare_valid ? spare : beat_t'{pkt_data, pkt_sop, pkt_eop, pkt_empty, pkt_type};
+    if (pkt_take && !beat_free)
+      spare <= beat_t'{pkt_data, pkt_sop, pkt_eop, pkt_empty, pkt_type};
+  end
+
+  // beat stage
+  // Library data waits behind a held record, so it never overtakes the LIB_BEGIN that opens its
+  // load.
   logic        low_half;
   logic [31:0] low_word;
   logic        lib_first;
+  logic        lib_reject;
+  logic [22:0] lib_addr;
+  logic        lib_write, lib_room;
   logic        held;
   logic [63:0] record;
-  logic        record_done;
-  logic        lib_accept;
   logic        loading;
   logic        stripe_open;
-  logic        lib_reject;
   logic        take_high;
   logic        data_error;
-  logic [1:0]  lib_settle;
   logic [1:0]  restart_guard;
   logic        discard_last;
-  rec_type_t   incoming_type;
 
-  assign incoming_type = rec_type_t'(pkt_data[31:28]);
-  assign take_high     = pkt_type == PKT_RECORDS && !pkt_sop && !low_half;
-  assign lib_accept    = !lib_wr_valid || lib_wr_ready;
+  assign take_high = beat.kind == PKT_RECORDS && !beat.sop && !low_half;
 
   always_comb begin
-    pkt_ready = 1'b0;
-    if (rst || flush_req || restart_guard != '0)
-      pkt_ready = 1'b0;
-    else if (discard || pkt_empty)
-      pkt_ready = 1'b1;
-    else if (pkt_type == PKT_RECORDS)
-      pkt_ready = pkt_sop || low_half || !held;
-    else if (pkt_type == PKT_LIBDATA)
-      pkt_ready = lib_accept && !held;
-    else
-      pkt_ready = 1'b1;
+    beat_take = 1'b0;
+    if (beat_valid && !flush_req && restart_guard == '0) begin
+      if (discard || beat.empty)
+        beat_take = 1'b1;
+      else if (beat.kind == PKT_RECORDS)
+        beat_take = !take_high || !held;
+      else if (beat.kind == PKT_LIBDATA)
+        beat_take = lib_room && !held;
+      else
+        beat_take = 1'b1;
+    end
   end
+
+  assign lib_write = beat_take && !beat.empty && beat.kind == PKT_LIBDATA && !beat.sop &&
+                     !lib_first && !discard && !lib_reject;
 
   always_ff @(posedge clk) begin
     restart    <= 1'b0;
@@ -99,124 +138,197 @@ module rip_dispatch
 
     if (rst) begin
       restart_guard <= '0;
-      low_half     <= 1'b1;
-      lib_first    <= 1'b1;
-      lib_wr_valid <= 1'b0;
-      lib_settle   <= '0;
+      low_half      <= 1'b1;
+      lib_first     <= 1'b1;
     end else begin
-      if (lib_wr_valid && lib_wr_ready) begin
-        lib_wr_valid <= 1'b0;
-        lib_wr_addr  <= lib_wr_addr + 1'b1;
-      end
-
-      // the write path may flag empty a few cycles late, so a handshake
-      // blocks the empty test for three cycles
-      if (lib_wr_valid && lib_wr_ready)
-        lib_settle <= 2'd3;
-      else if (lib_settle != '0)
-        lib_settle <= lib_settle - 1'b1;
-
       if (restart_guard != '0)
         restart_guard <= restart_guard - 1'b1;
 
-      if (pkt_valid && pkt_ready) begin
-        if (pkt_empty) begin
-          // the stripe control answers a restart by dropping discard, so input
-          // waits three cycles to keep the next packet from being discarded
-          if (pkt_type == PKT_RESTART) begin
+      if (beat_take) begin
+        if (beat.empty) begin
+          // the stripe control answers a restart by dropping discard, so the beat stage waits
+          // three cycles to keep the next packet from being discarded
+          if (beat.kind == PKT_RESTART) begin
             restart       <= 1'b1;
             restart_guard <= {discard, discard};
           end
-        end else if (pkt_type == PKT_RECORDS) begin
-          low_half <= pkt_eop || !(pkt_sop || low_half);
-          if (pkt_sop || low_half)
-            low_word <= pkt_data;
-        end else if (pkt_type == PKT_LIBDATA) begin
-          lib_first <= pkt_eop;
-          if (pkt_sop || lib_first) begin
-            lib_wr_addr <= pkt_data[22:0];
-            lib_reject  <= !loading || stripe_open;
-            data_error  <= !discard && (!loading || stripe_open);
-          end else if (!discard && !lib_reject) begin
-            lib_wr_valid <= 1'b1;
-            lib_wr_data  <= pkt_data;
+        end else if (beat.kind == PKT_RECORDS) begin
+          low_half <= beat.eop || !(beat.sop || low_half);
+          if (beat.sop || low_half)
+            low_word <= beat.data;
+        end else if (beat.kind == PKT_LIBDATA) begin
+          lib_first <= beat.eop;
+          if (beat.sop || lib_first) begin
+            lib_addr   <= beat.data[22:0];
+            lib_reject <= !loading || stripe_open;
+            data_error <= !discard && (!loading || stripe_open);
+          end else if (lib_write) begin
+            lib_addr <= lib_addr + 1'b1;
           end
         end
       end
     end
   end
 
+  // library write path
+  logic        lib_spare_valid;
+  logic [22:0] lib_spare_addr;
+  logic [31:0] lib_spare_data;
+  logic        lib_out_free;
+  logic        lib_dirty, lib_drained;
+  logic [1:0]  lib_settle;
+
+  assign lib_room     = !lib_spare_valid;
+  assign lib_out_free = !lib_wr_valid || lib_wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lib_wr_valid    <= 1'b0;
+      lib_spare_valid <= 1'b0;
+    end else begin
+      lib_wr_valid    <= (lib_wr_valid && !lib_wr_ready) || lib_spare_valid || lib_write;
+      lib_spare_valid <= lib_wr_valid && !lib_wr_ready && (lib_spare_valid || lib_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lib_out_free) begin
+      lib_wr_addr <= lib_spare_valid ? lib_spare_addr : lib_addr;
+      lib_wr_data <= lib_spare_valid ? lib_spare_data : beat.data;
+    end
+    if (lib_write) begin
+      lib_spare_addr <= lib_addr;
+      lib_spare_data <= beat.data;
+    end
+  end
+
+  // the write path may flag empty a few cycles late, so a handshake blocks the empty test for
+  // three cycles
+  always_ff @(posedge clk) begin
+    if (rst)
+      lib_settle <= '0;
+    else if (lib_wr_valid && lib_wr_ready)
+      lib_settle <= 2'd3;
+    else if (lib_settle != '0)
+      lib_settle <= lib_settle - 1'b1;
+    lib_drained <= !lib_wr_valid && !lib_spare_valid && lib_wr_empty && lib_settle == '0;
+  end
+
   // record stage
-  lib_phase_t                lib_phase;
-  logic                      lib_dirty;
-  logic [15:0]               last_tile;
-  logic [4:0]                depth;
-  logic [1:0]                walker;
-  logic [1:0]                chosen, most_free;
-  logic [3:0]                sent;
-  logic                      broadcast, placement, library_record, to_walker;
-  logic                      lib_error;
-  logic                      lib_clear;
-  rec_type_t                 held_type;
+  rec_type_t   held_type;
+  logic        library_record, broadcast, placement;
+  logic        is_lib_begin, is_lib_end, is_desc;
+  logic        lib_error, lib_clear;
+  logic        issued;
+  lib_phase_t  lib_phase, lib_phase_next;
+  logic [15:0] last_tile;
+  logic [4:0]  depth;
+  logic [1:0]  walker, chosen, choice;
+  logic        head;
+  logic        desc_pending, desc_issue, desc_sent;
+  logic        path_empty, out_room;
+  logic        push, record_done;
+  logic [3:0]  push_mask;
 
   assign held_type      = rec_type_t'(record[63:60]);
-  assign library_record = held_type == REC_LIB_BEGIN || held_type == REC_DESC ||
-                          held_type == REC_LIB_END;
+  assign is_lib_begin   = held_type == REC_LIB_BEGIN;
+  assign is_lib_end     = held_type == REC_LIB_END;
+  assign is_desc        = held_type == REC_DESC;
+  assign library_record = is_lib_begin || is_desc || is_lib_end;
   assign broadcast      = held_type == REC_STRIPE_START || held_type == REC_TILE_END ||
-                          held_type == REC_LIB_BEGIN || held_type == REC_LIB_END;
+                          is_lib_begin || is_lib_end;
   assign placement      = !library_record;
-  assign lib_clear      = !lib_dirty || (lib_wr_empty && !lib_wr_valid && lib_settle == '0);
+  assign head           = placement && !broadcast && depth == '0;
+  assign lib_clear      = !lib_dirty || lib_drained;
 
-  // a library record inside an open stripe, or DESC and LIB_END outside a
-  // load, is dropped as a stream error
-  assign lib_error      = held && !flush_req && library_record &&
-                          (stripe_open || (held_type != REC_LIB_BEGIN && !loading));
+  // a library record inside an open stripe, or DESC and LIB_END outside a load, is dropped as a
+  // stream error
+  assign lib_error = held && !flush_req && library_record &&
+                     (stripe_open || (!is_lib_begin && !loading));
 
-  // most free space, lowest index on a tie, one cycle behind the walkers
+  // most free space, lowest index on a tie, one cycle behind the walkers, all pairs compared at once
+  logic [3:0] most;
+
   always_comb begin
-    most_free = 2'd0;
-    for (int i = 1; i < 4; i++)
-      if (rec_free[i] > rec_free[most_free])
-        most_free = 2'(i);
+    for (int i = 0; i < 4; i++) begin
+      most[i] = 1'b1;
+      for (int j = 0; j < 4; j++)
+        if (j < i && rec_free[j] >= rec_free[i])
+          most[i] = 1'b0;
+        else if (j > i && rec_free[j] > rec_free[i])
+          most[i] = 1'b0;
+    end
+    chosen = 2'd0;
+    for (int i = 3; i >= 0; i--)
+      if (most[i])
+        chosen = 2'(i);
   end
 
   always_ff @(posedge clk)
-    chosen <= most_free;
+    choice <= chosen;
 
-  assign rec_data   = record;
-  assign desc_cell  = record[59:50];
-  assign desc_w_m1  = record[49:40];
-  assign desc_h_m1  = record[39:30];
-  assign desc_base  = record[15:0];
-  assign to_walker  = held && !flush_req &&
-                      ((placement && lib_clear) ||
-                       ((held_type == REC_LIB_BEGIN) && lib_phase == L_SEND) ||
-                       (held_type == REC_LIB_END && !lib_error));
-  assign desc_valid = held && !flush_req && held_type == REC_DESC && !lib_error;
-
+  // The first record of a subtree leaves only into an empty output stage. The pick it uses then
+  // comes from a cycle after the last transfer of everything ahead of it.
   always_comb begin
-    rec_valid = '0;
-    if (to_walker) begin
-      if (broadcast)
-        rec_valid = ~sent;
-      else
-        rec_valid[depth == '0 ? chosen : walker] = 1'b1;
-    end
-  end
-
-  always_comb begin
+    push        = 1'b0;
+    desc_issue  = 1'b0;
     record_done = 1'b0;
+    push_mask   = 4'hf;
     if (held && !flush_req) begin
       if (lib_error)
         record_done = 1'b1;
-      else if (held_type == REC_DESC)
-        record_done = &desc_ready;
-      else if (to_walker)
-        record_done = broadcast ? &(sent | rec_ready) : |(rec_valid & rec_ready);
+      else if (is_desc) begin
+        desc_issue  = path_empty && !desc_pending;
+        record_done = desc_issue;
+      end else if (library_record) begin
+        push        = !issued && out_room && !desc_pending &&
+                      (is_lib_end || lib_phase == L_SEND);
+        record_done = issued && path_empty;
+      end else begin
+        push        = out_room && !desc_pending && lib_clear && (!head || path_empty);
+        record_done = push;
+        if (!broadcast)
+          push_mask = 4'b0001 << (depth == '0 ? choice : walker);
+      end
     end
   end
 
-  assign cache_inval_valid = lib_phase == L_INVALIDATE;
+  // library load order
+  // The idle flags are sampled together with an empty output stage, so a record handed over in
+  // the sampled cycle cannot hide behind a stale idle. An invalidation in progress is held through
+  // a flush.
+  logic idle_seen, to_invalidate;
+
+  always_ff @(posedge clk)
+    idle_seen <= render_idle && miss_empty && path_empty && !desc_pending;
+
+  assign to_invalidate = !flush_req && held && is_lib_begin && !stripe_open &&
+                         lib_phase == L_WAIT_IDLE && idle_seen && path_empty && !desc_pending;
+
+  always_comb begin
+    lib_phase_next = lib_phase;
+    if (lib_phase == L_INVALIDATE) begin
+      if (cache_inval_ready && !flush_req)
+        lib_phase_next = L_SEND;
+    end else if (flush_req || record_done) begin
+      lib_phase_next = L_NONE;
+    end else if (held && is_lib_begin && !stripe_open) begin
+      if (lib_phase == L_NONE)
+        lib_phase_next = L_WAIT_IDLE;
+      else if (to_invalidate)
+        lib_phase_next = L_INVALIDATE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lib_phase         <= L_NONE;
+      cache_inval_valid <= 1'b0;
+    end else begin
+      lib_phase         <= lib_phase_next;
+      cache_inval_valid <= (cache_inval_valid && (!cache_inval_ready || flush_req)) || to_invalidate;
+    end
+  end
 
   always_ff @(posedge clk)
     flushed <= !rst && flush_req;
@@ -224,62 +336,47 @@ module rip_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       held        <= 1'b0;
-      sent        <= '0;
-      lib_phase   <= L_NONE;
+      issued      <= 1'b0;
       lib_dirty   <= 1'b0;
       loading     <= 1'b0;
       stripe_open <= 1'b0;
       depth       <= '0;
       walker      <= '0;
     end else if (flush_req) begin
-      // a library record survives a flush, placements belong to the aborted stripe
+      // a library record survives a flush and is sent again in full, placements belong to the
+      // aborted stripe
       if (placement)
         held <= 1'b0;
-      sent        <= '0;
+      issued      <= 1'b0;
       stripe_open <= 1'b0;
       depth       <= '0;
-      if (lib_phase != L_INVALIDATE)
-        lib_phase <= L_NONE;
     end else begin
-      if (take_high && pkt_valid && pkt_ready && !discard &&
-          incoming_type != REC_NOP) begin
+      if (beat_take && take_high && !discard && rec_type_t'(beat.data[31:28]) != REC_NOP) begin
         held   <= 1'b1;
-        record <= {pkt_data, low_word};
-        sent   <= '0;
+        record <= {beat.data, low_word};
       end else if (record_done) begin
-        held <= 1'b0;
-        sent <= '0;
-      end else if (to_walker && broadcast) begin
-        sent <= sent | rec_ready;
+        held   <= 1'b0;
+        issued <= 1'b0;
+      end else if (push) begin
+        issued <= 1'b1;
       end
 
-      // library load order
-      if (held && held_type == REC_LIB_BEGIN && !stripe_open) begin
-        case (lib_phase)
-          L_NONE:       lib_phase <= L_WAIT_IDLE;
-          L_WAIT_IDLE:  if (render_idle && miss_empty) lib_phase <= L_INVALIDATE;
-          L_INVALIDATE: if (cache_inval_ready) lib_phase <= L_SEND;
-          default:      ;
-        endcase
-      end
-      if (record_done)
-        lib_phase <= L_NONE;
-      if (record_done && held_type == REC_LIB_BEGIN && !stripe_open) begin
+      if (record_done && is_lib_begin && !lib_error) begin
         loading       <= 1'b1;
         library_valid <= 1'b0;
       end
-      if (record_done && held_type == REC_LIB_END && !lib_error) begin
+      if (record_done && is_lib_end && !lib_error) begin
         loading       <= 1'b0;
         library_valid <= 1'b1;
       end
 
-      if (lib_wr_valid && lib_wr_ready)
+      if (lib_write)
         lib_dirty <= 1'b1;
-      else if (held && placement && lib_clear)
+      else if (push && placement)
         lib_dirty <= 1'b0;
 
       // subtree and stripe tracking
-      if (record_done && placement) begin
+      if (push && placement) begin
         case (held_type)
           REC_STRIPE_START: begin
             depth <= '0;
@@ -295,7 +392,7 @@ module rip_dispatch
           end
           REC_PUSH: begin
             if (depth == '0)
-              walker <= chosen;
+              walker <= choice;
             if (depth != '1)
               depth <= depth + 1'b1;
           end
@@ -304,7 +401,7 @@ module rip_dispatch
               depth <= depth - 1'b1;
           default:
             if (depth == '0)
-              walker <= chosen;
+              walker <= choice;
         endcase
       end
     end
@@ -315,6 +412,76 @@ module rip_dispatch
     if (rst || lib_invalidate)
       library_valid <= 1'b0;
   end
+
+  // record output stage
+  // rec_ready only decides whether the output register reloads. A record pushed while the output
+  // is still waiting goes to the spare register, and push waits while the spare is full.
+  logic [3:0]  remaining;
+  logic        out_free;
+
+  // kept as two LUTs so that synthesis does not chain the eight inputs
+  (* keep *) logic [1:0] busy_pair;
+  logic        rec_spare_valid;
+  logic [3:0]  rec_spare_mask;
+  logic [63:0] rec_spare_data;
+
+  assign remaining  = rec_valid & ~rec_ready;
+  assign busy_pair  = {remaining[3] || remaining[2], remaining[1] || remaining[0]};
+  assign out_free   = busy_pair == '0;
+  assign out_room   = !rec_spare_valid;
+  assign path_empty = rec_valid == '0;
+
+  // each valid bit is its own remaining flag, or the next mask bit once no other walker is left
+  logic [3:0] next_mask;
+
+  assign next_mask = rec_spare_valid ? rec_spare_mask : (push ? push_mask : '0);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_req) begin
+      rec_valid       <= '0;
+      rec_spare_valid <= 1'b0;
+    end else begin
+      for (int w = 0; w < 4; w++)
+        rec_valid[w] <= remaining[w] || (!remaining[w ^ 1] && !busy_pair[(w >> 1) ^ 1] && next_mask[w]);
+      rec_spare_valid <= !out_free && (rec_spare_valid || push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free)
+      rec_data <= rec_spare_valid ? rec_spare_data : record;
+    if (push) begin
+      rec_spare_mask <= push_mask;
+      rec_spare_data <= record;
+    end
+  end
+
+  // descriptor broadcast
+  // A descriptor taken out of the record stage stays pending through a flush. desc_valid is
+  // dropped during the flush and raised again after it.
+  logic all_ready;
+
+  assign all_ready = desc_ready == '1;
+  assign desc_sent = desc_valid && all_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      desc_pending <= 1'b0;
+    else
+      desc_pending <= desc_issue || (desc_pending && !desc_sent);
+    if (rst || flush_req)
+      desc_valid <= 1'b0;
+    else
+      desc_valid <= (desc_valid && !all_ready) || desc_issue || (desc_pending && !desc_valid);
+  end
+
+  always_ff @(posedge clk)
+    if (desc_issue) begin
+      desc_cell <= record[59:50];
+      desc_w_m1 <= record[49:40];
+      desc_h_m1 <= record[39:30];
+      desc_base <= record[15:0];
+    end
 
   // library data and records out of place share one cause
   always_ff @(posedge clk) begin

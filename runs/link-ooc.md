@@ -88,3 +88,39 @@ Info: Max delay posedge rx_sclk  -> posedge core_clk: 1.29 ns
 ```
 
 The core-side logic did not change, so its lower figure comes from a different placement. Only the default seed was run, and hold was not examined. The training was checked in simulation only against the unit testbench's lane model, with its skews of up to three bits and a slipped word boundary, and not on hardware.
+
+## Registered dispatcher and distributor interfaces
+
+The full placed design reached 47.75 MHz on core_clk against 75 MHz. Its worst path (20.94 ns, 16 LUT levels, 3.9 ns logic, 17 ns routing) ran from the SDRAM write ready through the dispatcher's drain check into the record valids, through the FIFO handshakes of three walkers and back into the dispatcher as a synchronous reset of its broadcast flags. The dispatcher formed `rec_valid`, `desc_valid` and `pkt_ready` from the ready inputs in the same cycle, and the distributor answered `walker_valid` with `walker_ready` in the same cycle.
+
+Both units now drive every output from a register. The dispatcher holds each input beat in a register with a spare behind it, so `pkt_ready` is a flip-flop. The record, descriptor and library-write outputs each have an output register and a spare, and a ready input only decides whether the output register reloads. The first record of a subtree leaves only into an empty output stage, which keeps the walker pick one cycle behind the last transfer ahead of it. The pick compares all pairs of free counts at once. The distributor grants `walker_ready` one walker per cycle from a register and takes the command into an accept register. Each engine queue has an output register, and the engine handshake reaches the occupancy count through a register. No decision is placed on a synchronous reset. The ports are unchanged. Both units were run at 100 MHz on seeds 1 and 2 with the commands given above for the input link.
+
+| Unit | Seed | Before (MHz) | Before worst path | After (MHz) | After worst path |
+|---|---|---|---|---|---|
+| rip_dispatch | 1 | 113.15 | 9 LUT | 158.81 | 5 LUT |
+| rip_dispatch | 2 | 105.64 | 10 LUT | 150.65 | 5 LUT |
+| rip_distributor | 1 | 107.57 | 6 LUT, 2 carry chains | 151.13 | 3 LUT, 2 carry chains |
+| rip_distributor | 2 | 107.91 | 7 LUT, 1 carry chain | 145.69 | 3 LUT, 2 carry chains |
+
+```
+before  rip_dispatch     depth -> chosen -> walker -> rec_valid (4) -> miss_empty (2) -> sent LSR, 1.87 ns logic, 6.15 ns routing
+after   rip_dispatch     record -> record stage push -> rec_spare_mask, 1.04 ns logic, 4.80 ns routing
+before  rip_distributor  queue_count -> least -> take -> queue_write -> queue_count, 2.95 ns logic, 5.89 ns routing
+after   rip_distributor  queue_count -> least -> queue_write -> queue_count, 2.32 ns logic, 3.84 ns routing
+```
+
+Paths that start at an input port are not timed out of context, so the LUT levels from each input were counted on the synthesized netlists (LUT4, one level per carry chain and per distributed RAM read). Before the change the dispatcher had combinational paths from `lib_wr_ready`, `lib_wr_empty`, `pkt_type` and `flush_req` to its outputs, and the distributor from `walker_valid` (9 levels) to `walker_ready`. After it neither unit has any path from an input to an output.
+
+| Input | Before (levels to a register or output) | After |
+|---|---|---|
+| `rec_ready` | 7 | 4 |
+| `desc_ready` | 5 | 3 |
+| `lib_wr_ready` | 8 | 2 |
+| `cache_inval_ready` | 3 | 2 |
+| `rec_free` | 9 | 4 |
+| `engine_ready` | 3 | 1 |
+| `walker_valid` | 9 | 5 |
+
+The logic grows by 161 LUTs in the dispatcher and 70 in the distributor, and the registers by 345 and 411.
+
+The full device was not placed and routed again, so the effect on core_clk is not known. `rec_ready` and `desc_ready` still pass more than one LUT level, because all four walkers must be checked before the shared record bus or the descriptor can be reloaded. Synthesis chains the record-bus check to four levels even with the pairs kept apart.
