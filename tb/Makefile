@@ -1,0 +1,122 @@
+BUILD ?= ../build/tb
+JOBS  ?= 12
+
+VERILATOR ?= verilator
+YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
+
+# design files, package first; TOP_FILES replaces the list for a partial build
+TOP_FILES ?= $(addprefix ../,$(shell cat ../rtl/files.f))
+
+PRIMITIVES := $(filter-out ecp5/DP16KD.sv,$(wildcard ecp5/*.sv))
+TB_SV      := tb_pkg.sv sdram_model.sv rx_commit_check.sv tb_top.sv
+TB_CPP     := tb_top.cpp harness.cpp scenarios.cpp
+MODEL_LIB  := $(abspath $(BUILD))/model/libripmodel.a
+
+VFLAGS := --cc --exe --build --timing --top-module tb_top --timescale 1ns/1ps \
+          -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ZERODLY \
+          -CFLAGS "-O2 -std=c++17 -I$(abspath ../model/include) -I$(abspath .)" \
+          -LDFLAGS "$(MODEL_LIB)" --x-assign fast --x-initial fast -j $(JOBS)
+
+.PHONY: sim rate coverage fourstate gatesim mutant primitives debug model tools clean
+
+tools:
+	@for tool in $(VERILATOR) iverilog yosys python3 g++; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+model: tools
+	$(MAKE) -C ../model BUILD=$(abspath $(BUILD))/model
+
+$(BUILD)/sim/Vtb_top: model $(TB_SV) $(TB_CPP) harness.h registers.h $(PRIMITIVES) $(TOP_FILES)
+	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/sim -o Vtb_top \
+	  $(TOP_FILES) $(PRIMITIVES) $(TB_SV) $(TB_CPP)
+
+# the primitive models against their documented behaviour, before any design run
+primitives: tools
+	$(VERILATOR) --binary --timing -Wno-lint -Wno-style -Wno-ZERODLY --top-module primitives_test \
+	  -Mdir $(BUILD)/primitives -o primitives_test $(PRIMITIVES) primitives_test.sv
+	$(BUILD)/primitives/primitives_test | tee $(BUILD)/primitives/run.log
+	grep -q "^PRIMITIVES PASS" $(BUILD)/primitives/run.log
+
+sim: primitives $(BUILD)/sim/Vtb_top
+	python3 run_scenarios.py --binary $(BUILD)/sim/Vtb_top --set ci --jobs $(JOBS) \
+	  --timeout 480 --logs $(BUILD)/logs/sim $(if $(ONLY),--only $(ONLY))
+
+rate: primitives $(BUILD)/sim/Vtb_top
+	python3 run_scenarios.py --binary $(BUILD)/sim/Vtb_top --set long --jobs $(JOBS) \
+	  --timeout 6000 --logs $(BUILD)/logs/rate $(if $(ONLY),--only $(ONLY))
+
+# waveform build: Vtb_top --scenario NAME --trace FILE FROM_US TO_US
+debug: model
+	$(VERILATOR) $(VFLAGS) --trace -Mdir $(BUILD)/debug -o Vtb_top \
+	  $(TOP_FILES) $(PRIMITIVES) $(TB_SV) $(TB_CPP)
+
+# line coverage of the design only, over the CI set
+$(BUILD)/coverage/Vtb_top: model $(TB_SV) $(TB_CPP) harness.h registers.h $(PRIMITIVES) $(TOP_FILES)
+	$(VERILATOR) $(VFLAGS) --coverage-line -Mdir $(BUILD)/coverage -o Vtb_top \
+	  $(TOP_FILES) $(PRIMITIVES) $(TB_SV) $(TB_CPP)
+
+coverage: $(BUILD)/coverage/Vtb_top
+	rm -rf $(BUILD)/coverage/data
+	python3 run_scenarios.py --binary $(BUILD)/coverage/Vtb_top --set ci --jobs $(JOBS) \
+	  --timeout 900 --logs $(BUILD)/logs/coverage --coverage-dir $(BUILD)/coverage/data \
+	  || { echo "coverage: a scenario failed, coverage is still reported"; touch $(BUILD)/coverage/failed; }
+	verilator_coverage --write-info $(BUILD)/coverage/merged.info $(BUILD)/coverage/data/*.dat
+	python3 coverage_report.py --info $(BUILD)/coverage/merged.info --rtl ../rtl --target 90
+	test ! -f $(BUILD)/coverage/failed || { rm -f $(BUILD)/coverage/failed; exit 1; }
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/coverage $(BUILD)/fourstate $(BUILD)/gatesim $(BUILD)/logs
+
+# four-state reset check: Icarus cannot parse the RTL, so yosys elaborates it to plain Verilog first
+$(BUILD)/fourstate/rip_top_rtl.v: $(TOP_FILES)
+	mkdir -p $(BUILD)/fourstate
+	yosys -q -l $(BUILD)/fourstate/yosys.log -p "read_slang --empty-blackboxes -v $(YOSYS_DATDIR)/ecp5/cells_bb.v $(TOP_FILES) --top rip_top; hierarchy -check -top rip_top; proc; opt_clean; bwmuxmap; bmuxmap; demuxmap; write_verilog -noattr $@"
+
+fourstate: tools $(BUILD)/fourstate/rip_top_rtl.v
+	iverilog -g2012 -DSDRAM_NO_ASSOCIATIVE -o $(BUILD)/fourstate/fourstate.vvp \
+	  $(BUILD)/fourstate/rip_top_rtl.v $(PRIMITIVES) tb_pkg.sv sdram_model.sv fourstate_tb.sv
+	vvp -n $(BUILD)/fourstate/fourstate.vvp | tee $(BUILD)/fourstate/run.log
+	grep -q "^FOURSTATE PASS" $(BUILD)/fourstate/run.log
+
+# netlist smoke test: the yosys cell models are used where they lie, ours only for the cells they
+# lack. Ours come first because yosys declares DP16KD as an empty box and the first one wins.
+# The flat netlist is split into small C++ files, because one file per module takes the
+# compiler more than 25 minutes.
+SYNTH_JSON ?= $(BUILD)/../synth/rip_top.json
+GATE_PRIMITIVES := $(addprefix ecp5/,EHXPLLL.sv ECLKSYNCB.sv ECLKBRIDGECS.sv CLKDIVF.sv IDDR71B.sv \
+                     ODDR71B.sv DELAYF.sv ODDRX1F.sv IDDRX1F.sv DP16KD.sv)
+
+$(BUILD)/gatesim/rip_top_gate.v: $(SYNTH_JSON)
+	test -f $(SYNTH_JSON) || { echo "gatesim: no netlist at $(SYNTH_JSON), run make synth first"; exit 1; }
+	mkdir -p $(BUILD)/gatesim
+	yosys -q -p "read_json $(SYNTH_JSON); write_verilog -noattr -norename $@"
+
+$(BUILD)/gatesim/Vtb_top: model $(BUILD)/gatesim/rip_top_gate.v $(GATE_PRIMITIVES) $(TB_CPP) tb_top.sv tb_pkg.sv sdram_model.sv
+	$(VERILATOR) $(VFLAGS) -Wno-fatal -Wno-SPECIFYIGN -Wno-MODDUP -DTB_CORE_RST=$(GATE_CORE_RST) \
+	  --output-split 20000 --output-split-cfuncs 2000 -Mdir $(BUILD)/gatesim -o Vtb_top \
+	  $(GATE_PRIMITIVES) -I$(YOSYS_DATDIR)/ecp5 $(YOSYS_DATDIR)/ecp5/cells_sim.v \
+	  $(BUILD)/gatesim/rip_top_gate.v gate_cells.v tb_pkg.sv sdram_model.sv tb_top.sv $(TB_CPP)
+
+GATE_CORE_RST ?= dut.core_rst
+
+gatesim: $(BUILD)/gatesim/Vtb_top
+	python3 run_scenarios.py --binary $(BUILD)/gatesim/Vtb_top --set ci --only one_tile --jobs 1 \
+	  --timeout 3600 --logs $(BUILD)/logs/gatesim
+
+# one edit in a copy of one design file must make the named scenario fail
+MUTANT_FILE     ?=
+MUTANT_EDIT     ?=
+MUTANT_SCENARIO ?= one_tile
+
+mutant: model
+	test -n "$(MUTANT_FILE)" && test -n "$(MUTANT_EDIT)"
+	mkdir -p $(BUILD)/mutant
+	sed -e '$(MUTANT_EDIT)' ../$(MUTANT_FILE) > $(BUILD)/mutant/$(notdir $(MUTANT_FILE))
+	! cmp -s ../$(MUTANT_FILE) $(BUILD)/mutant/$(notdir $(MUTANT_FILE)) || { echo "mutant: the edit changed nothing"; exit 1; }
+	diff ../$(MUTANT_FILE) $(BUILD)/mutant/$(notdir $(MUTANT_FILE)) || true
+	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/mutant/obj -o Vtb_top \
+	  $(subst ../$(MUTANT_FILE),$(BUILD)/mutant/$(notdir $(MUTANT_FILE)),$(TOP_FILES)) \
+	  $(PRIMITIVES) $(TB_SV) $(TB_CPP)
+	! $(BUILD)/mutant/obj/Vtb_top --scenario $(MUTANT_SCENARIO) > $(BUILD)/mutant/run.log 2>&1 || \
+	  { tail -5 $(BUILD)/mutant/run.log; echo "mutant: $(MUTANT_SCENARIO) passed on the mutant"; exit 1; }
+	grep -E "WRONG|RESULT|Error" $(BUILD)/mutant/run.log | head -20

@@ -1,0 +1,229 @@
+`timescale 1ns / 1ps
+
+// Edges are placed from the measured reference period and re-anchored on every phase
+// detector edge, so the outputs follow a drifting CLKI without accumulating error.
+module EHXPLLL #(
+  parameter CLKI_DIV         = 1,
+  parameter CLKFB_DIV        = 1,
+  parameter CLKOP_DIV        = 8,
+  parameter CLKOS_DIV        = 8,
+  parameter CLKOS2_DIV       = 8,
+  parameter CLKOS3_DIV       = 8,
+  parameter CLKOP_ENABLE     = "ENABLED",
+  parameter CLKOS_ENABLE     = "DISABLED",
+  parameter CLKOS2_ENABLE    = "DISABLED",
+  parameter CLKOS3_ENABLE    = "DISABLED",
+  parameter CLKOP_CPHASE     = 0,
+  parameter CLKOS_CPHASE     = 0,
+  parameter CLKOS2_CPHASE    = 0,
+  parameter CLKOS3_CPHASE    = 0,
+  parameter CLKOP_FPHASE     = 0,
+  parameter CLKOS_FPHASE     = 0,
+  parameter CLKOS2_FPHASE    = 0,
+  parameter CLKOS3_FPHASE    = 0,
+  parameter FEEDBK_PATH      = "CLKOP",
+  parameter CLKOP_TRIM_POL   = "RISING",
+  parameter CLKOP_TRIM_DELAY = 0,
+  parameter CLKOS_TRIM_POL   = "RISING",
+  parameter CLKOS_TRIM_DELAY = 0,
+  parameter OUTDIVIDER_MUXA  = "DIVA",
+  parameter OUTDIVIDER_MUXB  = "DIVB",
+  parameter OUTDIVIDER_MUXC  = "DIVC",
+  parameter OUTDIVIDER_MUXD  = "DIVD",
+  parameter PLL_LOCK_MODE    = 0,
+  parameter PLL_LOCK_DELAY   = 200,
+  parameter STDBY_ENABLE     = "DISABLED",
+  parameter REFIN_RESET      = "DISABLED",
+  parameter SYNC_ENABLE      = "DISABLED",
+  parameter INT_LOCK_STICKY  = "ENABLED",
+  parameter DPHASE_SOURCE    = "DISABLED",
+  parameter PLLRST_ENA       = "DISABLED",
+  parameter INTFB_WAKE       = "DISABLED",
+  parameter LOCK_EDGES       = 64
+) (
+  input  CLKI,
+  input  CLKFB,
+  input  PHASESEL1,
+  input  PHASESEL0,
+  input  PHASEDIR,
+  input  PHASESTEP,
+  input  PHASELOADREG,
+  input  STDBY,
+  input  PLLWAKESYNC,
+  input  RST,
+  input  ENCLKOP,
+  input  ENCLKOS,
+  input  ENCLKOS2,
+  input  ENCLKOS3,
+  output CLKOP,
+  output CLKOS,
+  output CLKOS2,
+  output CLKOS3,
+  output LOCK,
+  output INTLOCK,
+  output REFCLK,
+  output CLKINTFB
+);
+
+  localparam int FEEDBACK_DIV =
+      (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_DIV :
+      (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_DIV :
+      (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS_DIV  : CLKOP_DIV;
+  localparam int VCO_PER_PFD = CLKFB_DIV * FEEDBACK_DIV;
+
+  function automatic int divider(input int o);
+    case (o)
+      0:       return CLKOP_DIV;
+      1:       return CLKOS_DIV;
+      2:       return CLKOS2_DIV;
+      default: return CLKOS3_DIV;
+    endcase
+  endfunction
+
+  // phase in vco cycles
+  function automatic real phase(input int o);
+    case (o)
+      0:       return CLKOP_CPHASE + CLKOP_FPHASE / 8.0;
+      1:       return CLKOS_CPHASE + CLKOS_FPHASE / 8.0;
+      2:       return CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0;
+      default: return CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0;
+    endcase
+  endfunction
+
+  function automatic bit enabled(input int o);
+    case (o)
+      0:       return CLKOP_ENABLE == "ENABLED";
+      1:       return CLKOS_ENABLE == "ENABLED";
+      2:       return CLKOS2_ENABLE == "ENABLED";
+      default: return CLKOS3_ENABLE == "ENABLED";
+    endcase
+  endfunction
+
+  function automatic real feedback_phase();
+    if (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") return phase(3) / CLKOS3_DIV;
+    if (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") return phase(2) / CLKOS2_DIV;
+    if (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  return phase(1) / CLKOS_DIV;
+    return phase(0) / CLKOP_DIV;
+  endfunction
+
+  initial begin
+    for (int o = 0; o < 4; o++)
+      if (enabled(o) && VCO_PER_PFD % divider(o) != 0)
+        $fatal(1, "EHXPLLL %m: output %0d divider %0d does not divide %0d vco cycles per reference",
+               o, divider(o), VCO_PER_PFD);
+  end
+
+  wire in_reset = PLLRST_ENA == "ENABLED" && RST === 1'b1;
+
+  // reference divider and period measurement
+  int      input_count;
+  int      pfd_count;
+  int      stable;
+  realtime last_pfd;
+  realtime period;
+  logic    running;
+  logic    locked;
+  logic    feedback;
+
+  initial begin
+    input_count = 0;
+    pfd_count   = 0;
+    stable      = 0;
+    last_pfd    = -1.0;
+    period      = 0.0;
+    running     = 1'b0;
+    locked      = 1'b0;
+    feedback    = 1'b0;
+  end
+
+  realtime now_pfd, measured;
+
+  always @(posedge CLKI or posedge in_reset) begin
+    if (in_reset) begin
+      input_count = 0;
+      stable      = 0;
+      last_pfd    = -1.0;
+      running     = 1'b0;
+      locked      = 1'b0;
+    end else if (++input_count >= CLKI_DIV) begin
+      now_pfd = $realtime;
+      input_count = 0;
+      if (last_pfd >= 0.0) begin
+        measured = now_pfd - last_pfd;
+        if (period > 0.0 && (measured > period * 1.01 || measured < period * 0.99)) begin
+          stable = 0;
+          locked = 1'b0;
+        end else if (stable < LOCK_EDGES) begin
+          stable++;
+        end else begin
+          locked = 1'b1;
+        end
+        period  = measured;
+        running = 1'b1;
+      end
+      last_pfd = now_pfd;
+      feedback = ~feedback;
+      pfd_count++;
+    end
+  end
+
+  // lost reference
+  always begin
+    #(1000.0);
+    if (locked && last_pfd >= 0.0 && $realtime - last_pfd > 3.0 * period) begin
+      locked  = 1'b0;
+      running = 1'b0;
+      stable  = 0;
+      period  = 0.0;
+      last_pfd = -1.0;
+    end
+  end
+
+  // outputs
+  logic [3:0] clock_out;
+
+  for (genvar o = 0; o < 4; o++) begin : g_output
+    initial clock_out[o] = 1'b0;
+
+    if (enabled(o)) begin : g_run
+      localparam int CYCLES = VCO_PER_PFD / divider(o);
+
+      always begin
+        int      seen;
+        realtime start, step, first, offset, target;
+        seen = pfd_count;
+        wait (pfd_count != seen);
+        if (!running || in_reset) begin
+          clock_out[o] = 1'b0;
+        end else begin
+          start  = $realtime;
+          step   = period / (2.0 * CYCLES);
+          offset = phase(o) / divider(o) - feedback_phase();
+          offset = offset - $floor(offset);
+          first  = offset >= 0.5 ? offset - 0.5 : offset;
+          clock_out[o] = offset >= 0.5;
+          for (int j = 0; j < 2 * CYCLES; j++) begin
+            target = start + (first * 2.0 + j) * step;
+            if (target > $realtime)
+              #(target - $realtime);
+            if (in_reset || !running)
+              break;
+            clock_out[o] = ~clock_out[o];
+          end
+          if (in_reset || !running)
+            clock_out[o] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign CLKOP    = clock_out[0];
+  assign CLKOS    = clock_out[1];
+  assign CLKOS2   = clock_out[2];
+  assign CLKOS3   = clock_out[3];
+  assign LOCK     = locked;
+  assign INTLOCK  = locked;
+  assign REFCLK   = CLKI;
+  assign CLKINTFB = feedback;
+
+endmodule

@@ -1,0 +1,99 @@
+`timescale 1ns / 1ps
+
+module fourstate_tb;
+
+  localparam real BIT = 12.5 / 7.0;
+
+  logic        clk100 = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        rx_clk = 1'b0;
+  logic [3:0]  rx_data = '0;
+  logic        spi_sck = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  wire         pause, beam_blank, spi_miso, host_irq;
+  wire  [15:0] tx_data;
+  wire  [1:0]  tx_clk;
+  wire         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire  [1:0]  sdram_ba;
+  wire  [11:0] sdram_a;
+  wire  [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  always #5.0 clk100 = ~clk100;
+
+  // idle words on the input: every lane repeats 8'h17, the clock lane 1100011
+  initial begin
+    int slot;
+    slot = 0;
+    forever begin
+      rx_clk = (7'b1100011 >> (slot % 7)) & 1'b1;
+      rx_data = {4{(8'h17 >> (slot % 8)) & 1'b1}};
+      slot++;
+      #(BIT);
+    end
+  end
+
+  rip_top dut (
+    .clk100, .rst_n, .rx_clk, .rx_data, .pause, .tx_data, .tx_clk, .beam_blank,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .host_irq
+  );
+
+  int sdram_errors, sdram_refreshes, sdram_reads, sdram_writes, sdram_unwritten, sdram_gap, sdram_collisions;
+
+  sdram_model sdram (
+    .clk (sdram_clk), .cke (sdram_cke), .cs_n (sdram_cs_n), .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n), .we_n (sdram_we_n), .ba (sdram_ba), .a (sdram_a), .dqm (sdram_dqm),
+    .dq (sdram_dq), .errors (sdram_errors), .refreshes (sdram_refreshes), .reads (sdram_reads),
+    .writes (sdram_writes), .unwritten_reads (sdram_unwritten), .max_refresh_gap_ns (sdram_gap),
+    .refresh_collisions (sdram_collisions)
+  );
+
+  // beam_blank and host_irq are defined from configuration on, the rest once the resets end
+  localparam real RELEASE   = 1000.0;
+  localparam real SETTLED   = 12000.0;
+  localparam real RUN_END   = 60000.0;
+
+  wire [1:0]  early = {beam_blank, host_irq};
+  wire [25:0] late  = {pause, spi_miso, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                       sdram_clk, tx_clk, tx_data};
+
+  int unknown_early = 0;
+  int unknown_late = 0;
+  int tx_clock_edges = 0;
+
+  always @(posedge tx_clk[0])
+    tx_clock_edges++;
+
+  always @(early)
+    if ($realtime > 1.0 && $isunknown(early)) begin
+      if (unknown_early++ < 5)
+        $display("fourstate: beam_blank/host_irq %b at %0.3f ns", early, $realtime);
+    end
+
+  always @(late or posedge clk100)
+    if ($realtime >= SETTLED && $isunknown(late)) begin
+      if (unknown_late++ < 5)
+        $display("fourstate: control outputs %b at %0.3f ns (pause, spi_miso, cke, cs_n, ras_n, cas_n, we_n, sdram_clk, tx_clk[1:0], tx_data[15:0])",
+                 late, $realtime);
+    end
+
+  initial begin
+    #(RELEASE);
+    rst_n = 1'b1;
+    #(SETTLED - RELEASE);
+    $display("fourstate: at %0.1f ns pause=%b beam_blank=%b host_irq=%b spi_miso=%b cs_n=%b tx_clk=%b tx_data=%h",
+             $realtime, pause, beam_blank, host_irq, spi_miso, sdram_cs_n, tx_clk, tx_data);
+    #(RUN_END - SETTLED);
+    if (!$isunknown(early) && !$isunknown(late) && unknown_early == 0 && unknown_late == 0 && sdram_errors == 0)
+      $display("FOURSTATE PASS: no unknown control output after reset (run to %0.1f ns, %0d tx_clk[0] edges)",
+               $realtime, tx_clock_edges);
+    else
+      $display("FOURSTATE FAIL: %0d unknown values of beam_blank/host_irq, %0d of other control outputs, %0d SDRAM model errors",
+               unknown_early, unknown_late, sdram_errors);
+    $finish;
+  end
+
+endmodule

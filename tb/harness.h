@@ -1,0 +1,197 @@
+#pragma once
+
+#include <cstdint>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "rip/rip.h"
+
+class VerilatedContext;
+class VerilatedVcdC;
+class Vtb_top;
+
+struct Failure : std::runtime_error {
+  explicit Failure(const std::string &what) : std::runtime_error(what) {}
+};
+
+constexpr uint64_t PS_PER_US = 1000000;
+
+struct HarnessOptions {
+  uint64_t seed = 1;
+  double drift_offset_ppm = 0.0;  // receive clock against the oscillator
+  double drift_swing_ppm = 100.0;
+  double drift_period_us = 200.0;
+  uint32_t first_seq = 0;
+  bool quiet = false;
+  std::string coverage_file;
+  std::string trace_file;  // needs a build with --trace
+  double trace_from_us = 0.0;
+  double trace_to_us = 1e9;
+  std::string difference_file;  // every differing output word, for triage
+};
+
+// one stripe as seen at the output pins
+struct StripeTiming {
+  uint64_t first_header_ps = 0;
+  uint64_t last_word_ps = 0;
+  uint64_t payload_words = 0;
+  uint64_t packets = 0;
+  uint64_t sent_ps = 0;  // first word of the packet that carried its STRIPE_START
+  bool started = false;
+  uint64_t pixels_low = 0;   // pixels below the model's value
+  uint64_t pixels_high = 0;  // pixels above it
+  std::string first_difference;
+};
+
+class Harness {
+ public:
+  explicit Harness(const HarnessOptions &options);
+  ~Harness();
+
+  // time, in ps
+  uint64_t now() const;
+  double now_us() const { return double(now()) / PS_PER_US; }
+  void run_for(uint64_t ps);
+  void run_until(const std::function<bool()> &done, uint64_t timeout_ps, const std::string &what);
+  void log(const std::string &text) const;
+
+  // board
+  void set_reset(bool asserted);
+  void power_up();
+  void wait_core_reset_end(uint64_t timeout_ps);
+
+  // host SPI port, blocking
+  uint32_t spi_read(uint16_t address);
+  void spi_write(uint16_t address, uint32_t value);
+  uint32_t spi_read64_low(uint16_t address, uint32_t &high);
+  void bring_up();
+  void bring_up_link();
+
+  // event log entries, oldest first: {timestamp, code, argument}
+  struct LogEntry {
+    uint64_t time;
+    unsigned code;
+    unsigned argument;
+  };
+  std::vector<LogEntry> drain_log(unsigned most);
+  void diagnose();
+  void report_differences() const;
+
+  // host behaviour
+  bool service_enabled = true;
+  bool replay_enabled = true;
+  bool resend_aborted = true;
+  unsigned aborts_seen = 0;
+  unsigned replays_done = 0;
+  std::vector<uint32_t> abort_status;
+
+  // data server
+  void load(const rip::Layout &layout, const rip::PackOptions &pack = rip::PackOptions());
+  void fault(const rip::FaultSpec &spec);
+  void insert(size_t packet, const rip::LinkItem &item);
+  void start_server();
+  void set_first_seq(uint32_t seq) { options_.first_seq = seq; }
+  rip::LinkServer &server() { return *server_; }
+  bool server_started() const { return server_started_; }
+  uint64_t words_sent() const { return words_sent_; }
+  uint32_t packets_started() const { return packets_started_; }
+
+  // output side
+  rip::OutputChecker &checker() { return checker_; }
+  void note_output_reset();
+  const std::map<unsigned, StripeTiming> &timing() const { return timing_; }
+  uint64_t tx_words() const { return tx_words_; }
+  void tx_slot(int lanes, int clocks);
+  void tx_word(const rip::Word128 &word);
+  void compare_word(StripeTiming &timing, const rip::Word128 &word);
+
+  // end of a run: waits for the output to settle and judges every stripe
+  void finish_stripes(uint64_t timeout_ps);
+  bool all_judged() const;
+
+  // results
+  const rip::RasterResult &expected() const { return expected_; }
+  const rip::Layout &layout() const { return layout_; }
+  int sdram_errors() const;
+  int sdram_refreshes() const;
+  int sdram_reads() const;
+  int sdram_unwritten_reads() const;
+  int sdram_max_refresh_gap() const;
+  int check_failures() const;
+  unsigned pause_toggles() const { return pause_toggles_; }
+
+  Vtb_top &top() { return *top_; }
+
+ private:
+  void advance();
+  void drive_rx_bit();
+  void service();
+  void handle_abort(uint32_t status);
+  void resend_from(size_t section, bool with_library, long skip);
+  uint64_t next_bit_ps();
+
+  HarnessOptions options_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vtb_top> top_;
+  std::mt19937_64 random_;
+  VerilatedVcdC *trace_ = nullptr;
+
+  // receive lanes
+  double bit_time_ = 0.0;
+  uint64_t bit_index_ = 0;
+  uint32_t word_ = rip::RX_IDLE_WORD;
+  bool word_clock_ = true;
+  uint64_t words_sent_ = 0;
+  uint32_t packets_started_ = 0;
+  bool last_pause_ = true;
+  unsigned pause_toggles_ = 0;
+
+  // server and expected output
+  rip::Layout layout_;
+  rip::RasterResult expected_;
+  rip::PackOptions pack_;
+  std::unique_ptr<rip::LinkServer> server_;
+  std::unique_ptr<rip::LinkServer> next_server_;
+  FILE *differences_ = nullptr;
+  std::vector<rip::LinkItem> script_;
+  std::vector<rip::LinkItem> pending_items_;
+  bool server_started_ = false;
+  bool resume_granted_ = false;
+  std::map<uint32_t, uint64_t> packet_sent_ps_;
+  std::map<unsigned, uint64_t> stripe_sent_ps_;
+
+  // SPI
+  bool spi_busy_ = false;
+  uint32_t control_ = 0;
+  bool in_service_ = false;
+
+  // output
+  rip::OutputChecker checker_;
+  std::unique_ptr<rip::OutputLaneAligner> aligner_;
+  bool tx_locked_ = false;
+  uint64_t tx_words_ = 0;
+  std::map<unsigned, StripeTiming> timing_;
+  int open_stripe_ = -1;
+  unsigned tx_packet_left_ = 0;
+  rip::OutputHeader tx_header_;
+  unsigned tx_payload_index_ = 0;
+  uint8_t clock_window_ = 0;
+  rip::Word128 held_word_;
+  bool held_ = false;
+  bool tx_last_packet_ = false;
+  uint64_t last_stripe_end_ = 0;
+};
+
+// scenarios
+struct Scenario {
+  std::string name;
+  bool ci;
+  std::string summary;
+  std::function<void(Harness &)> run;
+};
+const std::vector<Scenario> &scenarios();

@@ -1,0 +1,471 @@
+`timescale 1ns / 1ps
+
+// 8M x 32 SDR SDRAM, 4 banks of 4096 rows and 512 columns. The timing figures are the
+// assumed data sheet values of the SDRAM interface budget.
+module sdram_model #(
+  parameter real T_RCD        = 15.0,
+  parameter real T_RP         = 15.0,
+  parameter real T_RAS        = 42.0,
+  parameter real T_RAS_MAX    = 100000.0,
+  parameter real T_RC         = 60.0,
+  parameter real T_RFC        = 66.0,
+  parameter real T_RRD        = 15.0,
+  parameter int  T_WR_CLOCKS  = 2,
+  parameter int  T_MRD_CLOCKS = 2,
+  parameter real T_AC         = 5.4,
+  parameter real T_POWER_UP   = 100000.0,
+  parameter int  INIT_REFRESHES = 2,
+  parameter int  CAS_LATENCY  = 3,
+  parameter int  BURST_LENGTH = 8,
+  // 8,192 refreshes per 64 ms, with up to eight refreshes postponed
+  parameter real T_REFI       = 7812.5,
+  parameter int  POSTPONED_MAX = 8,
+  // longest interval the interface manual allows between two refresh commands
+  parameter real T_REFRESH_SPEC = 7200.0
+) (
+  input  logic        clk,
+  input  logic        cke,
+  input  logic        cs_n,
+  input  logic        ras_n,
+  input  logic        cas_n,
+  input  logic        we_n,
+  input  logic [1:0]  ba,
+  input  logic [11:0] a,
+  input  logic [3:0]  dqm,
+  inout  wire  [31:0] dq,
+
+  output int          errors,
+  output int          refreshes,
+  output int          reads,
+  output int          writes,
+  output int          unwritten_reads,
+  output int          max_refresh_gap_ns,
+  output int          refresh_collisions
+);
+
+  typedef enum logic [3:0] {
+    C_MODE      = 4'b0000,
+    C_REFRESH   = 4'b0001,
+    C_PRECHARGE = 4'b0010,
+    C_ACTIVE    = 4'b0011,
+    C_WRITE     = 4'b0100,
+    C_READ      = 4'b0101,
+    C_TERMINATE = 4'b0110,
+    C_NOP       = 4'b0111
+  } command_t;
+
+  // storage, keyed by {bank, row, column}
+`ifdef SDRAM_NO_ASSOCIATIVE
+  // Icarus has no associative arrays; a direct-mapped store is enough for short runs
+  logic [31:0] memory_data [1 << 16];
+  int          memory_key  [1 << 16];
+  bit          memory_stale [1 << 16];
+`else
+  logic [31:0] memory [int unsigned];
+  bit          stale  [int unsigned];
+`endif
+
+  // bank state
+  bit      row_open   [4];
+  int      open_row   [4];
+  realtime activated  [4];
+  realtime precharged [4];
+  longint  last_write [4];
+
+  // device state
+  bit      powered;
+  realtime first_edge;
+  bit      precharged_all;
+  int      init_refreshes;
+  bit      mode_set;
+  int      cas_latency;
+  int      burst_length;
+  bit      single_writes;
+  longint  cycle;
+  realtime last_refresh;
+  realtime last_active_any;
+  longint  last_mode;
+  realtime refresh_origin;
+  int      refreshes_since_origin;
+  bit      contents_lost;
+  realtime last_command;
+  longint  last_read;
+  bit      cke_known;
+
+  // read data pipeline, slot (cycle mod 16) holds the word valid at that cycle's edge
+  logic [31:0] read_word  [16];
+  longint      read_cycle [16];
+  int          read_bank  [16];
+  longint      mask_cycle [16];
+
+  logic [31:0] dq_out;
+  logic        dq_drive;
+
+  assign dq = dq_drive ? dq_out : 'z;
+
+  initial begin
+    errors = 0;
+    refreshes = 0;
+    reads = 0;
+    writes = 0;
+    unwritten_reads = 0;
+    max_refresh_gap_ns = 0;
+    refresh_collisions = 0;
+    last_read = -1000;
+    cke_known = 1'b0;
+    powered = 1'b0;
+    first_edge = 0.0;
+    precharged_all = 1'b0;
+    init_refreshes = 0;
+    mode_set = 1'b0;
+    cas_latency = 0;
+    burst_length = 0;
+    single_writes = 1'b0;
+    cycle = 0;
+    last_refresh = -1.0;
+    last_active_any = -1.0e9;
+    last_mode = -1000;
+    refresh_origin = -1.0;
+    refreshes_since_origin = 0;
+    contents_lost = 1'b0;
+    last_command = 0.0;
+    for (int i = 0; i < 16; i++) begin
+      read_cycle[i] = -1;
+      mask_cycle[i] = -1;
+    end
+`ifdef SDRAM_NO_ASSOCIATIVE
+    for (int i = 0; i < (1 << 16); i++)
+      memory_key[i] = -1;
+`endif
+    dq_out = '0;
+    dq_drive = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      row_open[b] = 1'b0;
+      open_row[b] = 0;
+      activated[b] = -1.0e9;
+      precharged[b] = -1.0e9;
+      last_write[b] = -1000;
+    end
+  end
+
+  function automatic void violation(input string text);
+    errors++;
+    $error("sdram_model: %s at %0t", text, $realtime);
+  endfunction
+
+  function automatic int unsigned location(input int bank, input int row, input int column);
+    return (bank << 21) | (row << 9) | column;
+  endfunction
+
+  // unwritten words read as a pattern that no bitmap is likely to hold
+  function automatic logic [31:0] filler(input int unsigned key);
+    return (key * 32'h9E3779B1) ^ 32'hA5C3_5A3C;
+  endfunction
+
+  function automatic bit stored(input int unsigned key);
+`ifdef SDRAM_NO_ASSOCIATIVE
+    return memory_key[key & 16'hFFFF] == int'(key);
+`else
+    return memory.exists(key);
+`endif
+  endfunction
+
+  function automatic logic [31:0] fetch(input int unsigned key);
+`ifdef SDRAM_NO_ASSOCIATIVE
+    return memory_data[key & 16'hFFFF];
+`else
+    return memory[key];
+`endif
+  endfunction
+
+  function automatic bit lost(input int unsigned key);
+`ifdef SDRAM_NO_ASSOCIATIVE
+    return memory_stale[key & 16'hFFFF];
+`else
+    return stale.exists(key) && stale[key];
+`endif
+  endfunction
+
+  function automatic void store(input int unsigned key, input logic [31:0] value);
+`ifdef SDRAM_NO_ASSOCIATIVE
+    if (memory_key[key & 16'hFFFF] != -1 && memory_key[key & 16'hFFFF] != int'(key))
+      violation("direct-mapped store of the four-state run overwritten");
+    memory_key[key & 16'hFFFF]   = key;
+    memory_data[key & 16'hFFFF]  = value;
+    memory_stale[key & 16'hFFFF] = 1'b0;
+`else
+    memory[key] = value;
+    stale[key]  = 1'b0;
+`endif
+  endfunction
+
+  function automatic void forget_all();
+`ifdef SDRAM_NO_ASSOCIATIVE
+    for (int i = 0; i < (1 << 16); i++)
+      memory_stale[i] = memory_key[i] != -1;
+`else
+    foreach (memory[key])
+      stale[key] = 1'b1;
+`endif
+  endfunction
+
+  function automatic bit all_idle();
+    return !row_open[0] && !row_open[1] && !row_open[2] && !row_open[3];
+  endfunction
+
+  function automatic void need_elapsed(input realtime since, input real limit, input string text);
+    if ($realtime - since < limit - 0.001)
+      violation($sformatf("%s (%0.1f ns < %0.1f ns)", text, $realtime - since, limit));
+  endfunction
+
+  function automatic void need_ready(input string what);
+    if (!powered)
+      violation({what, " before the power-up wait"});
+    if (cycle - last_mode < T_MRD_CLOCKS)
+      violation({what, " within tMRD of LOAD MODE"});
+    if (last_refresh >= 0.0)
+      need_elapsed(last_refresh, T_RFC, {what, " within tRFC of REFRESH"});
+  endfunction
+
+  // bank -1 stops every burst; a precharge of one bank ends only that bank's burst
+  function automatic void stop_reads(input longint from, input int bank = -1);
+    for (int i = 0; i < 16; i++)
+      if (read_cycle[i] >= from && (bank < 0 || read_bank[i] == bank))
+        read_cycle[i] = -1;
+  endfunction
+
+  function automatic bit read_due(input longint at);
+    return read_cycle[at & 15] == at;
+  endfunction
+
+  function automatic bit masked(input longint at);
+    return mask_cycle[at & 15] == at;
+  endfunction
+
+  // refresh bookkeeping
+  function automatic void refresh_due_check();
+    real owed;
+    if (refresh_origin < 0.0 || contents_lost)
+      return;
+    owed = ($realtime - refresh_origin) / T_REFI - refreshes_since_origin;
+    if (owed > POSTPONED_MAX + 1) begin
+      // data is gone; reading it later is the violation
+      contents_lost = 1'b1;
+      forget_all();
+      $display("sdram_model: refresh overdue at %0t, contents declared lost", $realtime);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    command_t command;
+    int bank, row, column;
+
+    cycle++;
+    if (first_edge == 0.0)
+      first_edge = $realtime;
+    if (!powered && $realtime - first_edge >= T_POWER_UP)
+      powered = 1'b1;
+
+    command = (cs_n === 1'b0 && cke === 1'b1) ? command_t'({1'b0, ras_n, cas_n, we_n}) : C_NOP;
+    // unknown pins count once CKE has been seen defined; before that the part ignores them
+    if (!$isunknown(cke))
+      cke_known = 1'b1;
+    else if (cke_known)
+      violation("unknown CKE");
+    if (cke === 1'b1 && ($isunknown(cs_n) || (cs_n === 1'b0 && $isunknown({ras_n, cas_n, we_n}))))
+      violation("unknown command pins");
+
+    bank   = int'(ba);
+    row    = int'(a);
+    column = int'(a[8:0]);
+
+    refresh_due_check();
+
+    for (int b = 0; b < 4; b++)
+      if (row_open[b] && $realtime - activated[b] > T_RAS_MAX)
+        violation($sformatf("bank %0d open longer than tRAS max", b));
+
+    case (command)
+      C_MODE: begin
+        if (!powered) violation("LOAD MODE before the power-up wait");
+        if (!all_idle()) violation("LOAD MODE with a bank open");
+        for (int b = 0; b < 4; b++)
+          need_elapsed(precharged[b], T_RP, "LOAD MODE within tRP of PRECHARGE");
+        if (last_refresh >= 0.0)
+          need_elapsed(last_refresh, T_RFC, "LOAD MODE within tRFC of REFRESH");
+        cas_latency   = int'(a[6:4]);
+        burst_length  = a[2:0] == 3'b000 ? 1 : a[2:0] == 3'b001 ? 2 : a[2:0] == 3'b010 ? 4 :
+                        a[2:0] == 3'b011 ? 8 : a[2:0] == 3'b111 ? 512 : 0;
+        single_writes = a[9];
+        if (cas_latency != CAS_LATENCY)
+          violation($sformatf("mode register CAS latency %0d, the specification states %0d",
+                              cas_latency, CAS_LATENCY));
+        if (burst_length != BURST_LENGTH)
+          violation($sformatf("mode register burst length %0d, the specification states %0d",
+                              burst_length, BURST_LENGTH));
+        if (a[3])
+          violation("interleaved burst type");
+        if (a[8:7] != 2'b00 || a[11:10] != 2'b00)
+          violation("reserved mode register bits set");
+        if (!mode_set && init_refreshes < INIT_REFRESHES)
+          violation($sformatf("LOAD MODE after %0d initialization refreshes", init_refreshes));
+        mode_set       = 1'b1;
+        last_mode      = cycle;
+        refresh_origin = -1.0;
+      end
+
+      C_REFRESH: begin
+        if (!powered) violation("REFRESH before the power-up wait");
+        if (!precharged_all) violation("REFRESH before the first PRECHARGE ALL");
+        if (!all_idle()) violation("REFRESH with a bank open");
+        for (int b = 0; b < 4; b++)
+          need_elapsed(precharged[b], T_RP, "REFRESH within tRP of PRECHARGE");
+        if (last_refresh >= 0.0) begin
+          need_elapsed(last_refresh, T_RFC, "REFRESH within tRFC of REFRESH");
+          if (mode_set && refresh_origin >= 0.0) begin
+            if ($realtime - last_refresh > max_refresh_gap_ns)
+              max_refresh_gap_ns = int'($realtime - last_refresh);
+            if ($realtime - last_refresh > T_REFRESH_SPEC + 0.001)
+              violation($sformatf("refresh interval %0.1f ns above the specified %0.1f ns",
+                                  $realtime - last_refresh, T_REFRESH_SPEC));
+          end
+        end
+        if (cycle - last_mode < T_MRD_CLOCKS) violation("REFRESH within tMRD of LOAD MODE");
+        if (!mode_set) init_refreshes++;
+        if (mode_set && refresh_origin < 0.0) begin
+          refresh_origin = $realtime;
+          refreshes_since_origin = 0;
+        end else begin
+          refreshes_since_origin++;
+        end
+        last_refresh = $realtime;
+        refreshes++;
+        if (cycle - last_read <= 16)
+          refresh_collisions++;
+      end
+
+      C_PRECHARGE: begin
+        if (!powered) violation("PRECHARGE before the power-up wait");
+        if (cycle - last_mode < T_MRD_CLOCKS) violation("PRECHARGE within tMRD of LOAD MODE");
+        for (int b = 0; b < 4; b++)
+          if (a[10] || b == bank) begin
+            if (row_open[b]) begin
+              need_elapsed(activated[b], T_RAS, $sformatf("PRECHARGE within tRAS of ACTIVE, bank %0d", b));
+              if (cycle - last_write[b] < T_WR_CLOCKS)
+                violation($sformatf("PRECHARGE within tWR of WRITE, bank %0d", b));
+              precharged[b] = $realtime;
+            end
+            row_open[b] = 1'b0;
+          end
+        // A PRECHARGE ALL after a power-up length pause starts a new initialization, as the
+        // controller does after its own reset. Refresh accounting restarts after LOAD MODE.
+        if (a[10] && (!precharged_all || $realtime - last_command >= T_POWER_UP)) begin
+          init_refreshes = 0;
+          mode_set       = 1'b0;
+          refresh_origin = -1.0;
+          last_refresh   = -1.0;
+          contents_lost  = 1'b0;
+        end
+        if (a[10])
+          precharged_all = 1'b1;
+        // a read burst of the precharged bank ends CL - 1 cycles after the precharge
+        stop_reads(cycle + cas_latency, a[10] ? -1 : int'(bank));
+      end
+
+      C_ACTIVE: begin
+        need_ready("ACTIVE");
+        if (!mode_set) violation("ACTIVE before LOAD MODE");
+        if (row_open[bank]) violation($sformatf("ACTIVE to open bank %0d", bank));
+        need_elapsed(precharged[bank], T_RP, "ACTIVE within tRP of PRECHARGE");
+        need_elapsed(activated[bank], T_RC, "ACTIVE within tRC of ACTIVE to the same bank");
+        need_elapsed(last_active_any, T_RRD, "ACTIVE within tRRD of ACTIVE");
+        row_open[bank]  = 1'b1;
+        open_row[bank]  = row;
+        activated[bank] = $realtime;
+        last_active_any = $realtime;
+      end
+
+      C_READ, C_WRITE: begin
+        bit write;
+        write = command == C_WRITE;
+        need_ready(write ? "WRITE" : "READ");
+        if (!row_open[bank]) begin
+          violation($sformatf("%s to idle bank %0d", write ? "WRITE" : "READ", bank));
+        end else begin
+          need_elapsed(activated[bank], T_RCD, write ? "WRITE within tRCD of ACTIVE" : "READ within tRCD of ACTIVE");
+          if (write) begin
+            int unsigned key;
+            logic [31:0] value;
+            if (read_due(cycle) && !masked(cycle))
+              violation("WRITE while read data occupies the bus");
+            stop_reads(cycle);
+            key = location(bank, open_row[bank], column);
+            value = stored(key) ? fetch(key) : filler(key);
+            for (int byte_lane = 0; byte_lane < 4; byte_lane++)
+              if (!dqm[byte_lane])
+                value[8*byte_lane +: 8] = dq[8*byte_lane +: 8];
+            store(key, value);
+            if ($isunknown(dq) && dqm != 4'hf)
+              violation("WRITE with unknown data");
+            if (!single_writes && burst_length > 1)
+              violation("burst writes are not modelled");
+            last_write[bank] = cycle;
+            writes++;
+          end else begin
+            int start;
+            start = column & ~(burst_length - 1);
+            stop_reads(cycle + cas_latency);
+            for (int k = 0; k < burst_length; k++) begin
+              int unsigned key;
+              longint at;
+              key = location(bank, open_row[bank], start | ((column + k) & (burst_length - 1)));
+              at = cycle + cas_latency + k;
+              if (!stored(key)) begin
+                read_word[at & 15] = filler(key);
+                unwritten_reads++;
+              end else begin
+                read_word[at & 15] = fetch(key);
+                if (lost(key))
+                  violation("READ of data lost to a refresh overrun");
+              end
+              read_cycle[at & 15] = at;
+              read_bank[at & 15]  = bank;
+            end
+            reads++;
+            last_read = cycle;
+          end
+          if (a[10]) begin
+            row_open[bank]   = 1'b0;
+            precharged[bank] = $realtime + (write ? T_WR_CLOCKS * 8.0 : burst_length * 8.0);
+          end
+        end
+      end
+
+      C_TERMINATE:
+        stop_reads(cycle + cas_latency);
+
+      default: ;
+    endcase
+
+    if (command != C_NOP)
+      last_command = $realtime;
+
+    // read masks take effect two cycles later
+    if (dqm != 4'h0)
+      mask_cycle[(cycle + 2) & 15] = cycle + 2;
+
+    // drive the word that is valid at the next edge
+    begin
+      longint next;
+      bit     drive_next;
+      logic [31:0] value;
+      next = cycle + 1;
+      drive_next = read_due(next) && !masked(next);
+      value = read_word[next & 15];
+      #(T_AC);
+      dq_drive = drive_next;
+      dq_out   = value;
+    end
+  end
+
+endmodule

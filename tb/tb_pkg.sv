@@ -1,0 +1,5 @@
+package tb_pkg;
+
+  int check_failures = 0;
+
+endpackage

@@ -1,0 +1,116 @@
+`timescale 1ns / 1ps
+
+`ifndef TB_CORE_RST
+`define TB_CORE_RST dut.core_rst
+`endif
+
+module tb_top (
+  input  logic        rst_n,
+  input  logic        rx_clk,
+  input  logic [3:0]  rx_data,
+  output logic        pause,
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        host_irq,
+  output logic        beam_blank,
+  output logic [15:0] tx_data,
+  output logic [1:0]  tx_clk,
+  output logic        tx_locked,
+  output logic        core_rst,
+  output int          sdram_errors,
+  output int          sdram_refreshes,
+  output int          sdram_reads,
+  output int          sdram_writes,
+  output int          sdram_unwritten_reads,
+  output int          sdram_max_refresh_gap,
+  output int          sdram_refresh_collisions,
+  output int          check_failures
+);
+
+  import "DPI-C" function void tb_tx_slot(input int lanes, input int clocks);
+
+  logic clk100;
+
+  initial clk100 = 1'b0;
+  always #5.0 clk100 = ~clk100;
+
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [11:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  // board skew of the input lanes against the forwarded clock
+  localparam real LANE_SKEW [4] = '{0.130, 0.270, 0.040, 0.190};
+
+  logic [3:0] rx_data_board;
+
+  initial rx_data_board = '0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_skew
+    always @(rx_data[lane])
+      rx_data_board[lane] <= #(LANE_SKEW[lane]) rx_data[lane];
+  end
+
+  rip_top dut (
+    .clk100, .rst_n, .rx_clk, .rx_data (rx_data_board), .pause, .tx_data, .tx_clk, .beam_blank,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .host_irq
+  );
+
+  sdram_model sdram (
+    .clk   (sdram_clk),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dqm   (sdram_dqm),
+    .dq    (sdram_dq),
+    .errors             (sdram_errors),
+    .refreshes          (sdram_refreshes),
+    .reads              (sdram_reads),
+    .writes             (sdram_writes),
+    .unwritten_reads    (sdram_unwritten_reads),
+    .max_refresh_gap_ns (sdram_max_refresh_gap),
+    .refresh_collisions (sdram_refresh_collisions)
+  );
+
+  assign core_rst       = `TB_CORE_RST;
+  assign check_failures = tb_pkg::check_failures;
+
+  // blanker side receiver
+  // A PLL on forwarded clock 0 runs at the bit rate with its sampling clock a quarter
+  // of a cycle late, so both edges fall in the middle of the bits.
+  logic sample_clock, receive_lock;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  EHXPLLL #(
+    .CLKI_DIV     (2),
+    .CLKFB_DIV    (7),
+    .CLKOP_DIV    (2),
+    .CLKOS_DIV    (2),
+    .CLKOS_ENABLE ("ENABLED"),
+    .CLKOS_FPHASE (4),
+    .LOCK_EDGES   (16)
+  ) receive_pll (
+    .CLKI (tx_clk[0]), .CLKFB (1'b0), .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0),
+    .PHASESTEP (1'b0), .PHASELOADREG (1'b0), .STDBY (1'b0), .PLLWAKESYNC (1'b0), .RST (1'b0),
+    .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
+    .CLKOP (), .CLKOS (sample_clock), .CLKOS2 (), .CLKOS3 (), .LOCK (receive_lock),
+    .INTLOCK (), .REFCLK (), .CLKINTFB ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign tx_locked = receive_lock;
+
+  always @(posedge sample_clock or negedge sample_clock)
+    if (receive_lock)
+      tb_tx_slot(int'(tx_data), int'(tx_clk));
+
+endmodule
