@@ -98,7 +98,8 @@ module rip_async_fifo #(
       wr_full         <= 1'b0;
       wr_level        <= '0;
     end else begin
-      wr_full  <= wr_pointer + (DEPTH_LOG2+1)'(push) - rd_seen == (DEPTH_LOG2+1)'(DEPTH);
+      wr_full  <= push ? wr_pointer + 1'b1 - rd_seen == (DEPTH_LOG2+1)'(DEPTH)
+                       : wr_pointer - rd_seen == (DEPTH_LOG2+1)'(DEPTH);
       wr_level <= wr_pointer - rd_seen;
       if (push) begin
         wr_pointer      <= wr_pointer + 1'b1;

@@ -63,10 +63,6 @@ module rip_sdram_ctrl #(
   localparam logic [11:0] MODE_WORD = 12'h233;
 
   localparam logic [3:0] CMD_INHIBIT   = 4'b1111;
-  localparam logic [3:0] CMD_NOP       = 4'b0111;
-  localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
-  localparam logic [3:0] CMD_READ      = 4'b0101;
-  localparam logic [3:0] CMD_WRITE     = 4'b0100;
   localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
   localparam logic [3:0] CMD_REFRESH   = 4'b0001;
   localparam logic [3:0] CMD_MODE      = 4'b0000;
@@ -138,7 +134,18 @@ module rip_sdram_ctrl #(
     .rd_busy(response_busy_core)
   );
 
-  // state
+  // Every command is chosen in two cycles. The first registers one candidate
+  // flag per command from the bank state and timers, and the second issues
+  // the granted candidate, so no row compare or timer sits in the issue path.
+  // A grant updates the bank state in its own cycle and blocks the next
+  // cycle, whose candidates were formed before the grant. Commands therefore
+  // go out at most every other cycle, which also covers every timing figure
+  // of two cycles (tRCD, tRP, tRRD, tWR, tMRD).
+  if (T_RCD > 2 || T_RP > 2 || T_RRD > 2 || T_WR > 2 || T_MRD > 2) begin : g_spacing
+    $error("a timing figure is not covered by the command spacing");
+  end
+
+  // initialization state
   typedef enum logic [2:0] {
     INIT_WAIT_POWER,
     INIT_PRECHARGE,
@@ -147,110 +154,152 @@ module rip_sdram_ctrl #(
     INIT_SETTLE
   } init_state_t;
 
-  init_state_t         init_state;
-  logic [14:0]         init_count;
-  logic [3:0]          init_refreshes;
-  logic                init_done;
+  init_state_t init_state;
+  logic [15:0] init_count;
+  logic [3:0]  init_refreshes;
+  logic        init_done, init_step;
 
   // Cleared by configuration alone and kept through domain resets, because
   // only the first initialization needs the power-up wait.
   // verilator lint_off PROCASSINIT
-  logic                initialized = 1'b0;
+  logic        initialized = 1'b0;
   // verilator lint_on PROCASSINIT
 
-  logic [3:0]          row_open;
-  logic [11:0]         open_row [4];
-  logic [3:0]          activate_wait [4];
-  logic [3:0]          access_wait [4];
-  logic [3:0]          precharge_wait [4];
-  logic [3:0]          rrd_wait, read_wait, write_wait;
-  logic [3:0]          activate_ok, bank_ready, precharge_ok;
-  logic                rrd_ok, read_ok, write_ok;
+  // bank state and timers
+  logic [3:0]  row_open;
+  logic [11:0] open_row [4];
+  logic [3:0]  activate_wait [4];
+  logic [3:0]  precharge_wait [4];
+  logic [3:0]  read_wait, write_wait;
+  logic [3:0]  activate_soon, precharge_soon;
+  logic        read_soon, write_soon;
 
-  logic                head_valid, head_write, head_open;
-  logic [1:0]          head_bank;
-  logic [11:0]         head_row;
-  logic [8:0]          head_column;
-  logic [31:0]         head_data;
+  // queue output, head and access stage
+  logic [1:0]  queue_bank;
+  logic [11:0] queue_row;
+  logic [3:0]  queue_equal;
+  logic        queue_ready, load_head;
 
-  logic                access_valid, access_write, access_second, access_discard;
-  logic [1:0]          access_bank;
-  logic [11:0]         access_row;
-  logic [8:0]          access_column;
-  logic [31:0]         access_data;
+  logic        head_valid, head_write, head_open;
+  logic [1:0]  head_bank;
+  logic [11:0] head_row;
+  logic [8:0]  head_column;
+  logic [31:0] head_data;
+  logic        take_head;
 
-  logic [9:0]          refresh_timer;
-  logic                refresh_active, refresh_forced, refresh_done;
-  logic                response_room;
-  logic [9:0]          response_reserved;
+  logic        access_valid, access_write, access_second, access_discard, access_open;
+  logic [1:0]  access_bank;
+  logic [11:0] access_row;
+  logic [8:0]  access_column;
+  logic [31:0] access_data;
 
-  logic                out_cke, out_write_enable;
-  logic [3:0]          out_command, out_mask;
-  logic [1:0]          out_bank;
-  logic [11:0]         out_address;
-  logic [31:0]         out_data;
+  logic [9:0]  refresh_timer;
+  logic        refresh_active, refresh_forced, refresh_done;
+  logic        response_room;
+  logic [9:0]  response_reserved;
+  logic        flush_reads;
 
-  // decisions for this cycle
-  logic                flush_reads, issued, issue_any;
-  logic                head_blocked, access_ready, access_last;
-  logic                issue_access, take_head, load_head;
-  logic                activate_head, activate_access, precharge_head, precharge_all, refresh_now;
-  logic                all_precharged, any_open, all_activate_ok;
-  logic [3:0]          next_command;
-  logic [1:0]          next_bank;
-  logic [11:0]         next_address;
+  logic        out_cke, out_write_enable;
+  logic [3:0]  out_command, out_mask;
+  logic [1:0]  out_bank;
+  logic [11:0] out_address;
+  logic [31:0] out_data;
 
-  assign all_precharged  = &precharge_ok;
-  assign all_activate_ok = &activate_ok;
-  assign any_open    = |row_open;
   assign flush_reads = command_busy || response_busy;
 
-  always_comb begin
-    if (!access_valid || !bank_ready[access_bank])
-      access_ready = 1'b0;
-    else if (access_write)
-      access_ready = write_ok && !refresh_active;
-    else if (access_second)
-      access_ready = read_ok;
-    else
-      access_ready = read_ok && response_room && !refresh_active;
+  // candidates
+  // Each flag says that its command may go out in the next cycle. The bank
+  // vectors repeat the activate and head precharge flags one-hot by bank.
+  logic       cand_read, cand_write, cand_access, cand_last, cand_activate_access, cand_activate_head;
+  logic       cand_precharge_head, cand_precharge_all, cand_refresh;
+  logic [3:0] cand_activate_to, cand_precharge_to;
+  logic [3:0] head_select, access_select, head_activate_ok, head_precharge_ok;
+  logic       head_free, read_ok, write_ok, activate_access_ok;
+
+  assign head_select       = 4'b0001 << head_bank;
+  assign access_select     = 4'b0001 << access_bank;
+  assign head_activate_ok  = activate_soon & ~row_open & head_select;
+  assign head_precharge_ok = precharge_soon & row_open & head_select;
+  assign head_free = init_done && !refresh_active && !flush_reads && head_valid && !head_open
+                  && (!access_valid || (access_open && access_bank != head_bank));
+
+  assign read_ok  = init_done && access_valid && !access_write && access_open && read_soon
+                 && (access_second || (response_room && !refresh_active));
+  assign write_ok = init_done && access_valid && access_write && access_open && write_soon
+                 && !refresh_active;
+  assign activate_access_ok = init_done && access_valid && !access_open && !refresh_active
+                           && |(activate_soon & access_select);
+
+  always_ff @(posedge sdram_clk) begin
+    if (sdram_rst) begin
+      cand_read            <= 1'b0;
+      cand_write           <= 1'b0;
+      cand_access          <= 1'b0;
+      cand_last            <= 1'b0;
+      cand_activate_access <= 1'b0;
+      cand_activate_head   <= 1'b0;
+      cand_precharge_head  <= 1'b0;
+      cand_precharge_all   <= 1'b0;
+      cand_refresh         <= 1'b0;
+      cand_activate_to     <= '0;
+      cand_precharge_to    <= '0;
+    end else begin
+      cand_read            <= read_ok;
+      cand_write           <= write_ok;
+      cand_access          <= read_ok || write_ok;
+      cand_last            <= write_ok || (read_ok && access_second);
+      cand_activate_access <= activate_access_ok;
+      cand_activate_head   <= head_free && |head_activate_ok;
+      cand_precharge_head  <= head_free && |head_precharge_ok;
+      cand_precharge_all   <= init_done && refresh_active && |row_open && &precharge_soon
+                           && !(access_valid && access_second);
+      cand_refresh         <= init_done && refresh_active && !(|row_open) && &activate_soon;
+      cand_activate_to     <= ({4{activate_access_ok}} & access_select) | ({4{head_free}} & head_activate_ok);
+      cand_precharge_to    <= {4{head_free}} & head_precharge_ok;
+    end
   end
 
-  assign access_last  = access_write || access_second;
-  assign issue_access = init_done && !issued && access_ready;
-  assign head_blocked = access_valid && access_bank == head_bank && !head_open;
-  // The head moves on only into an empty access stage. This costs nothing,
-  // since no command can follow in the cycle after an access anyway.
-  assign take_head    = init_done && !refresh_active && head_valid && head_open && !access_valid;
+  // grants
+  // An access waiting on its own timer leaves the slot to the head, which
+  // is how the next line's bank is opened during the current burst.
+  logic       issued;
+  logic       grant_read, grant_write, grant_activate_access, grant_activate_head, grant_precharge_head, grant_precharge_all;
+  logic       grant_refresh, grant_activate, grant_access_last, grant_any;
+  logic [3:0] activate_to, precharge_to, read_to;
 
-  // Only one of these can be granted in a cycle. A refresh step or a reopen
-  // excludes an access by its own conditions, and the head waits for both.
-  assign precharge_all   = init_done && !issued && refresh_active && any_open && all_precharged
-                        && !(access_valid && access_second);
-  assign refresh_now     = init_done && !issued && refresh_active && !any_open && all_activate_ok;
-  assign activate_access = init_done && !issued && !refresh_active && access_valid
-                        && !row_open[access_bank] && activate_ok[access_bank] && rrd_ok;
-  assign activate_head   = init_done && !issued && !issue_access && !refresh_active
-                        && !(access_valid && !row_open[access_bank])
-                        && head_valid && !head_open && !head_blocked && !row_open[head_bank]
-                        && activate_ok[head_bank] && rrd_ok;
-  assign precharge_head  = init_done && !issued && !issue_access && !refresh_active
-                        && !(access_valid && !row_open[access_bank])
-                        && head_valid && !head_open && !head_blocked && row_open[head_bank]
-                        && precharge_ok[head_bank];
+  assign grant_read           = cand_read && !issued;
+  assign grant_write          = cand_write && !issued;
+  assign grant_activate_access = cand_activate_access && !issued;
+  assign grant_activate_head  = cand_activate_head && !issued && !cand_access;
+  assign grant_precharge_head = cand_precharge_head && !issued && !cand_access;
+  assign grant_precharge_all  = cand_precharge_all && !issued;
+  assign grant_refresh        = cand_refresh && !issued;
+  assign grant_activate       = !issued && (cand_activate_access || (cand_activate_head && !cand_access));
+  assign grant_access_last    = cand_last && !issued;
+  assign grant_any            = !issued && (cand_access || cand_activate_access || cand_activate_head
+                                         || cand_precharge_head || cand_precharge_all || cand_refresh);
+
+  assign activate_to  = cand_activate_to & {4{!issued && !cand_access}};
+  assign precharge_to = ({4{cand_precharge_all}} | (cand_precharge_to & {4{!cand_access}})) & {4{!issued}};
+  assign read_to      = access_select & {4{grant_read}};
+
+  always_ff @(posedge sdram_clk) begin
+    if (sdram_rst) begin
+      issued <= 1'b0;
+    end else begin
+      issued <= grant_any;
+    end
+  end
 
   // command select
-  // The grants are exclusive, so the select is a flat AND-OR rather than a
-  // priority chain.
-  logic [11:0] access_address, init_address;
-  logic [3:0]  init_command;
-
-  assign access_address = {3'b000, access_column | (access_second ? 9'd8 : 9'd0)};
+  logic [3:0]  init_command, next_command;
+  logic [11:0] init_address, next_address;
+  logic [1:0]  next_bank;
 
   always_comb begin
     init_command = CMD_INHIBIT;
     init_address = 12'd0;
-    if (init_count == 0)
+    if (init_step)
       case (init_state)
         INIT_PRECHARGE: begin
           init_command = CMD_PRECHARGE;
@@ -271,18 +320,23 @@ module rip_sdram_ctrl #(
       next_bank    = 2'd0;
       next_address = init_address;
     end else begin
-      next_command = ({4{issue_access && access_write}}  & CMD_WRITE)
-                   | ({4{issue_access && !access_write}} & CMD_READ)
-                   | ({4{precharge_all || precharge_head}} & CMD_PRECHARGE)
-                   | ({4{refresh_now}} & CMD_REFRESH)
-                   | ({4{activate_access || activate_head}} & CMD_ACTIVE)
-                   | ({4{!issue_any}} & CMD_NOP);
-      next_bank    = ({2{issue_access || activate_access}} & access_bank)
-                   | ({2{activate_head || precharge_head}} & head_bank);
-      next_address = ({12{issue_access}} & access_address)
-                   | ({12{activate_access}} & access_row)
-                   | ({12{activate_head}} & head_row)
-                   | {1'b0, precharge_all, 10'd0};
+      // chip select, RAS, CAS and WE of the granted command (read 0101,
+      // write 0100, activate 0011, precharge 0010, refresh 0001, NOP 0111)
+      next_command = {1'b0,
+                      issued || cand_access || !(cand_activate_access || cand_activate_head
+                          || cand_precharge_head || cand_precharge_all || cand_refresh),
+                      issued || !(cand_access || cand_refresh),
+                      issued || !(cand_write || cand_precharge_all || (cand_precharge_head && !cand_access))};
+      // bank and address only matter when a command goes out
+      next_bank = (cand_access || cand_activate_access) ? access_bank : head_bank;
+      if (cand_access)
+        next_address = {3'b000, access_column | (access_second ? 9'd8 : 9'd0)};
+      else if (cand_activate_access)
+        next_address = access_row;
+      else if (cand_activate_head)
+        next_address = head_row;
+      else
+        next_address = {1'b0, cand_precharge_all, 10'd0};
     end
   end
 
@@ -291,7 +345,10 @@ module rip_sdram_ctrl #(
   // and refresh stopped. The wait is then only tRFC, which covers tRAS and tWR
   // of any command cut off by the reset, and the precharge and refreshes of
   // the sequence follow at once to stay within tRAS max and the refresh
-  // interval.
+  // interval. The count is loaded with the wait less two and the step is
+  // taken when it goes negative, so the step decodes from its sign bit.
+  assign init_step = init_count[15];
+
   always_ff @(posedge sdram_clk)
     if (init_done)
       initialized <= 1'b1;
@@ -299,27 +356,27 @@ module rip_sdram_ctrl #(
   always_ff @(posedge sdram_clk) begin
     if (sdram_rst) begin
       init_state     <= INIT_WAIT_POWER;
-      init_count     <= initialized ? 15'(T_RFC - 1) : 15'(INIT_WAIT - 1);
+      init_count     <= initialized ? 16'(T_RFC - 2) : 16'(INIT_WAIT - 2);
       init_refreshes <= '0;
       init_done      <= 1'b0;
     end else if (!init_done) begin
-      if (init_count != 0)
+      if (!init_step)
         init_count <= init_count - 1'b1;
       else case (init_state)
         INIT_WAIT_POWER: init_state <= INIT_PRECHARGE;
         INIT_PRECHARGE: begin
           init_state <= INIT_REFRESH;
-          init_count <= 15'(T_RP - 1);
+          init_count <= 16'(T_RP - 2);
         end
         INIT_REFRESH: begin
-          init_count     <= 15'(T_RFC - 1);
+          init_count     <= 16'(T_RFC - 2);
           init_refreshes <= init_refreshes + 1'b1;
           if (init_refreshes == 4'(INIT_REFRESHES - 1))
             init_state <= INIT_MODE;
         end
         INIT_MODE: begin
           init_state <= INIT_SETTLE;
-          init_count <= 15'(T_MRD - 1);
+          init_count <= 16'(T_MRD - 2);
         end
         default: init_done <= 1'b1;
       endcase
@@ -327,119 +384,97 @@ module rip_sdram_ctrl #(
   end
 
   // bank state and timers
-  // The command select runs at most every other cycle and the bank state is
-  // updated from the registered command, one cycle late, which keeps the
-  // select and the bank update in separate cycles. A timer loaded with
-  // N - 2 therefore allows the next command exactly N cycles after the one
-  // that loaded it. Plain loads are enough for every timer but one, because
-  // tRC equals tRAS plus tRP and a burst outlasts tRAS less tRCD. A write soon
-  // after an activate is the exception, where tRAS can outlast tWR.
+  // A timer loaded with N - 1 in the cycle of its command reaches 0 in the
+  // cycle the next command may go out. Its soon flag is registered one cycle
+  // earlier, when the timer is at 1, because the candidate built from it is
+  // used a cycle later. A precharge loads no timer, because tRP is covered
+  // by the command spacing.
   function automatic logic [3:0] count_down(input logic [3:0] current);
     return current == 0 ? 4'd0 : current - 1'b1;
   endfunction
 
-  function automatic logic [3:0] after(input int cycles);
-    return cycles > 2 ? 4'(cycles - 2) : 4'd0;
-  endfunction
-
-  assign issue_any = issue_access || precharge_all || refresh_now || activate_access
-                  || activate_head || precharge_head;
-
-  logic [3:0] activate_next [4], access_next [4], precharge_next [4];
-  logic [3:0] rrd_next, read_next, write_next, open_next;
-
-  always_comb begin
-    open_next  = row_open;
-    rrd_next   = count_down(rrd_wait);
-    read_next  = count_down(read_wait);
-    write_next = count_down(write_wait);
-    for (int b = 0; b < 4; b++) begin
-      activate_next[b]  = count_down(activate_wait[b]);
-      access_next[b]    = count_down(access_wait[b]);
-      precharge_next[b] = count_down(precharge_wait[b]);
-    end
-
-    case (out_command)
-      CMD_ACTIVE: begin
-        open_next[out_bank]      = 1'b1;
-        access_next[out_bank]    = after(T_RCD);
-        precharge_next[out_bank] = after(T_RAS);
-        activate_next[out_bank]  = after(T_RC);
-        rrd_next                 = after(T_RRD);
-      end
-      CMD_READ: begin
-        read_next  = after(BURST);
-        write_next = after(CAS + BURST + 1);
-        precharge_next[out_bank] = after(BURST);
-      end
-      CMD_WRITE:
-        if (precharge_next[out_bank] < after(T_WR))
-          precharge_next[out_bank] = after(T_WR);
-      CMD_PRECHARGE:
-        for (int b = 0; b < 4; b++)
-          if (row_open[b] && (out_address[10] || out_bank == 2'(b))) begin
-            open_next[b]     = 1'b0;
-            activate_next[b] = after(T_RP);
-          end
-      CMD_REFRESH:
-        for (int b = 0; b < 4; b++)
-          activate_next[b] = after(T_RFC);
-      default: ;
-    endcase
-  end
+  localparam logic [3:0] LOAD_RC    = 4'(T_RC - 1);
+  localparam logic [3:0] LOAD_RFC   = 4'(T_RFC - 1);
+  localparam logic [3:0] LOAD_RAS   = 4'(T_RAS - 1);
+  localparam logic [3:0] LOAD_BURST = 4'(BURST - 1);
+  localparam logic [3:0] LOAD_TURN  = 4'(CAS + BURST);
 
   always_ff @(posedge sdram_clk) begin
     if (sdram_rst) begin
-      issued     <= 1'b0;
-      row_open   <= '0;
-      rrd_wait   <= '0;
-      read_wait  <= '0;
-      write_wait <= '0;
-      rrd_ok     <= 1'b1;
-      read_ok    <= 1'b1;
-      write_ok   <= 1'b1;
+      row_open       <= '0;
+      read_wait      <= '0;
+      write_wait     <= '0;
+      read_soon      <= 1'b1;
+      write_soon     <= 1'b1;
+      activate_soon  <= '1;
+      precharge_soon <= '1;
       for (int b = 0; b < 4; b++) begin
         activate_wait[b]  <= '0;
-        access_wait[b]    <= '0;
         precharge_wait[b] <= '0;
         open_row[b]       <= '0;
       end
-      activate_ok  <= '1;
-      bank_ready   <= '0;
-      precharge_ok <= '1;
     end else begin
-      issued     <= issue_any;
-      rrd_wait   <= rrd_next;
-      read_wait  <= read_next;
-      write_wait <= write_next;
-      rrd_ok     <= rrd_next == 0;
-      read_ok    <= read_next == 0;
-      write_ok   <= write_next == 0;
-      for (int b = 0; b < 4; b++) begin
-        activate_wait[b]  <= activate_next[b];
-        access_wait[b]    <= access_next[b];
-        precharge_wait[b] <= precharge_next[b];
-        activate_ok[b]    <= activate_next[b] == 0;
-        precharge_ok[b]   <= precharge_next[b] == 0;
-        bank_ready[b]     <= open_next[b] && access_next[b] == 0;
+      if (grant_read) begin
+        read_wait  <= LOAD_BURST;
+        write_wait <= LOAD_TURN;
+        read_soon  <= LOAD_BURST <= 1;
+        write_soon <= LOAD_TURN <= 1;
+      end else begin
+        read_wait  <= count_down(read_wait);
+        write_wait <= count_down(write_wait);
+        read_soon  <= read_wait <= 2;
+        write_soon <= write_wait <= 2;
       end
-      row_open <= open_next;
-      if (out_command == CMD_ACTIVE)
-        open_row[out_bank] <= out_address;
+
+      for (int b = 0; b < 4; b++) begin
+        if (grant_refresh) begin
+          activate_wait[b] <= LOAD_RFC;
+          activate_soon[b] <= LOAD_RFC <= 1;
+        end else if (activate_to[b]) begin
+          activate_wait[b] <= LOAD_RC;
+          activate_soon[b] <= LOAD_RC <= 1;
+        end else begin
+          activate_wait[b] <= count_down(activate_wait[b]);
+          activate_soon[b] <= activate_wait[b] <= 2;
+        end
+
+        if (activate_to[b]) begin
+          precharge_wait[b] <= LOAD_RAS;
+          precharge_soon[b] <= LOAD_RAS <= 1;
+        end else if (read_to[b]) begin
+          precharge_wait[b] <= LOAD_BURST;
+          precharge_soon[b] <= LOAD_BURST <= 1;
+        end else begin
+          precharge_wait[b] <= count_down(precharge_wait[b]);
+          precharge_soon[b] <= precharge_wait[b] <= 2;
+        end
+
+        if (activate_to[b]) begin
+          row_open[b] <= 1'b1;
+          open_row[b] <= next_address;
+        end else if (precharge_to[b]) begin
+          row_open[b] <= 1'b0;
+        end
+      end
     end
   end
 
   // head of the command queue
-  // head_open tracks whether the head's row is the open row of its bank, so
-  // that no row compare sits in the command select. The head is not loaded
-  // right after a command, whose bank update is still on its way.
-  logic [1:0]  queue_bank;
-  logic [11:0] queue_row;
-
+  // The row compare against every bank is registered from the queue output,
+  // and the head is loaded only when that compare is a cycle old and no
+  // activate went out since, so head_open needs no compare of its own.
+  // An activate for the access stage never opens the head's row, because
+  // that bank is closed by then, so it leaves head_open alone.
   assign queue_bank    = command_data[37:36];
   assign queue_row     = command_data[54:43];
-  assign load_head     = command_valid && !head_valid && !flush_reads && !issued;
+  assign load_head     = queue_ready && !head_valid && !flush_reads;
   assign command_ready = load_head;
+
+  always_ff @(posedge sdram_clk) begin
+    queue_ready <= command_valid && !command_ready && !grant_activate;
+    for (int b = 0; b < 4; b++)
+      queue_equal[b] <= open_row[b] == queue_row;
+  end
 
   always_ff @(posedge sdram_clk) begin
     if (sdram_rst) begin
@@ -452,28 +487,25 @@ module rip_sdram_ctrl #(
       head_row    <= queue_row;
       head_column <= {command_data[42:38], command_data[35:32]};
       head_data   <= command_data[31:0];
-      if (activate_access && access_bank == queue_bank)
-        head_open <= access_row == queue_row;
-      else if (precharge_all)
-        head_open <= 1'b0;
-      else
-        head_open <= row_open[queue_bank] && open_row[queue_bank] == queue_row;
+      head_open   <= |(row_open & queue_equal & (4'b0001 << queue_bank)) && !grant_precharge_all;
     end else begin
       if (take_head || flush_reads)
         head_valid <= 1'b0;
-      if (activate_head)
+      if (grant_activate_head)
         head_open <= 1'b1;
-      else if (activate_access && access_bank == head_bank)
-        head_open <= access_row == head_row;
-      else if (precharge_all || precharge_head)
+      else if (grant_precharge_all || grant_precharge_head)
         head_open <= 1'b0;
     end
   end
 
   // access stage
+  // The head moves on in the cycle the last command of the access goes out,
+  // so accesses to an open row can follow every other cycle.
   // A command caught here while either crossing FIFO is held in reset still
   // completes on the SDRAM, so no burst or write recovery is cut short, but
   // its data and its write count are dropped. The head is simply dropped.
+  assign take_head = init_done && !refresh_active && head_valid && head_open
+                  && (!access_valid || grant_access_last);
 
   always_ff @(posedge sdram_clk) begin
     if (sdram_rst) begin
@@ -481,17 +513,16 @@ module rip_sdram_ctrl #(
       access_write   <= 1'b0;
       access_second  <= 1'b0;
       access_discard <= 1'b0;
+      access_open    <= 1'b0;
       access_bank    <= '0;
       access_row     <= '0;
       access_column  <= '0;
       access_data    <= '0;
     end else begin
-      if (issue_access) begin
-        if (access_last)
-          access_valid <= 1'b0;
-        else
-          access_second <= 1'b1;
-      end
+      if (grant_access_last)
+        access_valid <= 1'b0;
+      else if (grant_read)
+        access_second <= 1'b1;
       if (flush_reads)
         access_discard <= 1'b1;
 
@@ -505,6 +536,11 @@ module rip_sdram_ctrl #(
         access_column  <= head_column;
         access_data    <= head_data;
       end
+
+      if (grant_precharge_all)
+        access_open <= 1'b0;
+      else if (take_head || grant_activate_access)
+        access_open <= 1'b1;
     end
   end
 
@@ -518,7 +554,7 @@ module rip_sdram_ctrl #(
     end else if (!init_done) begin
       refresh_timer <= '0;
     end else begin
-      refresh_done <= refresh_now;
+      refresh_done <= grant_refresh;
       if (refresh_done) begin
         refresh_timer  <= '0;
         refresh_active <= 1'b0;
@@ -573,7 +609,7 @@ module rip_sdram_ctrl #(
         launch[i] <= '0;
     end else begin
       launch[0] <= '0;
-      if (issue_access && !access_write)
+      if (grant_read)
         launch[0] <= '{valid: 1'b1, second: access_second,
                        discard: access_discard || flush_reads,
                        tag: access_data[TAG_BITS-1:0]};
@@ -637,7 +673,7 @@ module rip_sdram_ctrl #(
   logic                        write_issued;
 
   always_ff @(posedge sdram_clk) begin
-    write_issued <= issue_access && access_write && !access_discard && !flush_reads;
+    write_issued <= grant_write && !access_discard && !flush_reads;
     if (sdram_rst || command_busy) begin
       writes_done      <= '0;
       writes_done_gray <= '0;
@@ -667,7 +703,7 @@ module rip_sdram_ctrl #(
     if (sdram_rst) begin
       refresh_toggle <= 1'b0;
       forced_toggle  <= 1'b0;
-    end else if (refresh_now) begin
+    end else if (grant_refresh) begin
       refresh_toggle <= !refresh_toggle;
       if (refresh_forced)
         forced_toggle <= !forced_toggle;
@@ -704,7 +740,7 @@ module rip_sdram_ctrl #(
       out_cke          <= 1'b1;
       out_command      <= next_command;
       out_mask         <= {4{!init_done}};
-      out_write_enable <= issue_access && access_write;
+      out_write_enable <= grant_write;
     end
     out_bank    <= next_bank;
     out_address <= next_address;

@@ -99,3 +99,42 @@ ERROR: Max frequency for clock 'clk': 97.59 MHz (FAIL at 100.00 MHz)
 ```
 
 The 100 MHz aim is missed on three of the four seeds. Every failing path starts at the unregistered output of a tag EBR (about 5 ns clock to output) and ends at `s3_hit` through the s2 tag compare, which the change did not touch. The 141 added LUTs moved the placement. Registering the tag EBR output would remove the path but adds a pipeline stage to the model-checked lookup, so it was not done here. Only the committed cache was re-run for the before figures, on the default seed.
+
+## SDRAM command scheduler in two stages
+
+The first full-device place and route closed sdram_clk at 105.97 MHz against 125 MHz. Its worst path ran from `response_room` through `write_ok`, `read_ok`, `rrd_ok`, `refresh_now` and `issue_any` into `next_command` and `out_command`, ten LUT levels, because every command was granted in one cycle from all timer flags, the bank of the access and the refresh state.
+
+The scheduler now takes two cycles per command. In the first, one candidate flag per command (read, write, activate for the access, activate or precharge for the head, precharge all, refresh) is registered, with the activate and head precharge flags repeated one-hot by bank. In the second, the grant is the candidate gated by `issued`, and the command bits, bank and address are a small mux of the candidate registers. A grant updates the bank state and timers in its own cycle and blocks the next one, so the candidates are never stale when used and commands still go out at most every other cycle. A timer loaded with N - 1 registers a `_soon` flag when it reaches 1, so the flag allows the command in the cycle after the candidate is formed. The figures of two cycles (tRCD, tRP, tRRD, tWR, tMRD) are covered by the command spacing, which an elaboration check enforces. A copy with `T_RCD = 3` fails lint with `%Warning-USERERROR: ... a timing figure is not covered by the command spacing`.
+
+The head no longer compares rows when it is loaded. The queue output is compared with the open row of every bank in a register, and the head is loaded only when that compare is one cycle old and no activate went out in between. Activates for the access stage leave `head_open` alone, because that bank is closed at the time. The head moves to the access stage in the cycle the last command of the access is granted. The initialization counter steps on its sign bit instead of a 15-bit zero compare.
+
+The same commands as above were run on the committed controller and on the new one, with the stand-in PHY, a pre-pack script setting `core_clk` to 100 MHz and `sdram_clk` to 166 MHz, and `read_slang --empty-blackboxes` for synthesis. LUT levels were counted on the yosys netlist by a script that walks every flip-flop input of `sdram_clk` back to a flip-flop (LUT4, CCU2C and distributed RAM read one level each). On the committed controller it reports 7 levels and exits with status 1.
+
+| rip_sdram_ctrl, sdram_clk | LUT4 | FF | TRELLIS_COMB | LUT levels, controller | LUT levels, FIFOs | seed 1 (MHz) | seed 2 (MHz) |
+|---|---|---|---|---|---|---|---|
+| before | 680 | 929 | 1,068 | 7 | 6 | 158.53 | 148.57 |
+| after | 591 | 928 | 979 | 5 | 6 | 170.74 | 162.44 |
+
+```
+seed 1  Info: Max frequency for clock 'sdram_clk': 170.74 MHz (PASS at 166.00 MHz)
+seed 2  ERROR: Max frequency for clock 'sdram_clk': 162.44 MHz (FAIL at 166.00 MHz)
+        response_fifo.wr_hold -> wr_busy -> push -> wr_pointer + push - rd_seen -> wr_full, 2.20 ns logic
+```
+
+Seed 2 misses 166 MHz in `rip_async_fifo`, not in the scheduler. The full flag of the response FIFO adds `push` into the pointer difference. A copy of the FIFO that selects between the two precomputed differences with `push` reached 175.56 MHz on seed 1 and 179.34 MHz on seed 2, with the scheduler (`cand_activate_head`, five levels) as the worst path. That FIFO change is not in `rtl/`. The six levels in the FIFOs are the Gray decode of `rd_seen`.
+
+The unit tests were run with `make -C tb/unit_link all`.
+
+| Test | before | after |
+|---|---|---|
+| sdram.initialization | pass | pass |
+| sdram.write_then_read | fail | fail |
+| sdram.read_efficiency | fail | fail |
+| sdram.sdram_reset | fail | pass |
+| sdram.first_access_after_reset | fail | fail |
+| other units (33 tests) | pass | pass |
+| total | 34 passed, 4 failed | 35 passed, 3 failed |
+
+The model in `tb/sdram_model.sv` ends every read burst on a precharge to any bank, while an SDR SDRAM ends it only for the precharged bank, so reads interleaved with a head precharge lose their last words. With a copy of the model that applies the rule per bank, the committed and the new controller both pass initialization, write_then_read, read_efficiency and sdram_reset, and neither reports a model timing error. Both still fail first_access_after_reset (`0 of 1 lines returned`), also with a copy of the testbench that samples the ready signals at the falling core clock edge, so that failure is not yet explained. The line stream reads 1,024 consecutive lines at 492.5 MB/s (98.5% of 500 MB/s) with 20 refreshes and a longest refresh interval of 7,024 ns, against 492.6 MB/s and 7,016 ns before. Library writes go out every other cycle as before (16,201 of 16,384 gaps are two cycles). A row change costs one cycle more than before.
+
+Not checked: the full-device place and route was not run again, and the real PHY was not placed with the new controller.
