@@ -59,25 +59,20 @@ module rip_engine
     logic [32:0]  mark;
   } meta_t;
 
-  // flush with lines still in the cache
+  // line beats owed by the cache
+  // The cache drops every lookup and unread response while a flush is requested and reports
+  // flushed only once nothing is left in flight, so the count is simply cleared.
 
   logic [4:0] beats_due;
-  logic       draining_beats;
   logic       lreq_fire;
 
   assign lreq_fire = lreq_valid && lreq_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      beats_due      <= '0;
-      draining_beats <= 1'b0;
-    end else begin
+    if (rst || flush_req)
+      beats_due <= '0;
+    else
       beats_due <= beats_due + (lreq_fire ? 5'd4 : 5'd0) - {4'd0, lrsp_valid};
-      if (flush_req)
-        draining_beats <= 1'b1;
-      else if (beats_due == 0 || (beats_due == 1 && lrsp_valid))
-        draining_beats <= 1'b0;
-    end
   end
 
   // command setup
@@ -223,8 +218,8 @@ module rip_engine
   assign issue     = gen_state == GEN_LINES && (!lreq_valid || lreq_ready) && credits != 0 &&
                      meta_count < 4'(META_DEPTH) && !flush_req;
   assign mark_take = gen_state == GEN_IDLE && cmd_valid && cmd.mark && meta_count < 4'(META_DEPTH) &&
-                     !draining_beats && !flush_req;
-  assign cmd_ready = !rst && !flush_req && !draining_beats && gen_state == GEN_IDLE &&
+                     !flush_req;
+  assign cmd_ready = !rst && !flush_req && gen_state == GEN_IDLE &&
                      (!cmd.mark || meta_count < 4'(META_DEPTH));
   assign meta_push = issue || mark_take;
 
@@ -400,7 +395,7 @@ module rip_engine
   logic [4:0]   stage_count;
   logic         stage_push, stage_pop;
 
-  assign stage_push = lrsp_valid && !draining_beats && !flush_req;
+  assign stage_push = lrsp_valid && !flush_req;
 
   always_ff @(posedge clk)
     if (stage_push)

@@ -203,8 +203,9 @@ module rip_framer
   // the power-up value blanks the beam from configuration, before the first clock edge
   initial beam_blank = 1'b1;
 
+  // sending is unknown until the transmit domain leaves reset, so it is not looked at before
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst || tx_in_reset)
       beam_blank <= 1'b1;
     else
       beam_blank <= !sending_sync[1];
