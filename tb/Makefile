@@ -32,6 +32,7 @@ $(BUILD)/sim/Vtb_top: model $(TB_SV) $(TB_CPP) harness.h registers.h $(PRIMITIVE
 
 # the primitive models against their documented behaviour, before any design run
 primitives: tools
+	mkdir -p $(BUILD)/primitives
 	$(VERILATOR) --binary --timing -Wno-lint -Wno-style -Wno-ZERODLY --top-module primitives_test \
 	  -Mdir $(BUILD)/primitives -o primitives_test $(PRIMITIVES) primitives_test.sv
 	$(BUILD)/primitives/primitives_test | tee $(BUILD)/primitives/run.log
