@@ -312,14 +312,21 @@ module rip_top
     end
   end
 
+  // The stripe control waits for every flushed flag to rise and then to fall again. Units that
+  // report a plain idle level are gated with the request so that they fall with it.
+  logic [6:0] flushed_units;
+
+  assign flushed_units = {dispatch_idle, &walker_idle && flush_req, distributor_idle && flush_req,
+                          &engine_idle && flush_req, cache_flushed && flush_req, merge_flushed,
+                          framer_flushed && flush_req};
+
   rip_stripe_ctrl stripe_ctrl (
     .clk(core_clk), .rst(core_rst),
     .stripe_start, .stripe_number, .stripe_begin, .stripe_end, .underrun,
     .stream_error, .stream_error_cause(4'(stream_error_cause)),
     .tx_reset(tx_rst_core), .sdram_reset(sdram_rst_core),
     .flush_req,
-    .flushed({dispatch_idle, &walker_idle, distributor_idle, &engine_idle, cache_flushed,
-              merge_flushed, framer_flushed}),
+    .flushed(flushed_units),
     .resume, .restart_seen, .discard_until_restart, .wait_resume, .stripe_open,
     .last_stripe, .outcome(stripe_outcome), .abort_cause(stripe_cause), .start_latency()
   );
