@@ -601,9 +601,9 @@ std::vector<Harness::LogEntry> Harness::drain_log(unsigned most) {
     uint32_t high = spi_read(reg::LOG_DATA2);
     spi_write(reg::LOG_POP, 1);
     LogEntry entry;
-    entry.time = (uint64_t(high & 0xFF) << 40) | (uint64_t(middle) << 8) | (low >> 24);
-    entry.code = (low >> 16) & 0xFF;
-    entry.argument = low & 0xFFFF;
+    entry.time = (uint64_t(middle & 0xFFFF) << 32) | low;
+    entry.code = (middle >> 16) & 0xFF;
+    entry.argument = high & 0xFFFF;
     entries.push_back(entry);
     char text[96];
     std::snprintf(text, sizeof text, "log: cycle %llu, event 0x%02x, argument 0x%04x", (unsigned long long)entry.time,

@@ -164,12 +164,12 @@ void run_fault(Harness &h, rip::Fault kind, uint64_t seed) {
   if (counter == 0)
     throw Failure("fault not counted");
 
-  // the log must show the fault, the replay wait and its end
+  // the log must show the fault, the gap that starts the replay wait, and the replay done
   unsigned fault_code = kind == rip::FAULT_CORRUPT ? 0x01 : 0x03;
   bool fault = false, wait = false, done = false;
   for (const Harness::LogEntry &entry : h.drain_log(24)) {
     fault = fault || entry.code == fault_code;
-    wait = wait || entry.code == 0x10;
+    wait = wait || entry.code == 0x03;
     done = done || entry.code == 0x12;
   }
   if (!fault || !wait || !done)
