@@ -203,6 +203,10 @@ module rip_engine
   assign group_lo_next = inner_next == q_lo[9:5] ? q_lo[4:2] : 3'd0;
 
   // line credits and work queue
+  logic [1:0]  request_count;
+  logic        request_room, request_write, request_read, request_push;
+  logic [18:0] request_line [2];
+  logic [18:0] request_next;
 
   logic [2:0] credits;
   logic       credit_return;
@@ -215,7 +219,7 @@ module rip_engine
   logic issue;
   logic mark_take;
 
-  assign issue     = gen_state == GEN_LINES && (!lreq_valid || lreq_ready) && credits != 0 &&
+  assign issue     = gen_state == GEN_LINES && request_room && credits != 0 &&
                      meta_count < 4'(META_DEPTH) && !flush_req;
   assign mark_take = gen_state == GEN_IDLE && cmd_valid && cmd.mark && meta_count < 4'(META_DEPTH) &&
                      !flush_req;
@@ -250,14 +254,36 @@ module rip_engine
     meta_in.mark        = {cmd.stripe, cmd.tile, cmd.last};
   end
 
+  assign request_push = issue;
+  assign request_next = {stamp.base + {6'd0, block_base} + {11'd0, swap ? outer[4:0] : inner},
+                         swap ? group : outer[2:0]};
+
+  // line requests leave through a two-entry queue, so the cache's ready never reaches the
+  // generator; it only pops the queue
+  assign request_room = request_count != 2'd2;
+  assign lreq_valid   = request_count != 2'd0;
+  assign lreq_line    = request_line[request_read];
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_req) begin
+      request_count <= '0;
+      request_write <= 1'b0;
+      request_read  <= 1'b0;
+    end else begin
+      request_count <= request_count + 2'(request_push) - 2'(lreq_fire);
+      if (request_push)
+        request_write <= !request_write;
+      if (lreq_fire)
+        request_read <= !request_read;
+    end
+    if (request_push)
+      request_line[request_write] <= request_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || flush_req) begin
       gen_state  <= GEN_IDLE;
-      lreq_valid <= 1'b0;
     end else begin
-      if (lreq_ready)
-        lreq_valid <= 1'b0;
-
       case (gen_state)
         GEN_IDLE:
           if (cmd_valid && cmd_ready && !cmd.mark) begin
@@ -313,9 +339,6 @@ module rip_engine
 
         GEN_LINES:
           if (issue) begin
-            lreq_valid <= 1'b1;
-            lreq_line  <= {stamp.base + {6'd0, block_base} + {11'd0, swap ? outer[4:0] : inner},
-                           swap ? group : outer[2:0]};
 
             if (!swap) begin
               if (inner_done) begin

@@ -296,20 +296,20 @@ module rip_top
   assign stripe_start  = rec_valid[0] && rec_ready[0] && rec_data[63:60] == REC_STRIPE_START;
   assign stripe_number = rec_data[47:32];
 
-  // lowest cause wins when several units report in one cycle
-  always_comb begin
-    stream_error       = 1'b0;
-    stream_error_cause = ERR_NONE;
-    if (dispatch_err_valid) begin
-      stream_error       = 1'b1;
-      stream_error_cause = dispatch_err_cause;
-    end
-    for (int index = 0; index < WALKERS; index++) begin
-      if (walker_err_valid[index] && (!stream_error || walker_err_cause[index] < stream_error_cause)) begin
-        stream_error       = 1'b1;
-        stream_error_cause = walker_err_cause[index];
+  // lowest cause wins when several units report in one cycle; registered, because the
+  // reporting units are spread over the die
+  always_ff @(posedge core_clk) begin
+    logic        found;
+    stream_err_t cause;
+    found = dispatch_err_valid;
+    cause = dispatch_err_valid ? dispatch_err_cause : ERR_NONE;
+    for (int index = 0; index < WALKERS; index++)
+      if (walker_err_valid[index] && (!found || walker_err_cause[index] < cause)) begin
+        found = 1'b1;
+        cause = walker_err_cause[index];
       end
-    end
+    stream_error       <= !core_rst && found;
+    stream_error_cause <= cause;
   end
 
   // The stripe control waits for every flushed flag to rise and then to fall again. Units that
