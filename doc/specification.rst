@@ -980,7 +980,7 @@ climbs the ladder. Such a fault does not tell which sequence numbers were
 lost. A wait started by it could be ended by a packet committed before the
 fault, and the lost packet would then not be requested. The loss shows
 instead as a gap on the next good packet or KEEPALIVE, which starts the wait.
-This rule comes from the link message model (see `Protocol model results`_).
+This rule comes from the link message model (see `Link rules`_).
 
 If no packet is accepted for T_REPLAY during the wait, the supervisor logs a
 replay time-out, sets INT_REPLAY_REQ again and restarts the timer. This
@@ -1239,14 +1239,7 @@ Register map
    :end-before: .. register map end
 
 
-Protocol model results
-======================
-
-The link replay and ordering rules and the cache miss path are model-checked
-with Murphi. What the models found, what their writer had to decide and what
-each model leaves out are given in the protocol model manual
-(``doc/protocol_models.rst``). The rules they fix are stated in this
-specification where they apply.
+.. include:: protocol_models.rst
 
 
 Reconciled figures
