@@ -6,7 +6,7 @@ LPF        := constraints/rip_top.lpf
 STAGE      := scripts/stage.sh
 
 .PHONY: ci lint model-test pincheck unit sim synth pack mutants \
-        model pnr ooc formal fourstate coverage rate release clean
+        model pnr ooc formal fourstate coverage rate gatesim release clean
 
 # checks run by continuous integration
 ci: lint model-test pincheck unit sim synth pack mutants
@@ -60,7 +60,8 @@ ooc:
 	sh flow/ooc.sh $(BUILD)
 
 formal:
-	cd formal && sby -f -d $(abspath $(BUILD))/formal/merge_bank merge_bank.sby
+	mkdir -p $(BUILD)/formal
+	cd formal && sby -f --prefix $(abspath $(BUILD))/formal/merge_bank merge_bank.sby
 
 fourstate:
 	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb fourstate
@@ -70,6 +71,9 @@ coverage:
 
 rate:
 	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb rate
+
+gatesim: synth
+	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb SYNTH_JSON=$(abspath $(BUILD))/synth/rip_top.json gatesim
 
 release: ci model formal fourstate coverage rate
 	for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed || exit 1; done
