@@ -91,7 +91,7 @@ void Bench::run(const Phase &phase, uint64_t seed) {
   std::vector<uint64_t> outputs[4];  // cycle of every stamp an engine took
   std::vector<unsigned> engine_tile(4, 0);
   std::vector<uint64_t> mark_cycles[4];
-  Evidence order, timing, fields, handshake, balance;
+  Evidence order, timing, fields, handshake, balance, idleness;
   size_t judged = 0, skipped = 0;
 
   bool offering[4] = {};
@@ -119,6 +119,11 @@ void Bench::run(const Phase &phase, uint64_t seed) {
     }
     top_->engine_ready = ready;
     top_->eval();
+
+    // a stamp taken from a walker and not yet given to an engine is still inside
+    if (top_->idle && accepted.size() > delivered_stamps)
+      idleness.add(format("cycle %llu: idle with %zu stamps inside", (unsigned long long)cycle_,
+                          accepted.size() - delivered_stamps));
 
     // engine side
     for (int e = 0; e < 4; ++e) {
@@ -255,6 +260,7 @@ void Bench::run(const Phase &phase, uint64_t seed) {
   report_.measure(balance.empty(), phase.name + " stamp goes to the least-full queue",
                   balance.empty() ? counts : balance.summary() + "; " + counts);
   report_.check(handshake.empty(), phase.name + " handshake", handshake.summary());
+  report_.check(idleness.empty(), phase.name + " idle only when no stamp is inside", idleness.summary());
 }
 
 }  // namespace
