@@ -312,6 +312,13 @@ module rip_clocks (
   logic rx_hold, sdram_hold, tx_hold;
   logic [2:0] rx_sync, sdram_sync, tx_sync;
 
+  // The SDRAM reset starts asserted, as a preset register does on the device,
+  // because the first SDRAM clock edge can come before the first core clock edge.
+  initial begin
+    sdram_hold = 1'b1;
+    sdram_sync = '1;
+  end
+
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       rx_hold    <= 1'b1;

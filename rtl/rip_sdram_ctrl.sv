@@ -349,8 +349,9 @@ module rip_sdram_ctrl #(
   // taken when it goes negative, so the step decodes from its sign bit.
   assign init_step = init_count[15];
 
+  // init_done has no configuration value, so it is ignored during reset
   always_ff @(posedge sdram_clk)
-    if (init_done)
+    if (init_done && !sdram_rst)
       initialized <= 1'b1;
 
   always_ff @(posedge sdram_clk) begin
@@ -730,6 +731,13 @@ module rip_sdram_ctrl #(
   end
 
   // output registers ahead of the pads
+  // CKE and the command start at their reset values because the pads load
+  // them on the first SDRAM clock edge, which can come before the reset.
+  initial begin
+    out_cke     = 1'b0;
+    out_command = CMD_INHIBIT;
+  end
+
   always_ff @(posedge sdram_clk) begin
     if (sdram_rst) begin
       out_cke          <= 1'b0;

@@ -17,7 +17,7 @@ VFLAGS := --cc --exe --build --timing --top-module tb_top --timescale 1ns/1ps \
           -CFLAGS "-O2 -std=c++17 -I$(abspath ../model/include) -I$(abspath .)" \
           -LDFLAGS "$(MODEL_LIB)" --x-assign fast --x-initial fast -j $(JOBS)
 
-.PHONY: sim rate coverage fourstate gatesim mutant primitives debug model tools clean
+.PHONY: sim rate coverage fourstate gatesim dp16kd mutant primitives debug model tools clean
 
 tools:
 	@for tool in $(VERILATOR) iverilog yosys python3 g++; do \
@@ -66,7 +66,7 @@ coverage: $(BUILD)/coverage/Vtb_top
 	test ! -f $(BUILD)/coverage/failed || { rm -f $(BUILD)/coverage/failed; exit 1; }
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/coverage $(BUILD)/fourstate $(BUILD)/gatesim $(BUILD)/logs
+	rm -rf $(BUILD)/sim $(BUILD)/coverage $(BUILD)/fourstate $(BUILD)/gatesim $(BUILD)/dp16kd $(BUILD)/logs
 
 # four-state reset check: Icarus cannot parse the RTL, so yosys elaborates it to plain Verilog first
 $(BUILD)/fourstate/rip_top_rtl.v: $(TOP_FILES)
@@ -100,7 +100,15 @@ $(BUILD)/gatesim/Vtb_top: model $(BUILD)/gatesim/rip_top_gate.v $(GATE_PRIMITIVE
 
 GATE_CORE_RST ?= dut.core_rst
 
-gatesim: $(BUILD)/gatesim/Vtb_top
+# the block RAM model is used by the netlist run alone, so it is checked here
+dp16kd: tools
+	mkdir -p $(BUILD)/dp16kd
+	$(VERILATOR) --binary --timing -Wno-lint -Wno-style -Wno-ZERODLY --top-module dp16kd_test \
+	  -Mdir $(BUILD)/dp16kd -o dp16kd_test ecp5/DP16KD.sv dp16kd_test.sv
+	$(BUILD)/dp16kd/dp16kd_test | tee $(BUILD)/dp16kd/run.log
+	grep -q "^DP16KD PASS" $(BUILD)/dp16kd/run.log
+
+gatesim: dp16kd $(BUILD)/gatesim/Vtb_top
 	python3 run_scenarios.py --binary $(BUILD)/gatesim/Vtb_top --set ci --only one_tile --jobs 1 \
 	  --timeout 3600 --logs $(BUILD)/logs/gatesim
 

@@ -51,16 +51,19 @@ module fourstate_tb;
     .refresh_collisions (sdram_collisions)
   );
 
-  // beam_blank and host_irq are defined from configuration on, the rest once the resets end
+  // beam_blank, host_irq and the SDRAM command pins are defined from configuration on, the
+  // rest once the resets end
   localparam real RELEASE   = 1000.0;
   localparam real SETTLED   = 12000.0;
   localparam real RUN_END   = 60000.0;
 
   wire [1:0]  early = {beam_blank, host_irq};
+  wire [4:0]  command = {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
   wire [25:0] late  = {pause, spi_miso, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
                        sdram_clk, tx_clk, tx_data};
 
   int unknown_early = 0;
+  int unknown_command = 0;
   int unknown_late = 0;
   int tx_clock_edges = 0;
 
@@ -71,6 +74,12 @@ module fourstate_tb;
     if ($realtime > 1.0 && $isunknown(early)) begin
       if (unknown_early++ < 5)
         $display("fourstate: beam_blank/host_irq %b at %0.3f ns", early, $realtime);
+    end
+
+  always @(command)
+    if ($realtime > 1.0 && $isunknown(command)) begin
+      if (unknown_command++ < 5)
+        $display("fourstate: SDRAM cke/cs_n/ras_n/cas_n/we_n %b at %0.3f ns", command, $realtime);
     end
 
   always @(late or posedge clk100)
@@ -87,12 +96,13 @@ module fourstate_tb;
     $display("fourstate: at %0.1f ns pause=%b beam_blank=%b host_irq=%b spi_miso=%b cs_n=%b tx_clk=%b tx_data=%h",
              $realtime, pause, beam_blank, host_irq, spi_miso, sdram_cs_n, tx_clk, tx_data);
     #(RUN_END - SETTLED);
-    if (!$isunknown(early) && !$isunknown(late) && unknown_early == 0 && unknown_late == 0 && sdram_errors == 0)
+    if (!$isunknown(early) && !$isunknown(late) && unknown_early == 0 && unknown_command == 0 && unknown_late == 0
+        && sdram_errors == 0)
       $display("FOURSTATE PASS: no unknown control output after reset (run to %0.1f ns, %0d tx_clk[0] edges)",
                $realtime, tx_clock_edges);
     else
-      $display("FOURSTATE FAIL: %0d unknown values of beam_blank/host_irq, %0d of other control outputs, %0d SDRAM model errors",
-               unknown_early, unknown_late, sdram_errors);
+      $display("FOURSTATE FAIL: %0d unknown values of beam_blank/host_irq, %0d of the SDRAM command pins, %0d of other control outputs, %0d SDRAM model errors",
+               unknown_early, unknown_command, unknown_late, sdram_errors);
     $finish;
   end
 

@@ -235,12 +235,38 @@ module DP16KD #(
     return result;
   endfunction
 
+  // 36-bit mode, as yosys maps a pseudo dual port: port A writes with byte
+  // enables on ADA[3:0], port B reads, DOA carries bits 17:0 and DOB 35:18
+  logic [35:0] read_wide;
+
+  initial read_wide = '0;
+
+  if (DATA_WIDTH_A == 36) begin : g_wide_write
+    always @(posedge clock_a)
+      if (CEA && select_a && WEA)
+        for (int byte_index = 0; byte_index < 4; byte_index++)
+          if (address_a[byte_index]) begin
+            if (byte_index < 2)
+              memory[{address_a[13:5], 1'b0}][9 * byte_index +: 9] <= data_a[9 * byte_index +: 9];
+            else
+              memory[{address_a[13:5], 1'b1}][9 * (byte_index - 2) +: 9] <= data_b[9 * (byte_index - 2) +: 9];
+          end
+  end
+
+  if (DATA_WIDTH_B == 36) begin : g_wide_read
+    always @(posedge clock_b or posedge RSTB)
+      if (RSTB && (RESETMODE == "ASYNC" || clock_b))
+        read_wide <= '0;
+      else if (!RSTB && CEB && select_b)
+        read_wide <= {memory[{address_b[13:5], 1'b1}], memory[{address_b[13:5], 1'b0}]};
+  end
+
   // sync reset blocks a write in the same cycle
   always @(posedge clock_a or posedge RSTA)
     if (RSTA && (RESETMODE == "ASYNC" || clock_a)) begin
       read_a <= '0;
       if (REGMODE_A == "OUTREG") out_a <= '0;
-    end else if (!RSTA) begin
+    end else if (!RSTA && DATA_WIDTH_A != 36) begin
       if (CEA && select_a)
         read_a <= access(DATA_WIDTH_A, WRITEMODE_A, address_a, data_a, WEA, read_a);
       if (REGMODE_A == "OUTREG" && OCEA)
@@ -251,14 +277,14 @@ module DP16KD #(
     if (RSTB && (RESETMODE == "ASYNC" || clock_b)) begin
       read_b <= '0;
       if (REGMODE_B == "OUTREG") out_b <= '0;
-    end else if (!RSTB) begin
+    end else if (!RSTB && DATA_WIDTH_B != 36) begin
       if (CEB && select_b)
         read_b <= access(DATA_WIDTH_B, WRITEMODE_B, address_b, data_b, WEB, read_b);
       if (REGMODE_B == "OUTREG" && OCEB)
         out_b <= read_b;
     end
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? out_a : read_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? out_b : read_b;
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? read_wide[17:0] : REGMODE_A == "OUTREG" ? out_a : read_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? read_wide[35:18] : REGMODE_B == "OUTREG" ? out_b : read_b;
 
 endmodule
