@@ -334,7 +334,6 @@ module rip_top
   // stripe status as the register map codes it
   logic [1:0]  status_outcome;
   logic [3:0]  status_cause, status_error;
-  logic [21:0] status_last;
   logic        stripe_abort_event;
 
   always_comb begin
@@ -359,14 +358,17 @@ module rip_top
       status_outcome = rip_regmap_pkg::OUTCOME_NONE;
   end
 
+  // every abort raises the resume wait once, even when it repeats the previous status
+  logic wait_resume_last;
+
   always_ff @(posedge core_clk) begin
     if (core_rst)
-      status_last <= '0;
+      wait_resume_last <= 1'b0;
     else
-      status_last <= {last_stripe, stripe_outcome, stripe_cause};
+      wait_resume_last <= wait_resume;
   end
 
-  assign stripe_abort_event = stripe_outcome == 2'd2 && status_last != {last_stripe, stripe_outcome, stripe_cause};
+  assign stripe_abort_event = wait_resume && !wait_resume_last;
 
   // registers, supervisor and event log
 

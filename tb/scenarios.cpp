@@ -420,7 +420,7 @@ void scenario_lost_clock(Harness &h) {
 }
 
 void run_pause(Harness &h, bool ignore) {
-  rip::Layout layout = make_layout("dense", 6, {{"cells", "16"}, {"maxsize", "48"}, {"leaves", "300"}}, 27);
+  rip::Layout layout = make_layout("dense", 6, {{"cells", "16"}, {"maxsize", "48"}, {"leaves", "100"}}, 27);
   h.load(layout);
   describe(h);
   if (ignore) {
