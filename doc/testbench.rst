@@ -121,7 +121,9 @@ below are assumed where no data sheet is on the machine.
      - I/O registers and pad.
    * - ``DP16KD``
      - Netlist simulation only. 1,024 rows of 18 bits, byte enables on ADA/ADB[1:0] at
-       width 18, NORMAL, WRITETHROUGH and READBEFOREWRITE.
+       width 18, NORMAL, WRITETHROUGH and READBEFOREWRITE, and the 512 x 36
+       pseudo-dual-port mode that yosys uses for wide memories. ``make dp16kd`` checks the
+       model before ``gatesim``; only the 36-bit mode is checked.
 
 ``primitives_test.sv`` checks the models before every ``sim`` and ``rate`` run. It
 checks the output periods and phases of the system PLL, the edge alignment of the receive
@@ -300,8 +302,12 @@ Running
    * - ``make fourstate``
      - Icarus run of ``rip_top`` from power-up through reset, 60 us
      -
+   * - ``make dp16kd``
+     - Check of the block RAM model in its 36-bit mode
+     -
    * - ``make gatesim``
-     - ``one_tile`` on the synthesized netlist
+     - ``one_tile`` on the synthesized netlist (top level: ``make gatesim`` synthesizes
+       first)
      - 3,600 s
    * - ``make mutant``
      - One ``sed`` edit in a copy of one design file must make a scenario fail
@@ -363,8 +369,8 @@ below and above the model's values and where the first difference is.
 
 Icarus cannot parse the RTL, so ``fourstate`` has yosys elaborate it into plain Verilog
 first (``proc``, no optimization of logic). ``rst_n`` is released at 1 us. beam_blank and
-host_irq must be known from the first nanosecond, the other control outputs from 12 us
-on, and any SDRAM model violation fails the run. Icarus has no associative arrays, so the
+host_irq, sdram_cke and the SDRAM command pins must be known from the first nanosecond,
+the other control outputs from 12 us on, and any SDRAM model violation fails the run. Icarus has no associative arrays, so the
 SDRAM model keeps a direct-mapped store in this run and reports a violation if an entry
 is overwritten.
 
