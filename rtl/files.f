@@ -15,6 +15,7 @@ rtl/rip_walker.sv
 rtl/rip_distributor.sv
 rtl/rip_engine.sv
 rtl/rip_async_fifo.sv
+rtl/rip_skid.sv
 rtl/rip_cache_tags.sv
 rtl/rip_cache_data.sv
 rtl/rip_cache_port.sv

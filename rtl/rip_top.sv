@@ -172,7 +172,24 @@ module rip_top
     );
   end
 
-  assign render_idle = &walker_idle && distributor_idle && &engine_idle;
+  // Line requests pass a skid on their way to the cache, because the cache's ready comes
+  // through its whole lookup pipeline and would otherwise reach every engine. A flush
+  // drops what the skids hold, as the cache drops its own lookups.
+  logic [3:0]        cache_lreq_valid, cache_lreq_ready;
+  logic [3:0][18:0]  cache_lreq_line;
+  logic              cache_requests_empty;
+
+  for (genvar index = 0; index < ENGINES; index++) begin : request_skids
+    rip_skid #(.WIDTH(19)) skid (
+      .clk(core_clk), .rst(core_rst), .clear(flush_req),
+      .in_valid(lreq_valid[index]), .in_ready(lreq_ready[index]), .in_data(lreq_line[index]),
+      .out_valid(cache_lreq_valid[index]), .out_ready(cache_lreq_ready[index]),
+      .out_data(cache_lreq_line[index])
+    );
+  end
+
+  assign cache_requests_empty = cache_lreq_valid == '0;
+  assign render_idle          = &walker_idle && distributor_idle && &engine_idle && cache_requests_empty;
 
   // cache and sdram
   logic             cache_flushed, cache_invalidating, mem_ready;
@@ -198,7 +215,8 @@ module rip_top
 
   rip_cache cache (
     .clk(core_clk), .rst(core_rst),
-    .lreq_valid, .lreq_ready, .lreq_line, .lreq_rows({4{4'hf}}),
+    .lreq_valid(cache_lreq_valid), .lreq_ready(cache_lreq_ready), .lreq_line(cache_lreq_line),
+    .lreq_rows({4{4'hf}}),
     .lrsp_valid, .lrsp_data,
     .flush_req, .flushed(cache_flushed),
     .invalidate(cache_inval_valid && !cache_inval_pending), .invalidating(cache_invalidating),
