@@ -186,3 +186,23 @@ run has no timing, so it checks the mapping and the cell models, not the routed 
 `make release` was not run as a whole. The place and route runs, `make pack` on the
 changed netlist, the planted-bug runs, `make model` and `make formal` were not run. Only `one_tile` was run on the netlist. The 18-bit and narrower
 modes of the DP16KD model are still not checked by any test.
+
+## Long runs on commit 0a4d1d8
+
+After the abort-event fix, the lighter pause layout and the request skids, `make rate`
+gave 8 passed, 0 failed.
+
+| Scenario | Result | Rate (Gpixel/s) | Start latency (us) | Hits by reads and bytes | Lines fetched |
+|---|---|---|---|---|---|
+| rate_envelope | exact, 64 tiles | 2.1721 | 76.3 | 99.85% | 65 |
+| rate_array | exact, 64 tiles | 2.1721 | 56.0 | 99.90% | 8 |
+| beyond_envelope | flagged, underrun at tile 2 | 2.1721 until the abort | 147.4 | 98.86% | 65 |
+| thrash_library | flagged, underrun at tile 2 | 2.1721 until the abort | 661.6 | 0.00% | 5,069 |
+| pause_honored | exact, 17 pause changes, no overflow | | | | |
+| pause_ignored | exact after 3 overflows and a replay | | | | |
+| reordered, lost_clock | exact after a replay | | | | |
+
+`pause_honored` had failed before because its layout carried up to 17,741 updates per
+tile, beyond the envelope, and because the abort interrupt was raised only when the
+stripe status changed, so a second identical abort was never serviced. The layout now
+has 100 leaves per tile and the interrupt follows the rising edge of the resume wait.
