@@ -75,7 +75,7 @@ rate:
 gatesim: synth
 	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb SYNTH_JSON=$(abspath $(BUILD))/synth/rip_top.json gatesim
 
-release: ci model formal fourstate coverage rate
+release: ci model formal fourstate coverage rate gatesim
 	for seed in 1 2 3 4; do $(MAKE) pnr SEED=$$seed || exit 1; done
 
 clean:

@@ -1,0 +1,58 @@
+# Full-size timing closure runs
+
+Each run synthesizes a clean export of the named commit (`make synth`) and places and
+routes it with `flow/pnr.sh` (nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 7
+--placer static`, committed LPF), seeds side by side on one core each. A run took 30 to
+45 minutes with three or four seeds and other jobs sharing the machine. Figures are the
+routed "Max frequency" lines of each log. No run reported a hold violation. The first run
+is in `runs/pnr-first.md`.
+
+## Achieved frequency after routing (MHz)
+
+| Commit | Seed | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) |
+|---|---|---|---|---|---|
+| 41ec214 | 1 | 47.75 | 105.97 | 98.95 | 36.19 |
+| 50483f9 | 1 | 64.49 | 123.70 | 104.83 | 94.65 |
+| 50483f9 | 2 | 62.38 | 125.72 | 112.01 | 95.14 |
+| 50483f9 | 3 | 54.30 | 125.39 | 110.61 | 95.04 |
+| 197f034 | 1 | 67.50 | 145.60 | 98.78 | 99.32 |
+| 197f034 | 2 | 73.06 | 139.12 | 111.46 | 100.56 |
+| 197f034 | 3 | 71.00 | 146.69 | 108.94 | 93.88 |
+| 197f034 | 4 | 64.04 | 149.70 | 103.35 | 87.09 |
+
+![placement, 197f034 seed 2](img/pnr-197f034-seed2.png)
+
+## What changed between runs
+
+| Commit | Change | Reason from the previous report |
+|---|---|---|
+| 50483f9 | CRC-32 as parity trees, walker pipelined to 6 levels, dispatcher and distributor handshakes registered, engine transpose double-buffered | 27-level CRC chain on tx_sclk; 16-level walker and dispatcher paths on core_clk |
+| 197f034 | SDRAM scheduler split into registered decide and issue, engine line requests through a queue, stream error choice registered, engine flush fix | 10-level scheduler path; 18 levels from the cache's miss search into every engine |
+| 0a4d1d8 | two-entry skid between each engine and the cache | cache ready through its lookup pipeline into the engines' request counters (14.8 ns); its run was still routing when this record was written |
+
+## Remaining limit on core_clk
+
+```
+197f034 seed 2, 13.69 ns, 73.06 MHz
+cache.g_port[0].port.rst (FF) -> sdram.command_busy_core -> cache.mem_ready
+  -> cache.s3_merge -> act_allocate -> s3_done -> port push -> port entry_way (CE)
+2.33 ns logic, 11.36 ns routing
+```
+
+The path starts at a registered reset that synthesis shares between units, so its first
+hop alone is 2.6 ns, and it runs through the cache's lookup pipeline across the die to a
+response port. Seed 3 shows the same start reaching the output FIFO's write side through
+the framer's flush. Giving each unit its own reset register and registering the SDRAM
+ready before the cache uses it are the next steps; neither was tried.
+
+## Clock crossings
+
+All 127 nets between the four clocks have routed delays of at most 3.4 ns (the
+transmit reset into the core synchronizer), against 12.5 ns for the fastest destination.
+nextpnr does not honour false-path constraints, so the bound is read from the report by
+`scripts/pnr_report.py`.
+
+## Not done
+
+No bitstream was packed: nextpnr stops before writing the routed design when a clock
+fails, and the flow uses no allow-fail option.
