@@ -19,6 +19,8 @@ is in `runs/pnr-first.md`.
 | 197f034 | 2 | 73.06 | 139.12 | 111.46 | 100.56 |
 | 197f034 | 3 | 71.00 | 146.69 | 108.94 | 93.88 |
 | 197f034 | 4 | 64.04 | 149.70 | 103.35 | 87.09 |
+| 0a4d1d8 | 2 | 64.72 | 152.79 | 107.46 | 84.27 |
+| 0a4d1d8 | 3 | 70.54 | 137.89 | 107.71 | 90.95 |
 
 ![placement, 197f034 seed 2](img/pnr-197f034-seed2.png)
 
@@ -28,7 +30,13 @@ is in `runs/pnr-first.md`.
 |---|---|---|
 | 50483f9 | CRC-32 as parity trees, walker pipelined to 6 levels, dispatcher and distributor handshakes registered, engine transpose double-buffered | 27-level CRC chain on tx_sclk; 16-level walker and dispatcher paths on core_clk |
 | 197f034 | SDRAM scheduler split into registered decide and issue, engine line requests through a queue, stream error choice registered, engine flush fix | 10-level scheduler path; 18 levels from the cache's miss search into every engine |
-| 0a4d1d8 | two-entry skid between each engine and the cache | cache ready through its lookup pipeline into the engines' request counters (14.8 ns); its run was still routing when this record was written |
+| 0a4d1d8 | two-entry skid between each engine and the cache | cache ready through its lookup pipeline into the engines' request counters (14.8 ns) |
+
+Seeds 1 and 4 of commit 0a4d1d8 were still routing when this record was written and are
+not recorded. On seeds 2 and 3 the skid removed the engines from the worst path, but the
+figures did not improve on the best seed of 197f034: the limit moved fully inside the
+cache, from its fill and merge decisions through `s3_done` to the four response ports
+(seed 2: 15.45 ns, 2.33 ns of it logic, two hops of more than 4 ns across the die).
 
 ## Remaining limit on core_clk
 
