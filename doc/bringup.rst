@@ -38,9 +38,11 @@ Procedure
    which names the build.
 2. Data bus test: mode 0 at word 0. Failing bits in DIAG_FAIL_BITS name the
    data lines.
-3. Address bus test: mode 1. For each word address bit n that a stuck or
-   shorted address line changes, DIAG_FAIL_BITS shows bit n (and bit n + 23
-   for n below 9).
+3. Address bus test: mode 1. For each word address bit n from 3 to 22 that a
+   stuck or shorted address line changes, DIAG_FAIL_BITS shows bit n (and
+   bit n + 23 for n below 9). A fault on address lines 0 to 2 fails the test
+   with failing bits that depend on words never written, so it names only
+   that group of three lines.
 4. Window scan, for every offset from -24 to +23:
 
    a. Set CONTROL.SDRAM_RESET and wait for STATUS.SDRAM_IN_RESET.

@@ -657,8 +657,15 @@ word. Word address bit n drives the SDRAM as the address map gives it (bits
 row, column and bank line is exercised in both directions. A stuck or
 shorted address line makes two or more of the 24 words one SDRAM word, and a
 read of such a word returns the value last written to the SDRAM word it
-reaches. For every word address bit n that the fault changes, DIAG_FAIL_BITS
-then shows bit n and, for n below 9, bit n + 23, whatever the seed.
+reaches. For every word address bit n from 3 to 22 that the fault changes,
+DIAG_FAIL_BITS then shows bit n and, for n below 9, bit n + 23, whatever the
+seed.
+
+The reads are bursts of eight, for which the SDRAM takes only the start
+column from the pins and counts the low three column bits itself. A fault on
+address lines 0 to 2, which the burst counter drives within a burst, fails
+the test with failing bits that depend on words never written, so the test
+names only that group of three lines.
 
 March
 ~~~~~
