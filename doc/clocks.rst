@@ -1199,8 +1199,8 @@ fall after the request drops, and the SDRAM domain leaves reset two sdram_clk ed
 that, so every step lands at least one sdram_clk period (8 ns) before the SDRAM
 controller runs, less the difference between the routes to the PLL input and to the
 reset synchronizer. If the host releases the SDRAM reset while ``phase_busy`` is high,
-the stepping pauses with the applied count correct and goes on at the next SDRAM reset.
-The host must therefore wait for ``phase_busy`` to fall before it releases the reset.
+the SDRAM domain stays in reset until the stepping ends, so the SDRAM is initialized only
+at the final phase.
 
 Resets and loss of lock
 ~~~~~~~~~~~~~~~~~~~~~~~
