@@ -769,9 +769,10 @@ Registers are 32 bits at byte addresses, and address bits [1:0] are ignored.
 Access types are RO (read only), RW (read and write), W1C (write 1 to clear)
 and W1P (write 1 for a one-cycle pulse, reads 0). Writes to RO registers and
 to unused addresses are ignored, and unused addresses and bits read 0. The
-link counters are 32 bits and wrap. The cache and time counters are 48 bits,
-read as LO (bits [31:0]) then HI (bits [47:32] in [15:0]), and the read of LO
-latches both halves. COUNTER_CLEAR clears all counters and LOST_EVENTS.
+link counters and SDRAM_REFRESH are 32 bits and wrap. The cache counters and
+TIME are 48 bits, read as LO (bits [31:0]) then HI (bits [47:32] in [15:0]),
+and the read of LO latches both halves. COUNTER_CLEAR clears all counters
+except TIME, and LOST_EVENTS.
 
 .. list-table::
    :header-rows: 1
@@ -882,7 +883,8 @@ latches both halves. COUNTER_CLEAR clears all counters and LOST_EVENTS.
      - SDRAM_REFRESH
      - RO
      - 0
-     - Refresh commands issued
+     - Periodic refresh commands issued. The eight of each initialization
+       are not counted.
    * - 0x0070
      - STRIPE_STATUS
      - RO
@@ -1081,7 +1083,9 @@ CONTROL
      - SUP_MANUAL
      - RW
      - 1 stops the supervisor from taking ladder steps. Faults are still
-       classified, counted and logged.
+       classified, counted and logged. Clearing it starts no step for a
+       fault found while it was set. The host recovers the link itself, for
+       example with a receive reset.
    * - 8
      - RESUME
      - W1P
@@ -1094,7 +1098,7 @@ CONTROL
    * - 10
      - COUNTER_CLEAR
      - W1P
-     - Clear all counters and LOST_EVENTS
+     - Clear all counters except TIME, and LOST_EVENTS
 
 STATUS
 ------
