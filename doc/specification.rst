@@ -1603,13 +1603,13 @@ number is the argument of the ladder events in the log.
      - Recovery ladder, from the PLL reset step
    * - 7
      - Receive reset
-     - The receive domain was reset, and the packet in progress was lost
+     - The receive domain was reset. A packet in progress is lost.
      - Logged
    * - 8
      - Link silent
      - No packet, good or bad, for T_REPLAY while the link is up and pause
        is deasserted
-     - Logged
+     - Logged, and again after each further T_REPLAY of silence
 
 When faults of several classes are detected in one cycle, the class recorded
 is the first of 6, 5, 4, 1, 2, 3, 7 and 8. A packet is at most 260 words
@@ -1679,10 +1679,13 @@ Recovery ladder
 
 Lost word alignment and a lost receive clock climb the ladder below. Each step
 waits up to its timer for the link to come back (word alignment regained and
-a packet accepted, or alignment held on idle words for a server with nothing
-to send), then moves to the next step. Each step is logged with the class of
-the fault that started the ladder. All timers are set by register in
-microseconds, and the defaults are given below.
+a packet received with a good CRC, or alignment held on idle words for 128 us
+for a server with nothing to send), then moves to the next step. Each step is
+logged with the class of the fault that started the ladder. All timers are
+set by register in microseconds, and the defaults are given below. A timer
+counts a free-running 1 us tick, so a timer set to T expires between T - 1
+and T us after it starts, and a value of 0 acts as 1. A value written while
+its timer runs takes effect at that timer's next start.
 
 .. list-table::
    :header-rows: 1
@@ -1736,6 +1739,13 @@ later LINK_RETRY carry class 6, whatever class started the ladder, so the log
 names the fault that the PLL reset answers. A clock lost during the PLL reset
 step is not logged, because the step itself holds the PLL in reset.
 
+While the link trains after configuration or a core reset (SUP_STEP 0),
+faults set INT_LINK_FAULT and their counters, and only classes 5 and 6 are
+logged. The end of a core reset is a receive reset (class 7), so
+INT_LINK_FAULT is set at every bring-up. A receive reset written by the host
+leaves the supervisor in its state, and faults found while the link trains
+again are handled as in that state.
+
 LINK_RETRY acts only on a link that is down. Written in any other state,
 training included, it is ignored and logged with argument 1, so a retry that
 crosses the supervisor's own recovery never resets the receive PLL of a link
@@ -1768,7 +1778,9 @@ The event log holds 512 entries of 72 bits.
      - Argument
    * - 0x01 to 0x08
      - Fault of class 1 to 8
-     - Low 16 bits of the expected sequence number
+     - Low 16 bits of the expected sequence number when the fault is
+       logged. Good packets still waiting in the packet buffer are not yet
+       counted in it.
    * - 0x11
      - Replay time-out
      - Low 16 bits of the expected sequence number
