@@ -370,7 +370,8 @@ Stream errors
 A stream error while a stripe is in progress aborts it (see `Abort and
 flush`_), and the cause code is logged with the abort and reported in
 STRIPE_STATUS. A stream error with no stripe in progress drops the record and,
-outside a library load, has no other effect.
+outside a library load, has no other effect. A STRIPE_START with tile_count 0
+opens its stripe, which is aborted at once with cause 10.
 
 .. list-table::
    :header-rows: 1
