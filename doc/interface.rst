@@ -537,13 +537,21 @@ Requests that meet
        has priority over any waiting read or write.
    * - A library write and a miss read of the same block
      - Cannot meet. The first record after LIB_END waits for
-       ``lib_wr_empty``, and LIB_BEGIN waits for an empty miss path and an
-       idle render path.
+       ``lib_wr_empty``, and LIB_BEGIN waits until no stripe is in progress,
+       the render path is idle and the miss path is empty.
    * - A descriptor and a LEAF of the old library for the same cell
      - Cannot meet, for the same reason.
    * - A table write and a STAMP of the same cell
      - Cannot meet. Table writes happen only during a library load, which
        waits for an idle render path.
+   * - LIB_BEGIN after a stripe's last TILE_END, while that stripe is still
+       in progress
+     - The LIB_BEGIN waits in the dispatcher until no stripe is in progress,
+       that is until the stripe's last packet has left the output link, and
+       the load then goes on as usual. If the stripe is aborted first, the
+       flush drops the waiting LIB_BEGIN with the rest of the input after
+       the aborted stripe, and the server sends it again as part of the
+       resend.
    * - DESC and DOSE for the same cell in one load
      - Applied in stream order. A DOSE before the cell's first DESC of the
        load is cause 5 and leaves the library invalid. A DESC after a DOSE

@@ -532,9 +532,9 @@ A library load is LIB_BEGIN, then DESC and DOSE records and LIBDATA packets
 in any order, then LIB_END. LIBDATA words are written to the SDRAM in packet order.
 The following ordering rules hold.
 
-1. LIB_BEGIN waits in the dispatcher until the render path is idle (all
-   tile already sent to the walkers has been rendered into its frame) and the
-   miss path is empty.
+1. LIB_BEGIN waits in the dispatcher until no stripe is in progress, the
+   render path is idle (all tile already sent to the walkers has been
+   rendered into its frame) and the miss path is empty.
 2. It then marks the library invalid, clears all descriptors (all cells
    become unknown) and invalidates the cache by toggling the library
    generation. A fill that carries the old generation is dropped when it
@@ -1487,11 +1487,18 @@ is:
    the server send RESTART. A resume write during the flush is held until the
    flush ends. A RESTART packet that arrives before the resume write is
    discarded with the rest.
-6. The server resends the aborted stripe and every later stripe under new
-   sequence numbers. The aborted stripe number in STRIPE_STATUS is the first
-   stripe to resend.
+6. The server resends, in stream order, everything it sent from the aborted
+   stripe's STRIPE_START on, library loads included. When the abort left the
+   library invalid (an SDRAM reset, or the core reset of a system PLL loss),
+   it first loads again the library under which the aborted stripe was sent.
+   The resend goes under new sequence numbers, and the aborted stripe number
+   in STRIPE_STATUS names the stripe it starts from.
 
-The library stays valid across an abort, unless an SDRAM reset caused it.
+The library stays valid across an abort, unless an SDRAM reset or a core
+reset invalidated it. A library record waiting in the dispatcher when the
+flush begins, such as a LIB_BEGIN waiting for a stripe to end, is dropped
+with the rest of the input after the aborted stripe, and the server sends it
+again as part of the resend.
 
 Without step 4, an abort would lose work that no one resends. For instance,
 when a transmit reset aborts stripe 7 on the link after stripe 8's tile 0 was
@@ -1547,9 +1554,10 @@ registers but not the flag. The stripe control keeps the number of the stripe
 that was open when the reset began, and in the first cycle after the reset
 it aborts that stripe with cause 5, so STRIPE_STATUS names it and the log
 holds its abort entry with tile 0. The flush that follows only repeats the
-sweep that the reset made. As after any core reset, the library is invalid,
-pause holds until EXPECTED_SEQ is written, and the server resends every
-stripe that had not completed, once the host has written resume.
+sweep that the reset made. As after any core reset, the library is invalid
+and pause holds until EXPECTED_SEQ is written. Once the host has written
+resume, the server loads the library again and resends as step 6 of
+`Abort and flush`_ gives.
 
 A transmit PLL loss stops tx_sclk while core_clk runs. The flag aborts the
 stripe a few cycles before the transmit domain reset that follows, which is
@@ -1897,8 +1905,10 @@ in the first cycle after its reset ends.
        timestamp at 0. The clock loss flag is kept. Frames are swept to zero before the first stripe.
        Pause stays asserted, and no packet is accepted, until the host
        writes EXPECTED_SEQ (INT_SEQ_WAIT is set at reset). The library is
-       invalid, so the server loads it again before the next stripe, and
-       resends all stripes that had not completed. A running diagnostic is
+       invalid, so the server loads again the library under which the
+       oldest stripe that had not completed was sent, and resends
+       everything from that stripe's STRIPE_START on, library loads
+       included. A running diagnostic is
        reset with the unit and its registers. The SDRAM clock phase offset
        and the count of applied steps are kept.
 
