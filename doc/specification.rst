@@ -1688,13 +1688,13 @@ Recovery ladder
 
 Lost word alignment and a lost receive clock climb the ladder below. Each step
 waits up to its timer for the link to come back (word alignment regained and
-a packet received with a good CRC, or alignment held on idle words for 128 us
-for a server with nothing to send), then moves to the next step. Each step is
-logged with the class of the fault that started the ladder. All timers are
-set by register in microseconds, and the defaults are given below. A timer
-counts a free-running 1 us tick, so a timer set to T expires between T - 1
-and T us after it starts, and a value of 0 acts as 1. A value written while
-its timer runs takes effect at that timer's next start.
+a packet accepted, or alignment held on idle words for 128 us for a server
+with nothing to send), then moves to the next step. Each step is logged with
+the class of the fault that started the ladder. All timers are set by
+register in microseconds, and the defaults are given below. A timer counts a
+free-running 1 us tick, so a step of T us ends between T - 1 and T us after
+it starts. A value written while its timer runs takes effect at that timer's
+next start.
 
 .. list-table::
    :header-rows: 1
