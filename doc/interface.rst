@@ -537,13 +537,21 @@ Requests that meet
        has priority over any waiting read or write.
    * - A library write and a miss read of the same block
      - Cannot meet. The first record after LIB_END waits for
-       ``lib_wr_empty``, and LIB_BEGIN waits for an empty miss path and an
-       idle render path.
+       ``lib_wr_empty``, and LIB_BEGIN waits until no stripe is in progress,
+       the render path is idle and the miss path is empty.
    * - A descriptor and a LEAF of the old library for the same cell
      - Cannot meet, for the same reason.
    * - A table write and a STAMP of the same cell
      - Cannot meet. Table writes happen only during a library load, which
        waits for an idle render path.
+   * - LIB_BEGIN after a stripe's last TILE_END, while that stripe is still
+       in progress
+     - The LIB_BEGIN waits in the dispatcher until no stripe is in progress,
+       that is until the stripe's last packet has left the output link, and
+       the load then goes on as usual. If the stripe is aborted first, the
+       flush drops the waiting LIB_BEGIN with the rest of the input after
+       the aborted stripe, and the server sends it again as part of the
+       resend.
    * - DESC and DOSE for the same cell in one load
      - Applied in stream order. A DOSE before the cell's first DESC of the
        load is cause 5 and leaves the library invalid. A DESC after a DOSE
@@ -769,9 +777,10 @@ Registers are 32 bits at byte addresses, and address bits [1:0] are ignored.
 Access types are RO (read only), RW (read and write), W1C (write 1 to clear)
 and W1P (write 1 for a one-cycle pulse, reads 0). Writes to RO registers and
 to unused addresses are ignored, and unused addresses and bits read 0. The
-link counters are 32 bits and wrap. The cache and time counters are 48 bits,
-read as LO (bits [31:0]) then HI (bits [47:32] in [15:0]), and the read of LO
-latches both halves. COUNTER_CLEAR clears all counters and LOST_EVENTS.
+link counters and SDRAM_REFRESH are 32 bits and wrap. The cache counters and
+TIME are 48 bits, read as LO (bits [31:0]) then HI (bits [47:32] in [15:0]),
+and the read of LO latches both halves. COUNTER_CLEAR clears all counters
+except TIME, and LOST_EVENTS.
 
 .. list-table::
    :header-rows: 1
@@ -882,7 +891,8 @@ latches both halves. COUNTER_CLEAR clears all counters and LOST_EVENTS.
      - SDRAM_REFRESH
      - RO
      - 0
-     - Refresh commands issued
+     - Periodic refresh commands issued. The eight of each initialization
+       are not counted.
    * - 0x0070
      - STRIPE_STATUS
      - RO
@@ -1081,7 +1091,9 @@ CONTROL
      - SUP_MANUAL
      - RW
      - 1 stops the supervisor from taking ladder steps. Faults are still
-       classified, counted and logged.
+       classified, counted and logged. Clearing it starts no step for a
+       fault found while it was set. The host recovers the link itself, for
+       example with a receive reset.
    * - 8
      - RESUME
      - W1P
@@ -1094,7 +1106,7 @@ CONTROL
    * - 10
      - COUNTER_CLEAR
      - W1P
-     - Clear all counters and LOST_EVENTS
+     - Clear all counters except TIME, and LOST_EVENTS
 
 STATUS
 ------

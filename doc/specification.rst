@@ -370,7 +370,8 @@ Stream errors
 A stream error while a stripe is in progress aborts it (see `Abort and
 flush`_), and the cause code is logged with the abort and reported in
 STRIPE_STATUS. A stream error with no stripe in progress drops the record and,
-outside a library load, has no other effect.
+outside a library load, has no other effect. A STRIPE_START with tile_count 0
+opens its stripe, which is aborted at once with cause 10.
 
 .. list-table::
    :header-rows: 1
@@ -531,9 +532,9 @@ A library load is LIB_BEGIN, then DESC and DOSE records and LIBDATA packets
 in any order, then LIB_END. LIBDATA words are written to the SDRAM in packet order.
 The following ordering rules hold.
 
-1. LIB_BEGIN waits in the dispatcher until the render path is idle (all
-   tile already sent to the walkers has been rendered into its frame) and the
-   miss path is empty.
+1. LIB_BEGIN waits in the dispatcher until no stripe is in progress, the
+   render path is idle (all tile already sent to the walkers has been
+   rendered into its frame) and the miss path is empty.
 2. It then marks the library invalid, clears all descriptors (all cells
    become unknown) and invalidates the cache by toggling the library
    generation. A fill that carries the old generation is dropped when it
@@ -657,8 +658,15 @@ word. Word address bit n drives the SDRAM as the address map gives it (bits
 row, column and bank line is exercised in both directions. A stuck or
 shorted address line makes two or more of the 24 words one SDRAM word, and a
 read of such a word returns the value last written to the SDRAM word it
-reaches. For every word address bit n that the fault changes, DIAG_FAIL_BITS
-then shows bit n and, for n below 9, bit n + 23, whatever the seed.
+reaches. For every word address bit n from 3 to 22 that the fault changes,
+DIAG_FAIL_BITS then shows bit n and, for n below 9, bit n + 23, whatever the
+seed.
+
+The reads are bursts of eight, for which the SDRAM takes only the start
+column from the pins and counts the low three column bits itself. A fault on
+address lines 0 to 2, which the burst counter drives within a burst, fails
+the test with failing bits that depend on words never written, so the test
+names only that group of three lines.
 
 March
 ~~~~~
@@ -1479,11 +1487,18 @@ is:
    the server send RESTART. A resume write during the flush is held until the
    flush ends. A RESTART packet that arrives before the resume write is
    discarded with the rest.
-6. The server resends the aborted stripe and every later stripe under new
-   sequence numbers. The aborted stripe number in STRIPE_STATUS is the first
-   stripe to resend.
+6. The server resends, in stream order, everything it sent from the aborted
+   stripe's STRIPE_START on, library loads included. When the abort left the
+   library invalid (an SDRAM reset, or the core reset of a system PLL loss),
+   it first loads again the library under which the aborted stripe was sent.
+   The resend goes under new sequence numbers, and the aborted stripe number
+   in STRIPE_STATUS names the stripe it starts from.
 
-The library stays valid across an abort, unless an SDRAM reset caused it.
+The library stays valid across an abort, unless an SDRAM reset or a core
+reset invalidated it. A library record waiting in the dispatcher when the
+flush begins, such as a LIB_BEGIN waiting for a stripe to end, is dropped
+with the rest of the input after the aborted stripe, and the server sends it
+again as part of the resend.
 
 Without step 4, an abort would lose work that no one resends. For instance,
 when a transmit reset aborts stripe 7 on the link after stripe 8's tile 0 was
@@ -1539,9 +1554,10 @@ registers but not the flag. The stripe control keeps the number of the stripe
 that was open when the reset began, and in the first cycle after the reset
 it aborts that stripe with cause 5, so STRIPE_STATUS names it and the log
 holds its abort entry with tile 0. The flush that follows only repeats the
-sweep that the reset made. As after any core reset, the library is invalid,
-pause holds until EXPECTED_SEQ is written, and the server resends every
-stripe that had not completed, once the host has written resume.
+sweep that the reset made. As after any core reset, the library is invalid
+and pause holds until EXPECTED_SEQ is written. Once the host has written
+resume, the server loads the library again and resends as step 6 of
+`Abort and flush`_ gives.
 
 A transmit PLL loss stops tx_sclk while core_clk runs. The flag aborts the
 stripe a few cycles before the transmit domain reset that follows, which is
@@ -1596,13 +1612,13 @@ number is the argument of the ladder events in the log.
      - Recovery ladder, from the PLL reset step
    * - 7
      - Receive reset
-     - The receive domain was reset, and the packet in progress was lost
+     - The receive domain was reset. A packet in progress is lost.
      - Logged
    * - 8
      - Link silent
      - No packet, good or bad, for T_REPLAY while the link is up and pause
        is deasserted
-     - Logged
+     - Logged, and again after each further T_REPLAY of silence
 
 When faults of several classes are detected in one cycle, the class recorded
 is the first of 6, 5, 4, 1, 2, 3, 7 and 8. A packet is at most 260 words
@@ -1672,10 +1688,13 @@ Recovery ladder
 
 Lost word alignment and a lost receive clock climb the ladder below. Each step
 waits up to its timer for the link to come back (word alignment regained and
-a packet accepted, or alignment held on idle words for a server with nothing
-to send), then moves to the next step. Each step is logged with the class of
-the fault that started the ladder. All timers are set by register in
-microseconds, and the defaults are given below.
+a packet accepted, or alignment held on idle words for 128 us for a server
+with nothing to send), then moves to the next step. Each step is logged with
+the class of the fault that started the ladder. All timers are set by
+register in microseconds, and the defaults are given below. A timer counts a
+free-running 1 us tick, so a step of T us ends between T - 1 and T us after
+it starts. A value written while its timer runs takes effect at that timer's
+next start.
 
 .. list-table::
    :header-rows: 1
@@ -1729,6 +1748,13 @@ later LINK_RETRY carry class 6, whatever class started the ladder, so the log
 names the fault that the PLL reset answers. A clock lost during the PLL reset
 step is not logged, because the step itself holds the PLL in reset.
 
+While the link trains after configuration or a core reset (SUP_STEP 0),
+faults set INT_LINK_FAULT and their counters, and only classes 5 and 6 are
+logged. The end of a core reset is a receive reset (class 7), so
+INT_LINK_FAULT is set at every bring-up. A receive reset written by the host
+leaves the supervisor in its state, and faults found while the link trains
+again are handled as in that state.
+
 LINK_RETRY acts only on a link that is down. Written in any other state,
 training included, it is ignored and logged with argument 1, so a retry that
 crosses the supervisor's own recovery never resets the receive PLL of a link
@@ -1761,7 +1787,9 @@ The event log holds 512 entries of 72 bits.
      - Argument
    * - 0x01 to 0x08
      - Fault of class 1 to 8
-     - Low 16 bits of the expected sequence number
+     - Low 16 bits of the expected sequence number when the fault is
+       logged. Good packets still waiting in the packet buffer are not yet
+       counted in it.
    * - 0x11
      - Replay time-out
      - Low 16 bits of the expected sequence number
@@ -1877,8 +1905,10 @@ in the first cycle after its reset ends.
        timestamp at 0. The clock loss flag is kept. Frames are swept to zero before the first stripe.
        Pause stays asserted, and no packet is accepted, until the host
        writes EXPECTED_SEQ (INT_SEQ_WAIT is set at reset). The library is
-       invalid, so the server loads it again before the next stripe, and
-       resends all stripes that had not completed. A running diagnostic is
+       invalid, so the server loads again the library under which the
+       oldest stripe that had not completed was sent, and resends
+       everything from that stripe's STRIPE_START on, library loads
+       included. A running diagnostic is
        reset with the unit and its registers. The SDRAM clock phase offset
        and the count of applied steps are kept.
 
