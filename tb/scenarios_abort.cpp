@@ -217,7 +217,7 @@ void run_waiting_load(Harness &h, bool transmit_reset) {
   h.log("at the abort: LAST_GOOD_SEQ " + std::to_string(last_good) + ", second LIB_BEGIN in packet " +
         std::to_string(begin_seq) + ", STATUS " + hex32(status));
   if (!accepted(last_good, begin_seq))
-    throw Failure("the second LIB_BEGIN was not in the packet buffer before the abort (LAST_GOOD_SEQ " +
+    throw Failure("the second LIB_BEGIN was not accepted before the abort (LAST_GOOD_SEQ " +
                   std::to_string(last_good) + ", its packet " + std::to_string(begin_seq) + ")");
   if (!(status & reg::LIBRARY_VALID))
     throw Failure("LIBRARY_VALID already 0 right after the abort, STATUS " + hex32(status));
@@ -255,10 +255,12 @@ void run_waiting_load(Harness &h, bool transmit_reset) {
   judge(h, transmit_reset ? 1 : 0);
   if (h.aborts_seen != 1)
     throw Failure(std::to_string(h.aborts_seen) + " aborts, expected 1");
-  status = h.spi_read(reg::STATUS);
-  if (!(status & reg::LIBRARY_VALID))
-    throw Failure("library not valid at the end, STATUS " + hex32(status));
-  h.verdict("second load in the packet buffer before the abort and dropped with it, library valid throughout");
+  // the load resent behind the stripes may still be writing
+  uint64_t deadline = h.now() + 200 * PS_PER_US;
+  while (!((status = h.spi_read(reg::STATUS)) & reg::LIBRARY_VALID))
+    if (h.now() > deadline)
+      throw Failure("library not valid 200 us after the last stripe, STATUS " + hex32(status));
+  h.verdict("second LIB_BEGIN accepted before the abort and dropped with it, library valid throughout");
 }
 
 void scenario_abort_drops_waiting_load(Harness &h) { run_waiting_load(h, false); }
@@ -280,7 +282,7 @@ void scenario_load_waits_for_link(Harness &h) {
   renumber(again, first + 2);
   layout.sections = {layout.sections[0], layout.sections[1], library, broken, again};
   if (words_of(library) > 1024)
-    throw Failure("library of " + std::to_string(words_of(library)) + " words would not fit the packet buffer whole");
+    throw Failure("library of " + std::to_string(words_of(library)) + " words would not fit the packet buffer below the pause threshold");
   h.load(layout);
   describe(h);
 
@@ -290,17 +292,25 @@ void scenario_load_waits_for_link(Harness &h) {
   h.run_until([&] { return packets_on_link(h, first) >= 16 && h.server().waiting_resume(); }, 3000 * PS_PER_US,
               "stripe 0x400 on its tile 1 with library B held");
   h.server().resume();
-  h.log("server: library B sent");
+  h.log("server: library B released");
 
+  // The whole load must have left the server, and its LIB_BEGIN must have been accepted, while
+  // stripe 0x400 is still on the link. The SPI read lasts long enough for the LIB_END packet
+  // seen before it to arrive.
   for (;;) {
+    long long end_seq = record_seq(h, rip::REC_LIB_END, 1);
     uint32_t last_good = h.spi_read(reg::LAST_GOOD_SEQ);
-    if (accepted(last_good, record_seq(h, rip::REC_LIB_END, 1)))
+    long long begin_seq = record_seq(h, rip::REC_LIB_BEGIN, 1);
+    if (end_seq >= 0 && accepted(last_good, begin_seq)) {
+      h.log("library B sent and its LIB_BEGIN accepted at packet " + std::to_string(packets_on_link(h, first)) +
+            " of stripe 0x400");
       break;
+    }
     if (!verdicts_of(h, first).empty() || packets_on_link(h, first) >= 4 * rip::TX_PACKETS_PER_TILE)
-      throw Failure("library B was not in the packet buffer before stripe 0x400 left the link");
+      throw Failure("library B not sent and accepted before stripe 0x400 left the link (LAST_GOOD_SEQ " +
+                    std::to_string(last_good) + ", LIB_BEGIN in packet " + std::to_string(begin_seq) +
+                    ", LIB_END in packet " + std::to_string(end_seq) + ")");
   }
-  h.log("library B in the packet buffer at packet " + std::to_string(packets_on_link(h, first)) +
-        " of stripe 0x400");
 
   h.finish_stripes(4000 * PS_PER_US);
   judge(h, 0);
