@@ -42,6 +42,10 @@ module tb_top (
   output int          sdram_unwritten_reads,
   output int          sdram_max_refresh_gap,
   output int          sdram_refresh_collisions,
+  output int          sdram_refresh_commands,
+  output int          sdram_mode_commands,
+  output int          sdram_refreshes_since_mode,
+  output longint      sdram_last_refresh_ps,
   input  int          sdram_fault_kind,
   input  int          sdram_fault_first,
   input  int          sdram_fault_second,
@@ -122,6 +126,29 @@ module tb_top (
     .max_refresh_gap_ns (sdram_max_refresh_gap),
     .refresh_collisions (sdram_refresh_collisions)
   );
+
+  // REFRESH and LOAD MODE commands at the SDRAM pins, counted apart from the model
+  initial begin
+    sdram_refresh_commands = 0;
+    sdram_mode_commands = 0;
+    sdram_refreshes_since_mode = 0;
+    sdram_last_refresh_ps = -1;
+  end
+
+  always @(posedge sdram_clk)
+    if (sdram_cke === 1'b1 && sdram_cs_n === 1'b0)
+      case ({sdram_ras_n, sdram_cas_n, sdram_we_n})
+        3'b001: begin
+          sdram_refresh_commands++;
+          sdram_refreshes_since_mode++;
+          sdram_last_refresh_ps = longint'($realtime * 1000.0);
+        end
+        3'b000: begin
+          sdram_mode_commands++;
+          sdram_refreshes_since_mode = 0;
+        end
+        default: ;
+      endcase
 
   // board faults and timing of the SDRAM model
   always @(sdram_fault_kind or sdram_fault_first or sdram_fault_second or sdram_fault_word or sdram_fault_mask) begin
