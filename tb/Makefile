@@ -16,6 +16,7 @@ TB_CPP     += scenarios_training.cpp
 TB_CPP     += scenarios_sdram_loss.cpp
 TB_CPP     += scenarios_clockloss.cpp
 TB_CPP     += scenarios_diag.cpp
+TB_CPP     += scenarios_counters.cpp
 MODEL_LIB  := $(abspath $(BUILD))/model/libripmodel.a
 
 VFLAGS := --cc --exe --build --timing --top-module tb_top --timescale 1ns/1ps \

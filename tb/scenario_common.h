@@ -119,3 +119,4 @@ std::vector<Scenario> training_scenarios();
 std::vector<Scenario> sdram_loss_scenarios();
 std::vector<Scenario> clockloss_scenarios();
 std::vector<Scenario> diag_scenarios();
+std::vector<Scenario> counters_scenarios();

@@ -494,6 +494,7 @@ const std::vector<Scenario> &scenarios() {
                              sdram_loss_scenarios(),
                              clockloss_scenarios(),
                              diag_scenarios(),
+                             counters_scenarios(),
                             })
       list.insert(list.end(), more.begin(), more.end());
     std::vector<Scenario> dose = dose_scenarios();
