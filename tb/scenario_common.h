@@ -120,3 +120,4 @@ std::vector<Scenario> sdram_loss_scenarios();
 std::vector<Scenario> clockloss_scenarios();
 std::vector<Scenario> diag_scenarios();
 std::vector<Scenario> abort_scenarios();
+std::vector<Scenario> counters_scenarios();

@@ -495,6 +495,7 @@ const std::vector<Scenario> &scenarios() {
                              clockloss_scenarios(),
                              diag_scenarios(),
                              abort_scenarios(),
+                             counters_scenarios(),
                             })
       list.insert(list.end(), more.begin(), more.end());
     std::vector<Scenario> dose = dose_scenarios();
