@@ -250,6 +250,12 @@ fails the scenario on any count. Unwritten words read as a hash of their address
    * - Bus
      - No WRITE while unmasked read data is due
 
+A READ takes only its start column from the address pins. The model counts the low three
+column bits of the burst itself and wraps inside the aligned group of eight, as the part's
+burst counter does. The controller sets single-location writes in the mode register, so
+every WRITE stores one word at its own column, and a burst write is a violation because
+the model does not store one.
+
 Read data is placed at the FPGA capture flip-flops with the delays of the SDRAM interface
 budget in the clock and reset plan, and is valid there only inside the read window that
 the budget derives. Between two words the pins carry the inverse of the new word.
@@ -337,7 +343,7 @@ Board faults
 One board fault at a time can be set from the start of a run or at any time in it,
 through the ``sdram_fault_*`` inputs of ``tb_top.sv`` or by writing the model's
 ``fault_*`` variables in a unit bench. ``Vtb_top --sdram-fault KIND:FIRST:SECOND:WORD:MASK``
-sets one for a whole scenario. Without a fault the model behaves as before.
+sets one for a whole scenario. Kind 0, the default, is a board without faults.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +367,9 @@ sets one for a whole scenario. Without a fault the model behaves as before.
      - The stored location's row bit is forced, or both bits become their AND
    * - 8, 9, 10
      - Column line FIRST (0 to 8) stuck or shorted as above
-     - The same on the column of every READ and WRITE
+     - The same on the column of every WRITE and on the start column of every READ.
+       Column lines 0 to 2 are counted by the part within a burst, so a fault on them
+       moves or rotates the whole burst of eight
    * - 11, 12, 13
      - Bank line FIRST (0 or 1) stuck or shorted as above
      - The same on the bank
@@ -1106,11 +1114,22 @@ invalidation three cycles after it is asked.
 Expected results come from a reference in the bench that runs each mode as the
 specification defines it (section SDRAM diagnostics) on a memory with the same board
 fault, expressed in word address bits: the data bus patterns, the 24 address bus words
-with D(a), and March C- with the line as the cell, a line's reads before its writes. It
-gives the state, the error count, the first failing address with its expected and read
-values, the failing bits and the CRC. Each run is judged against it, and each fault case
-also against values worked out by hand from the data functions. A reference that reads a
-word it never wrote voids the case.
+with D(a), and March C- with the line as the cell, a line's reads before its writes. Its
+writes go to the faulty word address, and its line reads pass only the start of each
+burst of eight through the fault and count word address bits 2:0 from there, as the part
+does. It gives the state, the error count, the first failing address with its expected
+and read values, the failing bits and the CRC. Each run is judged against it, and each
+fault case also against values worked out by hand from the data functions. A word that
+the reference never wrote reads as the model's fill pattern of its location. Only a fault
+on column lines 0 to 2 may reach such a word, and in any other case the read voids the
+expectation and fails the test.
+
+In the address bus test every address fault must fail the run. Where the fault changes
+only word address bits 3 to 22, the failing bits must equal those of the specification's
+rule (bit n, and bit n + 23 for n below 9). Column lines 0 to 2 (word address bits 0 to 2)
+are driven by the burst counter within a burst, so a fault on them brings in words that
+the run never wrote. The rule names no failing bits for them, and a short of one of them
+with a higher line must show at least the higher line's bits.
 
 .. list-table::
    :header-rows: 1
@@ -1129,8 +1148,14 @@ word it never wrote voids the case.
        the data bus test
    * - ``row_stuck_0`` to ``bank_short``
      - Row lines 4 and 11, column lines 6 and 2 and bank lines 1 and 0 stuck, and rows 4
-       and 9, columns 6 and 1 and both banks shorted, in the address bus test. The failing
-       bits must also follow the specification's rule (bit n, and bit n + 23 for n below 9)
+       and 9, columns 6 and 1 and both banks shorted, in the address bus test. Column line 2
+       stuck at 1 gives two errors, the second at word 4, whose read wraps to column 0.
+       Columns 6 and 1 shorted must show bits 8 and 31
+   * - ``burst_column0_stuck_0``, ``burst_column1_stuck_1``, ``burst_column_short``
+     - Column line 0 stuck at 0, column line 1 stuck at 1, and column lines 0 and 2
+       wired-AND in the address bus test. Each run must fail, with the first error at word
+       0 reading D(1), D(2) and D(4) respectively. The later errors read locations that the
+       run never wrote
    * - ``march_bad_word``, ``march_row_fault``
      - A bad word in a March range fails its five reads. Row line 0 stuck at 0 folds lines
        0x80 to 0x8F onto lines 0 to 15, 128 lines away, so the read-ahead of 8 lines cannot

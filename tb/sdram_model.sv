@@ -270,6 +270,17 @@ module sdram_model #(
                     line_fault(column, FAULT_COLUMN_STUCK_0, FAULT_COLUMN_STUCK_1, FAULT_COLUMN_AND));
   endfunction
 
+  // The part takes only the start column of a burst from the pins and counts the low three
+  // column bits itself, wrapping inside the aligned group of eight. A fault on column lines
+  // 0 to 2 therefore acts on the start alone, and the whole burst follows it.
+  function automatic int unsigned burst_location(input int bank, input int row, input int column, input int k);
+    int start;
+    start = line_fault(column, FAULT_COLUMN_STUCK_0, FAULT_COLUMN_STUCK_1, FAULT_COLUMN_AND);
+    return location(line_fault(bank, FAULT_BANK_STUCK_0, FAULT_BANK_STUCK_1, FAULT_BANK_AND),
+                    line_fault(row, FAULT_ROW_STUCK_0, FAULT_ROW_STUCK_1, FAULT_ROW_AND),
+                    (start & ~(burst_length - 1)) | ((start + k) & (burst_length - 1)));
+  endfunction
+
   // word address to location, as the controller maps it: bank wa[5:4], column
   // {wa[10:6], wa[3:0]}, row wa[22:11]
   function automatic int unsigned word_location(input int unsigned word);
@@ -674,13 +685,11 @@ module sdram_model #(
             last_write[bank] = cycle;
             writes++;
           end else begin
-            int start;
-            start = column & ~(burst_length - 1);
             stop_reads(cycle + cas_latency);
             for (int k = 0; k < burst_length; k++) begin
               int unsigned key;
               longint at;
-              key = faulty_location(bank, open_row[bank], start | ((column + k) & (burst_length - 1)));
+              key = burst_location(bank, open_row[bank], column, k);
               at = cycle + cas_latency + k;
               if (!stored(key)) begin
                 read_word[at & 15] = bus_fault(filler(key));

@@ -206,6 +206,21 @@ module diag_tb #(
     return address;
   endfunction
 
+  // A line read passes only the start column of each burst through the fault, and the part
+  // counts word address bits 2:0 from there.
+  function automatic int unsigned read_location(input int unsigned address);
+    int unsigned start;
+    start = aliased(address & ~32'd7);
+    return (start & ~32'd7) | ((start + (address & 7)) & 7);
+  endfunction
+
+  // a column fault on lines 0 to 2, which the burst counter drives within a burst
+  function automatic bit burst_fault(input int kind, input int line, input int other);
+    if (kind < FAULT_COLUMN_STUCK_0 || kind > FAULT_COLUMN_AND)
+      return 1'b0;
+    return line < 3 || (kind == FAULT_COLUMN_AND && other < 3);
+  endfunction
+
   function automatic logic [31:0] on_bus(input logic [31:0] value);
     logic both;
     case (fault_kind)
@@ -223,6 +238,8 @@ module diag_tb #(
   endfunction
 
   // reference: the modes as the specification defines them, run on a memory with the fault
+  // A word never written reads as the model's fill pattern of its location, which only a
+  // fault on column lines 0 to 2 may reach.
   logic [31:0] shadow [int unsigned];
   int          shadow_unwritten;
 
@@ -237,10 +254,10 @@ module diag_tb #(
 
   function automatic logic [31:0] shadow_read(input int unsigned address);
     int unsigned where;
-    where = aliased(address);
+    where = read_location(address);
     if (!shadow.exists(where)) begin
       shadow_unwritten++;
-      return '0;
+      return on_bus(memory.filler(memory.word_location(where)));
     end
     return on_bus(shadow[where]);
   endfunction
@@ -518,7 +535,7 @@ module diag_tb #(
     result_t want;
     int refresh_start;
     want = reference(run, from, to, data_seed);
-    if (shadow_unwritten != 0)
+    if (shadow_unwritten != 0 && !burst_fault(fault_kind, fault_first, fault_second))
       fail($sformatf("the reference read %0d unwritten words, so the expectation is void", shadow_unwritten));
     refresh_start = model_refreshes;
     pulse_start(run, from, to, data_seed);
@@ -551,7 +568,7 @@ module diag_tb #(
 
   localparam run_t NO_RUN = '{0, 0, 0, 0, 0, 0};
 
-  case_t cases [18] = '{
+  case_t cases [21] = '{
     '{"data_bus_clean", FAULT_NONE, 0, 0, 0, 0,
       '{'{0, 23'h2A5, 0, 0, 20000, 1}, NO_RUN, NO_RUN}, 0, 0, 0, 0, 0},
     // the address bus test is short, so a refresh inside it is forced in refresh_after_write
@@ -572,6 +589,8 @@ module diag_tb #(
       '{'{0, 23'h1003, 0, 0, 20000, 1}, NO_RUN, NO_RUN}, 4, 23'h1003, 32'h4000_0000, 32'hC000_0000,
       32'hC000_0000},
     // address lines: word 0 is read first and holds the value of the word that aliased it
+    // Where a fault reaches column lines 0 to 2, later words read locations that this run
+    // never wrote, so only the first error is stated here.
     '{"row_stuck_0", FAULT_ROW_STUCK_0, 4, 0, 0, 0,
       '{'{1, 0, 0, 32'h3C3C_0005, 20000, 0}, NO_RUN, NO_RUN}, 1, 0, 32'h3C3C_0005, 32'h3C3C_8005, 32'h8000},
     '{"row_stuck_1", FAULT_ROW_STUCK_1, 11, 0, 0, 0,
@@ -581,9 +600,15 @@ module diag_tb #(
     '{"column_stuck_0", FAULT_COLUMN_STUCK_0, 6, 0, 0, 0,
       '{'{1, 0, 0, 32'h3C3C_0008, 20000, 0}, NO_RUN, NO_RUN}, 1, 0, 32'h3C3C_0008, 32'hBC3C_0108, 32'h8000_0100},
     '{"column_stuck_1", FAULT_COLUMN_STUCK_1, 2, 0, 0, 0,
-      '{'{1, 0, 0, 32'h3C3C_0009, 20000, 0}, NO_RUN, NO_RUN}, 1, 0, 32'h3C3C_0009, 32'h3E3C_000D, 32'h0200_0004},
+      '{'{1, 0, 0, 32'h3C3C_0009, 20000, 0}, NO_RUN, NO_RUN}, -1, 0, 32'h3C3C_0009, 32'h3E3C_000D, -1},
     '{"column_short", FAULT_COLUMN_AND, 6, 1, 0, 0,
-      '{'{1, 0, 0, 32'h3C3C_000A, 20000, 0}, NO_RUN, NO_RUN}, 2, 0, 32'h3C3C_000A, 32'hBC3C_010A, 32'h8100_0102},
+      '{'{1, 0, 0, 32'h3C3C_000A, 20000, 0}, NO_RUN, NO_RUN}, -1, 0, 32'h3C3C_000A, 32'hBC3C_010A, -1},
+    '{"burst_column0_stuck_0", FAULT_COLUMN_STUCK_0, 0, 0, 0, 0,
+      '{'{1, 0, 0, 32'h3C3C_0011, 20000, 0}, NO_RUN, NO_RUN}, -1, 0, 32'h3C3C_0011, 32'h3CBC_0010, -1},
+    '{"burst_column1_stuck_1", FAULT_COLUMN_STUCK_1, 1, 0, 0, 0,
+      '{'{1, 0, 0, 32'h3C3C_0012, 20000, 0}, NO_RUN, NO_RUN}, -1, 0, 32'h3C3C_0012, 32'h3D3C_0010, -1},
+    '{"burst_column_short", FAULT_COLUMN_AND, 0, 2, 0, 0,
+      '{'{1, 0, 0, 32'h3C3C_0013, 20000, 0}, NO_RUN, NO_RUN}, -1, 0, 32'h3C3C_0013, 32'h3E3C_0017, -1},
     '{"bank_stuck_0", FAULT_BANK_STUCK_0, 1, 0, 0, 0,
       '{'{1, 0, 0, 32'h3C3C_000B, 20000, 0}, NO_RUN, NO_RUN}, 1, 0, 32'h3C3C_000B, 32'h2C3C_002B, 32'h1000_0020},
     '{"bank_stuck_1", FAULT_BANK_STUCK_1, 0, 0, 0, 0,
@@ -606,25 +631,29 @@ module diag_tb #(
     if (given.expected >= 0) expect_equal("expected value, as stated", fail_expected, given.expected);
     if (given.read >= 0)     expect_equal("value read, as stated", fail_read, given.read);
     if (given.bits >= 0)     expect_equal("failing bits, as stated", fail_bits, given.bits);
-    if (given.kind >= FAULT_ROW_STUCK_0 && given.kind <= FAULT_BANK_AND && given.runs[0].run == 1)
-      expect_equal("failing bits by the address rule", fail_bits,
-                   address_rule_bits(given.kind, given.line, given.other));
+    if (given.kind >= FAULT_ROW_STUCK_0 && given.kind <= FAULT_BANK_AND && given.runs[0].run == 1) begin
+      logic [31:0] rule;
+      rule = address_rule_bits(given.kind, given.line, given.other);
+      expect_equal("state, failed by the address fault", state, 3);
+      if (!burst_fault(given.kind, given.line, given.other))
+        expect_equal("failing bits by the address rule", fail_bits, rule);
+      else
+        expect_equal("failing bits by the address rule, bits 3 to 22 only", fail_bits & rule, rule);
+    end
   endfunction
 
-  // an address fault must show the bits of the spec's rule in the address bus test
+  // An address fault must show the bits of the rule in the address bus test. Word address
+  // bits 0 to 2 name no bits, because the words they bring in were never written.
   function automatic logic [31:0] address_rule_bits(input int kind, input int line, input int other);
     logic [31:0] bits;
     int i, j;
     i = address_bit(kind, line);
     j = address_bit(kind, other);
-    bits = 32'd1 << i;
-    if (i < 9)
-      bits |= 32'd1 << (i + 23);
-    if ((kind - FAULT_ROW_STUCK_0) % 3 == 2) begin
-      bits |= 32'd1 << j;
-      if (j < 9)
-        bits |= 32'd1 << (j + 23);
-    end
+    bits = '0;
+    if (i >= 3)
+      bits |= 32'd1 << i | (i < 9 ? 32'd1 << (i + 23) : 32'd0);
+    if ((kind - FAULT_ROW_STUCK_0) % 3 == 2 && j >= 3)
+      bits |= 32'd1 << j | (j < 9 ? 32'd1 << (j + 23) : 32'd0);
     return bits;
   endfunction
 
