@@ -218,37 +218,68 @@ SDRAM model
 -----------
 
 ``sdram_model.sv`` stores the 8M x 32 part sparsely and checks every command against the
-figures below. Each violation is reported with ``$error`` and counted, and the harness
-fails the scenario on any count. Unwritten words read as a hash of their address.
+figures below. Each violation is reported with ``$error`` and counted. The harness fails
+the scenario on any count, and a unit bench fails the test in which the violation falls
+(or the next test, for one between two tests). Unwritten words read as a hash of their
+address.
+
+The part figures are assumed, typical of a 166 MHz (-6) 8M x 32 SDR SDRAM at CAS latency
+3, as in the SDRAM interface budget of the clock and reset plan. Every interval is
+measured between the clock pin edges at the model that sample the two commands, so a
+phase step of the SDRAM clock counts as it would at the part.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 42 24
 
    * - Check
      - Figure
+     - Source
    * - Power-up wait before the first command
      - 100 us
+     - assumed part
    * - Initialization
      - PRECHARGE ALL, two REFRESH, LOAD MODE
+     - assumed part
    * - Mode register
      - CAS latency 3, burst length 8, sequential
-   * - tRCD, tRP, tRRD
-     - 15 ns
-   * - tRAS
+     - specification
+   * - tRCD, ACTIVE to READ or WRITE
+     - 18 ns
+     - assumed part
+   * - tRP, PRECHARGE to ACTIVE, REFRESH or LOAD MODE
+     - 18 ns
+     - assumed part
+   * - tRAS, ACTIVE to PRECHARGE
      - 42 ns to 100 us
-   * - tRC
+     - assumed part
+   * - tRC, ACTIVE to ACTIVE in one bank
      - 60 ns
-   * - tRFC
-     - 66 ns
-   * - tWR, tMRD
+     - assumed part
+   * - tRRD, ACTIVE to ACTIVE in another bank
+     - 12 ns
+     - assumed part
+   * - tRFC, REFRESH to any command
+     - 60 ns
+     - assumed part
+   * - tWR, WRITE to PRECHARGE
+     - 12 ns
+     - assumed part
+   * - tMRD, LOAD MODE to any command
      - 2 clocks
+     - assumed part
    * - Refresh
      - 8,192 per 64 ms with at most eight postponed, and at most 7.2 us between two
-       refreshes as the interface manual states, except across a controller reset, during
-       which CKE is low and refresh stops
+       refreshes, except across a controller reset, during which CKE is low and refresh
+       stops
+     - assumed part, interface manual (7.2 us)
    * - Bus
      - No WRITE while unmasked read data is due
+     -
+
+tWR is the figure for a PRECHARGE command, which is how the controller closes a row
+after a write. A write with auto precharge is taken to start its precharge tWR after the
+write, and tRP runs from there. The controller never uses auto precharge.
 
 A READ takes only its start column from the address pins. The model counts the low three
 column bits of the burst itself and wraps inside the aligned group of eight, as the part's
@@ -1101,6 +1132,49 @@ their pixels 0. The cache modes, the library and the line reads are shared with
    * - ``every nonzero level to 15``, ``table entry 0 stays 0``
      - Every table maps 1 to 15 to 15. The tiles must match and hold exactly as many nonzero
        pixels as the model's, so zero pixels, block padding and the shift fill stay 0
+
+SDRAM controller unit bench
+---------------------------
+
+``tb/unit_link/sdram_tb.sv`` runs ``rip_sdram_ctrl`` with the SDRAM model, as unit
+``sdram`` of ``make unit``. The SDRAM clock pin follows sdram_clk by 3.5 ns. Every word
+written through the library port is kept in an image, and every beat of a line read is
+compared with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Contents
+   * - ``initialization``
+     - mem_ready rises after power-up, with a request held on the port from the start
+   * - ``write_then_read``
+     - 48 lines at spread addresses and the last word of the SDRAM written, then the lines
+       read back
+   * - ``read_efficiency``
+     - 1,024 consecutive lines at 350 MB/s or more, with at least 10 refreshes inside the
+       stream, refresh_count equal to the model's count, no refresh interval above
+       7,200 ns and at least one refresh next to a read
+   * - ``sdram_reset``
+     - An SDRAM reset with line reads in flight. mem_ready must fall, no beat of a
+       cancelled request may arrive, and 32 lines written after the reset read back
+   * - ``first_access_after_reset``
+     - A request offered before mem_ready returns is answered
+   * - ``timing_figures``
+     - A second instance of the model, with a power-up wait of 200 ns, is driven from the
+       bench alone. Each figure is probed with one pair of commands spaced exactly at the
+       figure, which must raise no violation, and then 0.5 ns short of it, which must raise
+       exactly the violation of that figure
+
+The pairs of ``timing_figures`` are: a command before the power-up wait, ACTIVE to READ
+and to WRITE (tRCD), PRECHARGE to ACTIVE, REFRESH and LOAD MODE (tRP), ACTIVE to PRECHARGE
+(tRAS), ACTIVE to ACTIVE in one bank (tRC), ACTIVE to ACTIVE in two banks (tRRD), REFRESH
+to ACTIVE, REFRESH, PRECHARGE and LOAD MODE (tRFC), WRITE to PRECHARGE (tWR), LOAD MODE to
+ACTIVE after one clock (tMRD), a mode register with CAS latency 2, and two REFRESH
+commands 7,200.5 ns apart. Because tRAS and tRP add up to tRC, the tRC pair closes its row
+with a write with auto precharge. The pins change halfway between two clock edges, well
+outside the model's setup and hold windows. tRAS max and the bus rule are not probed.
 
 Diagnostics unit bench
 ----------------------

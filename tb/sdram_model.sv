@@ -1,16 +1,16 @@
 `timescale 1ns / 1ps
 
-// 8M x 32 SDR SDRAM, 4 banks of 4096 rows and 512 columns. The timing figures are the
-// assumed data sheet values of the SDRAM interface budget.
+// 8M x 32 SDR SDRAM, 4 banks of 4096 rows and 512 columns. The timing figures are assumed,
+// typical of a 166 MHz (-6) part at CAS latency 3. tWR is the figure for a precharge command.
 module sdram_model #(
-  parameter real T_RCD        = 15.0,
-  parameter real T_RP         = 15.0,
+  parameter real T_RCD        = 18.0,
+  parameter real T_RP         = 18.0,
   parameter real T_RAS        = 42.0,
   parameter real T_RAS_MAX    = 100000.0,
   parameter real T_RC         = 60.0,
-  parameter real T_RFC        = 66.0,
-  parameter real T_RRD        = 15.0,
-  parameter int  T_WR_CLOCKS  = 2,
+  parameter real T_RFC        = 60.0,
+  parameter real T_RRD        = 12.0,
+  parameter real T_WR         = 12.0,
   parameter int  T_MRD_CLOCKS = 2,
   // SDRAM interface budget of the clock and reset plan, in ns. The part figures (tAC, tOH,
   // tIS, tDS, tIH, tDH), the load, the traces and the clock uncertainty are assumed; the FPGA
@@ -118,6 +118,11 @@ module sdram_model #(
   bit          clean_precharge_all   = 1'b0;
   int          launch_to_clock_ps    = 0;
 
+  // A testbench that provokes violations on purpose sets violations_expected, so they are
+  // counted and logged without an $error.
+  bit          violations_expected   = 1'b0;
+  string       last_violation        = "";
+
   // storage, keyed by {bank, row, column}
 `ifdef SDRAM_NO_ASSOCIATIVE
   // Icarus has no associative arrays; a direct-mapped store is enough for short runs
@@ -134,7 +139,7 @@ module sdram_model #(
   int      open_row   [4];
   realtime activated  [4];
   realtime precharged [4];
-  longint  last_write [4];
+  realtime written    [4];
 
   // device state
   bit      powered;
@@ -218,7 +223,7 @@ module sdram_model #(
       open_row[b] = 0;
       activated[b] = -1.0e9;
       precharged[b] = -1.0e9;
-      last_write[b] = -1000;
+      written[b] = -1.0e9;
     end
   end
 
@@ -230,7 +235,11 @@ module sdram_model #(
       return;
     end
     errors++;
-    $error("sdram_model: %s at %0t", text, $realtime);
+    last_violation = text;
+    if (violations_expected)
+      $display("sdram_model: %s at %0t, as expected", text, $realtime);
+    else
+      $error("sdram_model: %s at %0t", text, $realtime);
   endfunction
 
   // the data bus as both ends see it
@@ -387,6 +396,15 @@ module sdram_model #(
 
   function automatic bit all_idle();
     return !row_open[0] && !row_open[1] && !row_open[2] && !row_open[3];
+  endfunction
+
+  function automatic realtime last_precharge();
+    realtime latest;
+    latest = precharged[0];
+    for (int b = 1; b < 4; b++)
+      if (precharged[b] > latest)
+        latest = precharged[b];
+    return latest;
   endfunction
 
   function automatic void need_elapsed(input realtime since, input real limit, input string text);
@@ -556,8 +574,8 @@ module sdram_model #(
       C_MODE: begin
         if (!powered) violation("LOAD MODE before the power-up wait");
         if (!all_idle()) violation("LOAD MODE with a bank open");
-        for (int b = 0; b < 4; b++)
-          need_elapsed(precharged[b], T_RP, "LOAD MODE within tRP of PRECHARGE");
+        if (cycle - last_mode < T_MRD_CLOCKS) violation("LOAD MODE within tMRD of LOAD MODE");
+        need_elapsed(last_precharge(), T_RP, "LOAD MODE within tRP of PRECHARGE");
         if (last_refresh >= 0.0)
           need_elapsed(last_refresh, T_RFC, "LOAD MODE within tRFC of REFRESH");
         cas_latency   = int'(pin_a[6:4]);
@@ -587,8 +605,7 @@ module sdram_model #(
         if (!powered) violation("REFRESH before the power-up wait");
         if (!precharged_all) violation("REFRESH before the first PRECHARGE ALL");
         if (!all_idle()) violation("REFRESH with a bank open");
-        for (int b = 0; b < 4; b++)
-          need_elapsed(precharged[b], T_RP, "REFRESH within tRP of PRECHARGE");
+        need_elapsed(last_precharge(), T_RP, "REFRESH within tRP of PRECHARGE");
         if (last_refresh >= 0.0) begin
           need_elapsed(last_refresh, T_RFC, "REFRESH within tRFC of REFRESH");
           if (mode_set && refresh_origin >= 0.0) begin
@@ -617,12 +634,13 @@ module sdram_model #(
       C_PRECHARGE: begin
         if (!powered) violation("PRECHARGE before the power-up wait");
         if (cycle - last_mode < T_MRD_CLOCKS) violation("PRECHARGE within tMRD of LOAD MODE");
+        if (last_refresh >= 0.0)
+          need_elapsed(last_refresh, T_RFC, "PRECHARGE within tRFC of REFRESH");
         for (int b = 0; b < 4; b++)
           if (pin_a[10] || b == bank) begin
             if (row_open[b]) begin
               need_elapsed(activated[b], T_RAS, $sformatf("PRECHARGE within tRAS of ACTIVE, bank %0d", b));
-              if (cycle - last_write[b] < T_WR_CLOCKS)
-                violation($sformatf("PRECHARGE within tWR of WRITE, bank %0d", b));
+              need_elapsed(written[b], T_WR, $sformatf("PRECHARGE within tWR of WRITE, bank %0d", b));
               precharged[b] = $realtime;
             end
             row_open[b] = 1'b0;
@@ -682,7 +700,7 @@ module sdram_model #(
               violation("WRITE with unknown data");
             if (!single_writes && burst_length > 1)
               violation("burst writes are not modelled");
-            last_write[bank] = cycle;
+            written[bank] = $realtime;
             writes++;
           end else begin
             stop_reads(cycle + cas_latency);
@@ -707,7 +725,7 @@ module sdram_model #(
           end
           if (pin_a[10]) begin
             row_open[bank]   = 1'b0;
-            precharged[bank] = $realtime + (write ? T_WR_CLOCKS * 8.0 : burst_length * 8.0);
+            precharged[bank] = $realtime + (write ? T_WR : burst_length * 8.0);
           end
         end
       end

@@ -142,12 +142,13 @@ module diag_tb #(
   task automatic begin_test(input string name);
     current = name;
     problems = 0;
-    errors_before = model_errors;
   endtask
 
   task automatic end_test();
+    // violations between two tests count against the next
     if (model_errors != errors_before)
       fail($sformatf("SDRAM model found %0d timing or protocol errors", model_errors - errors_before));
+    errors_before = model_errors;
     if (problems == 0) begin
       $display("PASS diag.%s", current);
       passed++;

@@ -60,6 +60,29 @@ module sdram_tb #(
     .refresh_collisions (model_collisions)
   );
 
+  // a second model driven straight from the bench, to probe its timing figures
+  localparam logic [3:0] PROBE_MODE = 4'b0000, PROBE_REFRESH = 4'b0001, PROBE_PRECHARGE = 4'b0010,
+                         PROBE_ACTIVE = 4'b0011, PROBE_WRITE = 4'b0100, PROBE_READ = 4'b0101,
+                         PROBE_NOP = 4'b0111;
+
+  logic        probe_clk = 1'b1, probe_cke = 1'b1, probe_drive = 1'b0;
+  logic [3:0]  probe_command = PROBE_NOP;
+  logic [1:0]  probe_ba = '0;
+  logic [11:0] probe_a = '0;
+  wire  [31:0] probe_dq;
+
+  int probe_errors, probe_refreshes, probe_reads, probe_writes, probe_unwritten, probe_gap, probe_collisions;
+
+  assign probe_dq = probe_drive ? 32'h5A5A_0F0F : 'z;
+
+  sdram_model #(.T_POWER_UP(200.0)) probe (
+    .clk (probe_clk), .cke (probe_cke), .cs_n (probe_command[3]), .ras_n (probe_command[2]),
+    .cas_n (probe_command[1]), .we_n (probe_command[0]), .ba (probe_ba), .a (probe_a), .dqm (4'h0),
+    .dq (probe_dq), .errors (probe_errors), .refreshes (probe_refreshes), .reads (probe_reads),
+    .writes (probe_writes), .unwritten_reads (probe_unwritten), .max_refresh_gap_ns (probe_gap),
+    .refresh_collisions (probe_collisions)
+  );
+
   // reporting
   int passed = 0, failed = 0, problems = 0, errors_before = 0;
   string current;
@@ -73,12 +96,13 @@ module sdram_tb #(
   task automatic begin_test(input string name);
     current = name;
     problems = 0;
-    errors_before = model_errors;
   endtask
 
   task automatic end_test();
+    // violations between two tests count against the next
     if (model_errors != errors_before)
       fail($sformatf("SDRAM model found %0d timing or protocol errors", model_errors - errors_before));
+    errors_before = model_errors;
     if (problems == 0) begin
       $display("PASS sdram.%s", current);
       passed++;
@@ -235,6 +259,136 @@ module sdram_tb #(
       fail({"mem_ready never rose ", what});
   endtask
 
+  // One command at the rising edge that comes gap ns after the last. The pins change at the
+  // falling edge halfway between, well outside the model's setup and hold windows.
+  task automatic probe_edge(input real gap, input logic [3:0] command, input int bank = 0, input int address = 0);
+    #(gap / 2.0);
+    probe_clk     = 1'b0;
+    probe_command = command;
+    probe_ba      = bank[1:0];
+    probe_a       = address[11:0];
+    probe_drive   = command == PROBE_WRITE;
+    #(gap / 2.0);
+    probe_clk     = 1'b1;
+  endtask
+
+  // burst of 8, sequential, single-location writes, CAS latency as given
+  function automatic int mode_word(input int cas);
+    return 'h203 | cas << 4;
+  endfunction
+
+  // Each case spaces one pair of commands by gap, and keeps every other figure by 100 ns or
+  // more (two clocks after LOAD MODE). tMRD counts clocks and the CAS latency is a mode
+  // register field, so those two take gap as a whole number.
+  task automatic probe_pair(input int pair, input real gap);
+    case (pair)
+      0: begin
+        probe_edge(100.0, PROBE_ACTIVE, 0, 1);
+        probe_edge(gap, PROBE_READ, 0, 0);
+        probe_edge(100.0, PROBE_PRECHARGE, 0, 0);
+      end
+      1: begin
+        probe_edge(100.0, PROBE_ACTIVE, 0, 1);
+        probe_edge(gap, PROBE_WRITE, 0, 0);
+        probe_edge(100.0, PROBE_PRECHARGE, 0, 0);
+      end
+      2: begin
+        probe_edge(100.0, PROBE_ACTIVE, 0, 1);
+        probe_edge(100.0, PROBE_PRECHARGE, 0, 0);
+        probe_edge(gap, PROBE_ACTIVE, 0, 2);
+        probe_edge(100.0, PROBE_PRECHARGE, 0, 0);
+      end
+      3: begin
+        probe_edge(100.0, PROBE_ACTIVE, 0, 1);
+        probe_edge(100.0, PROBE_PRECHARGE, 0, 0);
+        probe_edge(gap, PROBE_REFRESH);
+      end
+      4: begin
+        probe_edge(100.0, PROBE_ACTIVE, 0, 1);
+        probe_edge(100.0, PROBE_PRECHARGE, 0, 0);
+        probe_edge(gap, PROBE_MODE, 0, mode_word(3));
+      end
+      5: begin
+        probe_edge(100.0, PROBE_ACTIVE, 0, 1);
+        probe_edge(gap, PROBE_PRECHARGE, 0, 0);
+      end
+      // a write with auto precharge starts tRP 12 ns after it, so tRC alone is missed
+      6: begin
+        probe_edge(100.0, PROBE_ACTIVE, 1, 1);
+        probe_edge(20.0, PROBE_WRITE, 1, 'h400);
+        probe_edge(gap - 20.0, PROBE_ACTIVE, 1, 2);
+        probe_edge(100.0, PROBE_PRECHARGE, 1, 0);
+      end
+      7: begin
+        probe_edge(100.0, PROBE_ACTIVE, 0, 1);
+        probe_edge(gap, PROBE_ACTIVE, 1, 1);
+        probe_edge(100.0, PROBE_PRECHARGE, 0, 'h400);
+      end
+      8: begin
+        probe_edge(100.0, PROBE_REFRESH);
+        probe_edge(gap, PROBE_ACTIVE, 0, 1);
+        probe_edge(100.0, PROBE_PRECHARGE, 0, 0);
+      end
+      9: begin
+        probe_edge(100.0, PROBE_REFRESH);
+        probe_edge(gap, PROBE_REFRESH);
+      end
+      10: begin
+        probe_edge(100.0, PROBE_REFRESH);
+        probe_edge(gap, PROBE_PRECHARGE, 2, 0);
+      end
+      11: begin
+        probe_edge(100.0, PROBE_REFRESH);
+        probe_edge(gap, PROBE_MODE, 0, mode_word(3));
+      end
+      12: begin
+        probe_edge(100.0, PROBE_ACTIVE, 0, 1);
+        probe_edge(40.0, PROBE_WRITE, 0, 0);
+        probe_edge(gap, PROBE_PRECHARGE, 0, 0);
+      end
+      13: begin
+        probe_edge(100.0, PROBE_MODE, 0, mode_word(3));
+        repeat (int'(gap) - 1)
+          probe_edge(8.0, PROBE_NOP);
+        probe_edge(8.0, PROBE_ACTIVE, 0, 1);
+        probe_edge(100.0, PROBE_PRECHARGE, 0, 0);
+      end
+      14: begin
+        probe_edge(100.0, PROBE_MODE, 0, mode_word(int'(gap)));
+        probe_edge(100.0, PROBE_NOP);
+        probe_edge(100.0, PROBE_MODE, 0, mode_word(3));
+      end
+      // LOAD MODE restarts the refresh count, so the interval before the first REFRESH is free
+      15: begin
+        probe_edge(100.0, PROBE_MODE, 0, mode_word(3));
+        probe_edge(100.0, PROBE_NOP);
+        probe_edge(100.0, PROBE_REFRESH);
+        probe_edge(gap, PROBE_REFRESH);
+      end
+      default: ;
+    endcase
+    probe_edge(100.0, PROBE_NOP);
+  endtask
+
+  function automatic bit starts_with(input string text, input string prefix);
+    return text.len() >= prefix.len() && text.substr(0, prefix.len() - 1) == prefix;
+  endfunction
+
+  // a case at the figure raises nothing, and one at the miss exactly the named violation
+  task automatic probe_figure(input string rule, input int pair, input real limit, input real miss);
+    int violations_before;
+    violations_before = probe_errors;
+    probe_pair(pair, limit);
+    if (probe_errors != violations_before)
+      fail($sformatf("%0d violations at %0.1f, the last '%s'", probe_errors - violations_before, limit, probe.last_violation));
+    violations_before = probe_errors;
+    probe.last_violation = "";
+    probe_pair(pair, miss);
+    if (probe_errors - violations_before != 1 || !starts_with(probe.last_violation, rule))
+      fail($sformatf("%0d violations at %0.1f, the last '%s', where one '%s' was due", probe_errors - violations_before,
+                     miss, probe.last_violation, rule));
+  endtask
+
   initial begin
     int unsigned lines [$];
     int refresh_before, count_before;
@@ -358,6 +512,42 @@ module sdram_tb #(
     join_none
     wait_ready("after the second SDRAM reset");
     wait_lines(1, 2000);
+    end_test();
+
+    // the model's own figures, each met at its limit and missed just past it
+    begin_test("timing_figures");
+    probe.violations_expected = 1'b1;
+    repeat (24)
+      probe_edge(8.0, PROBE_NOP);
+    probe_edge(8.0, PROBE_PRECHARGE, 0, 'h400);
+    probe_edge(100.0, PROBE_NOP);
+    if (probe_errors != 1 || !starts_with(probe.last_violation, "PRECHARGE before the power-up wait"))
+      fail($sformatf("%0d violations 200 ns after the first clock, the last '%s'", probe_errors,
+                     probe.last_violation));
+    probe_edge(100.0, PROBE_PRECHARGE, 0, 'h400);
+    probe_edge(100.0, PROBE_REFRESH);
+    probe_edge(100.0, PROBE_REFRESH);
+    probe_edge(100.0, PROBE_MODE, 0, mode_word(3));
+    probe_edge(100.0, PROBE_NOP);
+    if (probe_errors != 1)
+      fail($sformatf("%0d violations in the initialization, the last '%s'", probe_errors - 1, probe.last_violation));
+    probe_figure("READ within tRCD of ACTIVE", 0, 18.0, 17.5);
+    probe_figure("WRITE within tRCD of ACTIVE", 1, 18.0, 17.5);
+    probe_figure("ACTIVE within tRP of PRECHARGE", 2, 18.0, 17.5);
+    probe_figure("REFRESH within tRP of PRECHARGE", 3, 18.0, 17.5);
+    probe_figure("LOAD MODE within tRP of PRECHARGE", 4, 18.0, 17.5);
+    probe_figure("PRECHARGE within tRAS of ACTIVE", 5, 42.0, 41.5);
+    probe_figure("ACTIVE within tRC of ACTIVE", 6, 60.0, 59.5);
+    probe_figure("ACTIVE within tRRD of ACTIVE", 7, 12.0, 11.5);
+    probe_figure("ACTIVE within tRFC of REFRESH", 8, 60.0, 59.5);
+    probe_figure("REFRESH within tRFC of REFRESH", 9, 60.0, 59.5);
+    probe_figure("PRECHARGE within tRFC of REFRESH", 10, 60.0, 59.5);
+    probe_figure("LOAD MODE within tRFC of REFRESH", 11, 60.0, 59.5);
+    probe_figure("PRECHARGE within tWR of WRITE", 12, 12.0, 11.5);
+    probe_figure("ACTIVE within tMRD of LOAD MODE", 13, 2, 1);
+    probe_figure("mode register CAS latency", 14, 3, 2);
+    probe_figure("refresh interval", 15, 7200.0, 7200.5);
+    $display("  %0d violations provoked in the probe model", probe_errors);
     end_test();
 
     $display("%0d passed, %0d failed", passed, failed);
