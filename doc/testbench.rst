@@ -218,37 +218,74 @@ SDRAM model
 -----------
 
 ``sdram_model.sv`` stores the 8M x 32 part sparsely and checks every command against the
-figures below. Each violation is reported with ``$error`` and counted, and the harness
-fails the scenario on any count. Unwritten words read as a hash of their address.
+figures below. Each violation is reported with ``$error`` and counted. The harness fails
+the scenario on any count, and a unit bench fails the test in which the violation falls
+(or the next test, for one between two tests). Unwritten words read as a hash of their
+address.
+
+The part figures are assumed, typical of a 166 MHz (-6) 8M x 32 SDR SDRAM at CAS latency
+3, as in the SDRAM interface budget of the clock and reset plan. Every interval is
+measured between the clock pin edges at the model that sample the two commands, so a
+phase step of the SDRAM clock counts as it would at the part.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 42 24
 
    * - Check
      - Figure
+     - Source
    * - Power-up wait before the first command
      - 100 us
+     - assumed part
    * - Initialization
      - PRECHARGE ALL, two REFRESH, LOAD MODE
+     - assumed part
    * - Mode register
      - CAS latency 3, burst length 8, sequential
-   * - tRCD, tRP, tRRD
-     - 15 ns
-   * - tRAS
+     - specification
+   * - tRCD, ACTIVE to READ or WRITE
+     - 18 ns
+     - assumed part
+   * - tRP, PRECHARGE to ACTIVE, REFRESH or LOAD MODE
+     - 18 ns
+     - assumed part
+   * - tRAS, ACTIVE to PRECHARGE
      - 42 ns to 100 us
-   * - tRC
+     - assumed part
+   * - tRC, ACTIVE to ACTIVE in one bank
      - 60 ns
-   * - tRFC
-     - 66 ns
-   * - tWR, tMRD
+     - assumed part
+   * - tRRD, ACTIVE to ACTIVE in another bank
+     - 12 ns
+     - assumed part
+   * - tRFC, REFRESH to any command
+     - 60 ns
+     - assumed part
+   * - tWR, WRITE to PRECHARGE
+     - 12 ns
+     - assumed part
+   * - tMRD, LOAD MODE to any command
      - 2 clocks
+     - assumed part
    * - Refresh
      - 8,192 per 64 ms with at most eight postponed, and at most 7.2 us between two
-       refreshes as the interface manual states, except across a controller reset, during
-       which CKE is low and refresh stops
+       refreshes, except across a controller reset, during which CKE is low and refresh
+       stops
+     - assumed part, interface manual (7.2 us)
    * - Bus
      - No WRITE while unmasked read data is due
+     -
+
+tWR is the figure for a PRECHARGE command, which is how the controller closes a row
+after a write. A write with auto precharge is taken to start its precharge tWR after the
+write, and tRP runs from there. The controller never uses auto precharge.
+
+A READ takes only its start column from the address pins. The model counts the low three
+column bits of the burst itself and wraps inside the aligned group of eight, as the part's
+burst counter does. The controller sets single-location writes in the mode register, so
+every WRITE stores one word at its own column, and a burst write is a violation because
+the model does not store one.
 
 Read data is placed at the FPGA capture flip-flops with the delays of the SDRAM interface
 budget in the clock and reset plan, and is valid there only inside the read window that
@@ -337,7 +374,7 @@ Board faults
 One board fault at a time can be set from the start of a run or at any time in it,
 through the ``sdram_fault_*`` inputs of ``tb_top.sv`` or by writing the model's
 ``fault_*`` variables in a unit bench. ``Vtb_top --sdram-fault KIND:FIRST:SECOND:WORD:MASK``
-sets one for a whole scenario. Without a fault the model behaves as before.
+sets one for a whole scenario. Kind 0, the default, is a board without faults.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +398,9 @@ sets one for a whole scenario. Without a fault the model behaves as before.
      - The stored location's row bit is forced, or both bits become their AND
    * - 8, 9, 10
      - Column line FIRST (0 to 8) stuck or shorted as above
-     - The same on the column of every READ and WRITE
+     - The same on the column of every WRITE and on the start column of every READ.
+       Column lines 0 to 2 are counted by the part within a burst, so a fault on them
+       moves or rotates the whole burst of eight
    * - 11, 12, 13
      - Bank line FIRST (0 or 1) stuck or shorted as above
      - The same on the bank
@@ -1094,6 +1133,49 @@ their pixels 0. The cache modes, the library and the line reads are shared with
      - Every table maps 1 to 15 to 15. The tiles must match and hold exactly as many nonzero
        pixels as the model's, so zero pixels, block padding and the shift fill stay 0
 
+SDRAM controller unit bench
+---------------------------
+
+``tb/unit_link/sdram_tb.sv`` runs ``rip_sdram_ctrl`` with the SDRAM model, as unit
+``sdram`` of ``make unit``. The SDRAM clock pin follows sdram_clk by 3.5 ns. Every word
+written through the library port is kept in an image, and every beat of a line read is
+compared with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Contents
+   * - ``initialization``
+     - mem_ready rises after power-up, with a request held on the port from the start
+   * - ``write_then_read``
+     - 48 lines at spread addresses and the last word of the SDRAM written, then the lines
+       read back
+   * - ``read_efficiency``
+     - 1,024 consecutive lines at 350 MB/s or more, with at least 10 refreshes inside the
+       stream, refresh_count equal to the model's count, no refresh interval above
+       7,200 ns and at least one refresh next to a read
+   * - ``sdram_reset``
+     - An SDRAM reset with line reads in flight. mem_ready must fall, no beat of a
+       cancelled request may arrive, and 32 lines written after the reset read back
+   * - ``first_access_after_reset``
+     - A request offered before mem_ready returns is answered
+   * - ``timing_figures``
+     - A second instance of the model, with a power-up wait of 200 ns, is driven from the
+       bench alone. Each figure is probed with one pair of commands spaced exactly at the
+       figure, which must raise no violation, and then 0.5 ns short of it, which must raise
+       exactly the violation of that figure
+
+The pairs of ``timing_figures`` are: a command before the power-up wait, ACTIVE to READ
+and to WRITE (tRCD), PRECHARGE to ACTIVE, REFRESH and LOAD MODE (tRP), ACTIVE to PRECHARGE
+(tRAS), ACTIVE to ACTIVE in one bank (tRC), ACTIVE to ACTIVE in two banks (tRRD), REFRESH
+to ACTIVE, REFRESH, PRECHARGE and LOAD MODE (tRFC), WRITE to PRECHARGE (tWR), LOAD MODE to
+ACTIVE after one clock (tMRD), a mode register with CAS latency 2, and two REFRESH
+commands 7,200.5 ns apart. Because tRAS and tRP add up to tRC, the tRC pair closes its row
+with a write with auto precharge. The pins change halfway between two clock edges, well
+outside the model's setup and hold windows. tRAS max and the bus rule are not probed.
+
 Diagnostics unit bench
 ----------------------
 
@@ -1106,11 +1188,22 @@ invalidation three cycles after it is asked.
 Expected results come from a reference in the bench that runs each mode as the
 specification defines it (section SDRAM diagnostics) on a memory with the same board
 fault, expressed in word address bits: the data bus patterns, the 24 address bus words
-with D(a), and March C- with the line as the cell, a line's reads before its writes. It
-gives the state, the error count, the first failing address with its expected and read
-values, the failing bits and the CRC. Each run is judged against it, and each fault case
-also against values worked out by hand from the data functions. A reference that reads a
-word it never wrote voids the case.
+with D(a), and March C- with the line as the cell, a line's reads before its writes. Its
+writes go to the faulty word address, and its line reads pass only the start of each
+burst of eight through the fault and count word address bits 2:0 from there, as the part
+does. It gives the state, the error count, the first failing address with its expected
+and read values, the failing bits and the CRC. Each run is judged against it, and each
+fault case also against values worked out by hand from the data functions. A word that
+the reference never wrote reads as the model's fill pattern of its location. Only a fault
+on column lines 0 to 2 may reach such a word, and in any other case the read voids the
+expectation and fails the test.
+
+In the address bus test every address fault must fail the run. Where the fault changes
+only word address bits 3 to 22, the failing bits must equal those of the specification's
+rule (bit n, and bit n + 23 for n below 9). Column lines 0 to 2 (word address bits 0 to 2)
+are driven by the burst counter within a burst, so a fault on them brings in words that
+the run never wrote. The rule names no failing bits for them, and a short of one of them
+with a higher line must show at least the higher line's bits.
 
 .. list-table::
    :header-rows: 1
@@ -1129,8 +1222,14 @@ word it never wrote voids the case.
        the data bus test
    * - ``row_stuck_0`` to ``bank_short``
      - Row lines 4 and 11, column lines 6 and 2 and bank lines 1 and 0 stuck, and rows 4
-       and 9, columns 6 and 1 and both banks shorted, in the address bus test. The failing
-       bits must also follow the specification's rule (bit n, and bit n + 23 for n below 9)
+       and 9, columns 6 and 1 and both banks shorted, in the address bus test. Column line 2
+       stuck at 1 gives two errors, the second at word 4, whose read wraps to column 0.
+       Columns 6 and 1 shorted must show bits 8 and 31
+   * - ``burst_column0_stuck_0``, ``burst_column1_stuck_1``, ``burst_column_short``
+     - Column line 0 stuck at 0, column line 1 stuck at 1, and column lines 0 and 2
+       wired-AND in the address bus test. Each run must fail, with the first error at word
+       0 reading D(1), D(2) and D(4) respectively. The later errors read locations that the
+       run never wrote
    * - ``march_bad_word``, ``march_row_fault``
      - A bad word in a March range fails its five reads. Row line 0 stuck at 0 folds lines
        0x80 to 0x8F onto lines 0 to 15, 128 lines away, so the read-ahead of 8 lines cannot
