@@ -15,6 +15,11 @@ half the bit rate with its sampling clock a quarter of its period (half a bit) l
 both edges fall in the middle of the bits, and it hands the 16 lanes and both forwarded
 clocks to the harness on both edges of that clock.
 
+``tb_top.sv`` also counts the REFRESH and LOAD MODE commands at the SDRAM pins, the
+refreshes since the last LOAD MODE and the time of the last refresh. The eight refreshes
+of every initialization are the last eight before its LOAD MODE, so the periodic refreshes
+are the total less eight for each LOAD MODE.
+
 Harness
 -------
 
@@ -36,6 +41,12 @@ Harness
        ``scenarios_clockloss.cpp``
      - Reset, link, memory, checker, lane training, SDRAM loss and PLL lock-loss scenarios
        and their pass criteria
+   * - ``scenarios_abort.cpp``
+     - Aborts that meet a waiting library load or a stripe already whole in the output FIFO,
+       and the reporting of STRIPE_STATUS and of the event log
+   * - ``scenarios_counters.cpp``
+     - Link-up after a core reset, counter clear, cache byte counter and SDRAM refresh
+       count scenarios
    * - ``scenarios_txdelay.cpp``
      - Output delay scenario and its pin timer
    * - ``registers.h``
@@ -885,6 +896,70 @@ Scenarios
      - As ``transmit_pll_stop``, but LOCK of the transmit PLL stays high throughout, so only
        the watch of tx_sclk can see the stop. beam_blank must rise within four link words
        (57.1 ns) of the output stop, and the flag must name tx_sclk as its source
+   * - ``abort_drops_waiting_load``
+     - CI
+     - Stripes 200 to 202 of four tiles, stripe 203 with a POP at depth 0 before its last
+       TILE_END and the same library again, sent back to back. The second LIB_BEGIN accepted
+       and LIBRARY_VALID set at the abort (cause 2, error 2), LIBRARY_VALID set through the
+       flush and the discard, the resend from the named stripe in stream order with the load
+       exact, one abort, library valid at the end
+   * - ``abort_drops_waiting_load_tx_reset``
+     - CI
+     - The same with stripes 300 to 302 and a transmit reset landing in tile 1 of stripe 300,
+       cause 3
+   * - ``load_waits_for_link``
+     - CI
+     - Library A and stripe 0x400, then library B (same cells and sizes, bitmaps inverted)
+       sent and its LIB_BEGIN accepted while 0x400 is on the link, stripe 0x401 with a POP at
+       depth 0 in tile 0 and stripe 0x402. One abort with stream error 2, 0x400 once and exact
+       from library A, 0x402 exact from library B
+   * - ``abort_after_last_packet_whole``
+     - CI
+     - Two-tile stripes 0x51 to 0x54, each followed by a two-tile stripe except the last, and
+       an SDRAM reset landing 14.0, 9.7, 5.4 and 1.0 us before the end of each, inside its last
+       15.1 us. A stripe that reached the blanker whole is never named in STRIPE_STATUS, every
+       stripe reaches the blanker once and exact after the resends
+   * - ``abort_after_last_packet_whole_stream``
+     - CI
+     - The same with two-tile stripes 0x51 to 0x53 and a held one-tile stripe whose POP at
+       depth 0 lands 12, 7 and 2 us before the end, stream error 2
+   * - ``stripe_status_number_on_link``
+     - CI
+     - Stripes 0x1234 and 0xBEEF. STRIPE_STATUS 0x00011234 and 0x0001BEEF while each is on the
+       link, 0x0002BEEF at the end
+   * - ``stripe_done_event_number``
+     - CI
+     - The same stripes, then exactly two stripe done entries (0x31), 0x1234 then 0xBEEF
+   * - ``stripe_status_cause_cleared``
+     - CI
+     - Stripe 1 aborted with stream error 2, stripe 2 exact, then STRIPE_STATUS 0x00020002
+   * - ``control_two_events``
+     - CI
+     - One CONTROL write with RESUME and LINK_RETRY on a link that is up. The log must hold
+       0x41, and 0x42 with argument 1 unless LOST_EVENTS rose by one
+   * - ``core_reset_link_trains``
+     - CI
+     - Link trained on idle words, ``rst_n`` low for 2 us. SUP_STEP 0 in every STATUS read
+       until WORD_ALIGNED is set again, INT_LINK_UP not set before alignment, one link-up
+       event logged after the last read without alignment and no ladder step
+   * - ``counter_clear_all``
+     - CI
+     - One-tile stripe with a corrupt packet and its replay, framing errors on idle words
+       that overflow the event log. Cache, refresh and link counters and LOST_EVENTS
+       nonzero, then COUNTER_CLEAR. Each counter holds only what happened after the clear
+       (SDRAM_REFRESH within the refreshes at the pins, PKT_GOOD within the packets sent),
+       TIME keeps counting
+   * - ``cache_bytes_row_mask``
+     - CI
+     - One leaf per stripe, each stripe held until the one before is exact: a 32 x 30 cell
+       twice, a 32 x 32 cell clipped to rows 0 to 21 and then to rows 10 to 31. CACHE_BYTES
+       of each leaf 16 per block row used, and CACHE_READS, CACHE_HITS, CACHE_HIT_BYTES and
+       LINES_FETCHED as the resident lines give
+   * - ``sdram_refresh_count_resets``
+     - CI
+     - Eight SDRAM_RESET pulses at seeded moments at least 1 us from a refresh, five after
+       an odd number of periodic refreshes. Eight REFRESH commands in each initialization,
+       SDRAM_REFRESH equal to the periodic REFRESH commands at the pins
 
 The training scenarios place their faults on idle words before the server starts, so
 the stripe after the recovery is the one judged.
