@@ -975,6 +975,22 @@ SDRAM at CAS latency 3. Board figures are assumed as well.
 | SDRAM output disable tHZ, from the edge after    |              | 5.4      | assumed                  |
 | the one that samples the last word of a burst    |              |          |                          |
 +--------------------------------------------------+--------------+----------+--------------------------+
+| SDRAM ACTIVE to READ or WRITE, tRCD              | 18           |          | assumed                  |
++--------------------------------------------------+--------------+----------+--------------------------+
+| SDRAM PRECHARGE to ACTIVE or REFRESH, tRP        | 18           |          | assumed                  |
++--------------------------------------------------+--------------+----------+--------------------------+
+| SDRAM ACTIVE to PRECHARGE, tRAS                  | 42           |          | assumed                  |
++--------------------------------------------------+--------------+----------+--------------------------+
+| SDRAM ACTIVE to ACTIVE in one bank, tRC          | 60           |          | assumed                  |
++--------------------------------------------------+--------------+----------+--------------------------+
+| SDRAM ACTIVE to ACTIVE in another bank, tRRD     | 12           |          | assumed                  |
++--------------------------------------------------+--------------+----------+--------------------------+
+| SDRAM REFRESH to ACTIVE or REFRESH, tRFC         | 60           |          | assumed                  |
++--------------------------------------------------+--------------+----------+--------------------------+
+| SDRAM write recovery tWR, one clock plus 6 ns    | 14           |          | assumed                  |
++--------------------------------------------------+--------------+----------+--------------------------+
+| SDRAM LOAD MODE to the next command, tMRD        | 2 clocks     |          | assumed                  |
++--------------------------------------------------+--------------+----------+--------------------------+
 
 Outputs
 ~~~~~~~
@@ -1023,6 +1039,40 @@ the edge that follows the write grant. With the write granted at R + 14 or later
 drivers turn on at R + 15 at the earliest, 5.73 ns after the SDRAM has released the bus,
 with u taken off. One cycle less would leave 2.27 ns of overlap, which is why the
 read-to-write spacing is CAS latency plus burst plus two cycles (``LOAD_TURN``).
+
+Command timing
+~~~~~~~~~~~~~~
+
+The controller counts the row timing figures of the table in whole sdram_clk cycles. A
+grant blocks the cycle after it, so two commands are always at least two cycles apart,
+which covers tRRD and tWR. The other figures have a timer per bank. A PRECHARGE restarts
+the activate timer of its bank with tRP, which also covers what is left of tRC, because
+tRAS plus tRP is longer than tRC. Elaboration fails on constants that break either rule.
+
++--------+---------------+-------------------+---------------------------------------------------+
+| Figure | Cycles needed | Controller        | Kept by                                           |
++========+===============+===================+===================================================+
+| tRCD   | 3             | ``T_RCD`` = 3     | column timer of the bank, loaded by ACTIVE        |
++--------+---------------+-------------------+---------------------------------------------------+
+| tRP    | 3             | ``T_RP`` = 3      | activate timer of the bank, loaded by PRECHARGE,  |
+|        |               |                   | and the initialization count                      |
++--------+---------------+-------------------+---------------------------------------------------+
+| tRAS   | 6             | ``T_RAS`` = 6     | precharge timer of the bank, loaded by ACTIVE     |
++--------+---------------+-------------------+---------------------------------------------------+
+| tRC    | 8             | ``T_RC`` = 8      | activate timer of the bank, loaded by ACTIVE      |
++--------+---------------+-------------------+---------------------------------------------------+
+| tRRD   | 2             | ``T_RRD`` = 2     | command spacing                                   |
++--------+---------------+-------------------+---------------------------------------------------+
+| tRFC   | 8             | ``T_RFC`` = 9     | activate timer of every bank, loaded by REFRESH,  |
+|        |               |                   | and the initialization count                      |
++--------+---------------+-------------------+---------------------------------------------------+
+| tWR    | 2             | ``T_WR`` = 2      | command spacing                                   |
++--------+---------------+-------------------+---------------------------------------------------+
+| tMRD   | 2             | ``T_MRD`` = 2     | initialization count                              |
++--------+---------------+-------------------+---------------------------------------------------+
+
+``T_RFC`` is one cycle longer than 60 ns needs, so it also holds for parts that state
+66 ns.
 
 Margins
 ~~~~~~~

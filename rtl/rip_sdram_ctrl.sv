@@ -48,10 +48,11 @@ module rip_sdram_ctrl #(
   inout  wire  [31:0]         sdram_dq
 );
 
-  // assumed data sheet figures in 8 ns cycles (tRCD, tRP 15 ns, tRAS 42 ns,
-  // tRC 60 ns, tRFC 66 ns, tRRD 15 ns, tWR and tMRD 2 clk)
-  localparam int T_RCD = 2;
-  localparam int T_RP  = 2;
+  // assumed -6 figures in 8 ns cycles (tRCD, tRP 18 ns, tRAS 42 ns, tRC and
+  // tRFC 60 ns, tRRD 12 ns, tWR 1 clk + 6 ns, tMRD 2 clk), tRFC with a cycle
+  // to spare
+  localparam int T_RCD = 3;
+  localparam int T_RP  = 3;
   localparam int T_RAS = 6;
   localparam int T_RC  = 8;
   localparam int T_RFC = 9;
@@ -156,10 +157,16 @@ module rip_sdram_ctrl #(
   // the granted candidate, so no row compare or timer sits in the issue path.
   // A grant updates the bank state in its own cycle and blocks the next
   // cycle, whose candidates were formed before the grant. Commands therefore
-  // go out at most every other cycle, which also covers every timing figure
-  // of two cycles (tRCD, tRP, tRRD, tWR, tMRD).
-  if (T_RCD > 2 || T_RP > 2 || T_RRD > 2 || T_WR > 2 || T_MRD > 2) begin : g_spacing
+  // go out at most every other cycle, which covers tRRD and tWR. tRCD, tRP,
+  // tRAS, tRC and tRFC have bank timers.
+  if (T_RRD > 2 || T_WR > 2) begin : g_spacing
     $error("a timing figure is not covered by the command spacing");
+  end
+
+  // A precharge restarts its bank's activate timer with tRP, which is safe
+  // only while that outlasts what is left of tRC after tRAS.
+  if (T_RC > T_RAS + T_RP) begin : g_precharge_load
+    $error("tRC is not covered by tRAS and tRP");
   end
 
   // initialization state
@@ -187,8 +194,9 @@ module rip_sdram_ctrl #(
   logic [11:0] open_row [4];
   logic [3:0]  activate_wait [4];
   logic [3:0]  precharge_wait [4];
+  logic [3:0]  column_wait [4];
   logic [3:0]  read_wait, write_wait;
-  logic [3:0]  activate_soon, precharge_soon;
+  logic [3:0]  activate_soon, precharge_soon, column_soon;
   logic        read_soon, write_soon;
 
   // queue output, head and access stage
@@ -231,7 +239,7 @@ module rip_sdram_ctrl #(
   logic       cand_precharge_head, cand_precharge_all, cand_refresh;
   logic [3:0] cand_activate_to, cand_precharge_to;
   logic [3:0] head_select, access_select, head_activate_ok, head_precharge_ok;
-  logic       head_free, read_ok, write_ok, activate_access_ok;
+  logic       head_free, column_ok, read_ok, write_ok, activate_access_ok;
 
   assign head_select       = 4'b0001 << head_bank;
   assign access_select     = 4'b0001 << access_bank;
@@ -240,9 +248,10 @@ module rip_sdram_ctrl #(
   assign head_free = init_done && !refresh_active && !flush_reads && head_valid && !head_open
                   && (!access_valid || (access_open && access_bank != head_bank));
 
-  assign read_ok  = init_done && access_valid && !access_write && access_open && read_soon
+  assign column_ok = |(column_soon & access_select);
+  assign read_ok  = init_done && access_valid && !access_write && access_open && read_soon && column_ok
                  && (access_second || (response_room && !refresh_active));
-  assign write_ok = init_done && access_valid && access_write && access_open && write_soon
+  assign write_ok = init_done && access_valid && access_write && access_open && write_soon && column_ok
                  && !refresh_active;
   assign activate_access_ok = init_done && access_valid && !access_open && !refresh_active
                            && |(activate_soon & access_select);
@@ -405,13 +414,14 @@ module rip_sdram_ctrl #(
   // A timer loaded with N - 1 in the cycle of its command reaches 0 in the
   // cycle the next command may go out. Its soon flag is registered one cycle
   // earlier, when the timer is at 1, because the candidate built from it is
-  // used a cycle later. A precharge loads no timer, because tRP is covered
-  // by the command spacing.
+  // used a cycle later.
   function automatic logic [3:0] count_down(input logic [3:0] current);
     return current == 0 ? 4'd0 : current - 1'b1;
   endfunction
 
   localparam logic [3:0] LOAD_RC    = 4'(T_RC - 1);
+  localparam logic [3:0] LOAD_RP    = 4'(T_RP - 1);
+  localparam logic [3:0] LOAD_RCD   = 4'(T_RCD - 1);
   localparam logic [3:0] LOAD_RFC   = 4'(T_RFC - 1);
   localparam logic [3:0] LOAD_RAS   = 4'(T_RAS - 1);
   localparam logic [3:0] LOAD_BURST = 4'(BURST - 1);
@@ -430,9 +440,11 @@ module rip_sdram_ctrl #(
       write_soon     <= 1'b1;
       activate_soon  <= '1;
       precharge_soon <= '1;
+      column_soon    <= '1;
       for (int b = 0; b < 4; b++) begin
         activate_wait[b]  <= '0;
         precharge_wait[b] <= '0;
+        column_wait[b]    <= '0;
         open_row[b]       <= '0;
       end
     end else begin
@@ -455,9 +467,20 @@ module rip_sdram_ctrl #(
         end else if (activate_to[b]) begin
           activate_wait[b] <= LOAD_RC;
           activate_soon[b] <= LOAD_RC <= 1;
+        end else if (precharge_to[b]) begin
+          activate_wait[b] <= LOAD_RP;
+          activate_soon[b] <= LOAD_RP <= 1;
         end else begin
           activate_wait[b] <= count_down(activate_wait[b]);
           activate_soon[b] <= activate_wait[b] <= 2;
+        end
+
+        if (activate_to[b]) begin
+          column_wait[b] <= LOAD_RCD;
+          column_soon[b] <= LOAD_RCD <= 1;
+        end else begin
+          column_wait[b] <= count_down(column_wait[b]);
+          column_soon[b] <= column_wait[b] <= 2;
         end
 
         if (activate_to[b]) begin
