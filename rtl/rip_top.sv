@@ -535,6 +535,11 @@ module rip_top
   assign stripe_abort_event = wait_resume && !wait_resume_last;
 
   // registers, supervisor and event log
+  // The synchronized alignment keeps its value from before a receive reset until the receive
+  // clock runs in reset again, so it is masked while that domain is held.
+  logic word_aligned;
+
+  assign word_aligned = rx_aligned && !rx_rst_core;
 
   rip_regs #(.IMAGE_ID(IMAGE_ID)) regs (
     .clk(core_clk), .rst(core_rst_branch[RESET_REGS]),
@@ -543,7 +548,7 @@ module rip_top
     .resume, .counters_clear(),
     .seq_write, .seq_write_value, .expected_seq, .seq_wait,
     .realign, .retrain, .pause_force,
-    .pause(pause_req), .rx_aligned, .rx_train_fail, .rx_heartbeat, .rx_pll_lock(rx_pll_locked),
+    .pause(pause_req), .rx_aligned(word_aligned), .rx_train_fail, .rx_heartbeat, .rx_pll_lock(rx_pll_locked),
     .packet_ok, .crc_error, .framing_error, .overflow, .align_lost, .accepted, .gap,
     .duplicate, .packet_seq,
     .rx_in_reset(rx_rst_core), .sdram_in_reset(sdram_rst_core), .tx_in_reset(tx_rst_core),
