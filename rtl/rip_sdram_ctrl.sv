@@ -740,20 +740,22 @@ module rip_sdram_ctrl #(
   assign lib_wr_empty = !command_busy_core && to_gray(writes_sent) == writes_done_core;
 
   // status to the core side
-  logic refresh_toggle, forced_toggle;
+  // The refresh toggles start from configuration and keep their level
+  // through a domain reset, because the core side counts every change as a
+  // refresh.
+  // verilator lint_off PROCASSINIT
+  logic       refresh_toggle = 1'b0;
+  logic       forced_toggle  = 1'b0;
+  // verilator lint_on PROCASSINIT
   logic       refresh_meta, forced_meta;
   logic [1:0] refresh_seen, forced_seen;
 
-  always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
-      refresh_toggle <= 1'b0;
-      forced_toggle  <= 1'b0;
-    end else if (grant_refresh) begin
+  always_ff @(posedge sdram_clk)
+    if (grant_refresh && !sdram_rst) begin
       refresh_toggle <= !refresh_toggle;
       if (refresh_forced)
         forced_toggle <= !forced_toggle;
     end
-  end
 
   always_ff @(posedge core_clk) begin
     init_done_meta <= init_done;
