@@ -29,6 +29,7 @@ module rip_cache #(
   input  logic [TAG_BITS-1:0]        line_rsp_tag,
   input  logic [2:0]                 line_rsp_index,
 
+  input  logic                       counters_clear,
   output logic [47:0]                count_reads,
   output logic [47:0]                count_hits,
   output logic [47:0]                count_bytes,
@@ -842,9 +843,11 @@ module rip_cache #(
       credit_ok[e] = outstanding[e] < 3'd4;
 
   // counters, from s4
+  logic clear_counts;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    clear_counts <= counters_clear;
+    if (rst || clear_counts) begin
       count_reads         <= '0;
       count_hits          <= '0;
       count_bytes         <= '0;

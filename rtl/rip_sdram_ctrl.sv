@@ -27,6 +27,7 @@ module rip_sdram_ctrl #(
   output logic                lib_wr_empty,
 
   output logic                mem_ready,
+  input  logic                counters_clear,
   output logic [31:0]         refresh_count,
   output logic [31:0]         refresh_forced_count,
 
@@ -749,6 +750,7 @@ module rip_sdram_ctrl #(
   // verilator lint_on PROCASSINIT
   logic       refresh_meta, forced_meta;
   logic [1:0] refresh_seen, forced_seen;
+  logic       clear_counts;
 
   always_ff @(posedge sdram_clk)
     if (grant_refresh && !sdram_rst) begin
@@ -764,8 +766,10 @@ module rip_sdram_ctrl #(
     forced_meta    <= forced_toggle;
     refresh_seen   <= {refresh_seen[0], refresh_meta};
     forced_seen    <= {forced_seen[0], forced_meta};
-    if (core_rst) begin
-      init_done_core       <= 1'b0;
+    clear_counts   <= counters_clear;
+    if (core_rst)
+      init_done_core <= 1'b0;
+    if (core_rst || clear_counts) begin
       refresh_count        <= '0;
       refresh_forced_count <= '0;
     end else begin

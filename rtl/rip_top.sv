@@ -269,6 +269,7 @@ module rip_top
   logic [63:0]      line_rsp_data;
   logic [2:0]       line_rsp_index;
   logic [47:0]      cache_reads, cache_hits, cache_bytes, cache_hit_bytes, lines_fetched;
+  logic             counters_clear;
   logic             cache_inval_pending, cache_inval_request, diag_inval_valid;
 
   // An invalidation request is held until the cache reports it started. The dispatcher and the
@@ -297,7 +298,7 @@ module rip_top
     .miss_empty, .mem_ready,
     .line_req_valid, .line_req_ready, .line_req_line, .line_req_tag,
     .line_rsp_valid, .line_rsp_ready, .line_rsp_data, .line_rsp_tag, .line_rsp_index,
-    .count_reads(cache_reads), .count_hits(cache_hits), .count_bytes(cache_bytes),
+    .counters_clear, .count_reads(cache_reads), .count_hits(cache_hits), .count_bytes(cache_bytes),
     .count_hit_bytes(cache_hit_bytes), .count_lines_fetched(lines_fetched)
   );
 
@@ -358,7 +359,7 @@ module rip_top
     .line_rsp_tag(ctrl_rsp_tag), .line_rsp_index(ctrl_rsp_index),
     .lib_wr_valid(ctrl_wr_valid), .lib_wr_ready(ctrl_wr_ready), .lib_wr_addr(ctrl_wr_addr),
     .lib_wr_data(ctrl_wr_data), .lib_wr_empty(ctrl_wr_empty),
-    .mem_ready, .refresh_count, .refresh_forced_count(),
+    .mem_ready, .counters_clear, .refresh_count, .refresh_forced_count(),
     .sdram_clk(sdram_clk_int), .sdram_clk_shift, .sdram_rst, .sdram_fifo_rst, .sdram_in_reset(sdram_rst_core),
     .sdram_clk_pin(sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n,
     .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
@@ -545,7 +546,7 @@ module rip_top
     .clk(core_clk), .rst(core_rst_branch[RESET_REGS]),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .host_irq,
     .rx_reset_request, .sdram_reset_request, .tx_reset_request, .rx_pll_reset,
-    .resume, .counters_clear(),
+    .resume, .counters_clear,
     .seq_write, .seq_write_value, .expected_seq, .seq_wait,
     .realign, .retrain, .pause_force,
     .pause(pause_req), .rx_aligned(word_aligned), .rx_train_fail, .rx_heartbeat, .rx_pll_lock(rx_pll_locked),

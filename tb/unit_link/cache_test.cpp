@@ -97,6 +97,7 @@ class Bench {
     d.lreq_valid = 0;
     d.flush_req = 0;
     d.invalidate = 0;
+    d.counters_clear = 0;
     d.mem_ready = 1;
     d.line_req_ready = 0;
     d.line_rsp_valid = 0;
@@ -553,6 +554,18 @@ void counters(Checker &check) {
   check.expect(d.count_hit_bytes == hit_bytes, format("count_hit_bytes %llu, %llu",
                                                       (unsigned long long)d.count_hit_bytes,
                                                       (unsigned long long)hit_bytes));
+
+  // a clear pulse empties all five
+  d.counters_clear = 1;
+  bench.run(1);
+  d.counters_clear = 0;
+  bench.run(4);
+  check.expect(d.count_reads == 0 && d.count_hits == 0 && d.count_bytes == 0 && d.count_hit_bytes == 0 &&
+                   d.count_lines_fetched == 0,
+               format("after counters_clear: %llu reads, %llu hits, %llu bytes, %llu hit bytes, %llu lines",
+                      (unsigned long long)d.count_reads, (unsigned long long)d.count_hits,
+                      (unsigned long long)d.count_bytes, (unsigned long long)d.count_hit_bytes,
+                      (unsigned long long)d.count_lines_fetched));
   report(check, bench);
 }
 
