@@ -20,6 +20,7 @@ module rip_engine
   output logic         lreq_valid,
   input  logic         lreq_ready,
   output logic [18:0]  lreq_line,
+  output logic [3:0]   lreq_rows,
   input  logic         lrsp_valid,
   input  logic [127:0] lrsp_data,
 
@@ -194,9 +195,14 @@ module rip_engine
   assign tail_ok     = shift != 0 && $signed(column_at) >= $signed({{5{tail_first[3]}}, tail_first}) &&
                        $signed(column_at) <= $signed({{5{tail_last[3]}}, tail_last});
 
+  // block rows of the line that the stamp uses
   always_comb
     for (int k = 0; k < 4; k++)
-      row_mask[k] = !(outer == outer_lo && 2'(k) < p_lo[1:0]) && !(outer == outer_hi && 2'(k) > p_hi[1:0]);
+      if (swap)
+        row_mask[k] = !(group == valid_first[4:2] && 2'(k) < valid_first[1:0]) &&
+                      !(group == valid_last[4:2] && 2'(k) > valid_last[1:0]);
+      else
+        row_mask[k] = !(outer == outer_lo && 2'(k) < p_lo[1:0]) && !(outer == outer_hi && 2'(k) > p_hi[1:0]);
 
   assign row_block = swap ? (left ? q_hi[9:5] : q_lo[9:5]) : p_lo[9:5];
 
@@ -238,6 +244,7 @@ module rip_engine
   logic [1:0]  request_count;
   logic        request_room, request_write, request_read, request_push;
   logic [18:0] request_line [2];
+  logic [3:0]  request_rows [2];
   logic [18:0] request_next;
 
   logic [2:0] credits;
@@ -295,6 +302,7 @@ module rip_engine
   assign request_room = request_count != 2'd2;
   assign lreq_valid   = request_count != 2'd0;
   assign lreq_line    = request_line[request_read];
+  assign lreq_rows    = request_rows[request_read];
 
   always_ff @(posedge clk) begin
     if (rst || flush_req) begin
@@ -308,8 +316,10 @@ module rip_engine
       if (lreq_fire)
         request_read <= !request_read;
     end
-    if (request_push)
+    if (request_push) begin
       request_line[request_write] <= request_next;
+      request_rows[request_write] <= row_mask;
+    end
   end
 
   always_ff @(posedge clk) begin

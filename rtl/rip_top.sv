@@ -204,6 +204,7 @@ module rip_top
   logic [3:0]             engine_idle;
   logic [3:0]             lreq_valid, lreq_ready, lrsp_valid;
   logic [3:0][18:0]       lreq_line;
+  logic [3:0][3:0]        lreq_rows;
   logic [3:0][127:0]      lrsp_data;
   logic [3:0]             upd_valid, upd_ready, upd_mark, upd_last;
   logic [3:0][7:0]        upd_row;
@@ -234,7 +235,7 @@ module rip_top
       .table_identity(engine_table_identity), .table_half(engine_table_half),
       .table_data(engine_table_data),
       .lreq_valid(lreq_valid[index]), .lreq_ready(lreq_ready[index]),
-      .lreq_line(lreq_line[index]),
+      .lreq_line(lreq_line[index]), .lreq_rows(lreq_rows[index]),
       .lrsp_valid(lrsp_valid[index]), .lrsp_data(lrsp_data[index]),
       .upd_valid(upd_valid[index]), .upd_ready(upd_ready[index]), .upd_mark(upd_mark[index]),
       .upd_row(upd_row[index]), .upd_col(upd_col[index]), .upd_data(upd_data[index]),
@@ -247,14 +248,16 @@ module rip_top
   // drops what the skids hold, as the cache drops its own lookups.
   logic [3:0]        cache_lreq_valid, cache_lreq_ready;
   logic [3:0][18:0]  cache_lreq_line;
+  logic [3:0][3:0]   cache_lreq_rows;
   logic              cache_requests_empty;
 
   for (genvar index = 0; index < ENGINES; index++) begin : request_skids
-    rip_skid #(.WIDTH(19)) skid (
+    rip_skid #(.WIDTH(23)) skid (
       .clk(core_clk), .rst(core_rst_branch[RESET_SKIDS]), .clear(flush_copy[FLUSH_SKIDS + index]),
-      .in_valid(lreq_valid[index]), .in_ready(lreq_ready[index]), .in_data(lreq_line[index]),
+      .in_valid(lreq_valid[index]), .in_ready(lreq_ready[index]),
+      .in_data({lreq_rows[index], lreq_line[index]}),
       .out_valid(cache_lreq_valid[index]), .out_ready(cache_lreq_ready[index]),
-      .out_data(cache_lreq_line[index])
+      .out_data({cache_lreq_rows[index], cache_lreq_line[index]})
     );
   end
 
@@ -291,7 +294,7 @@ module rip_top
   rip_cache cache (
     .clk(core_clk), .rst(core_rst_branch[RESET_CACHE]),
     .lreq_valid(cache_lreq_valid), .lreq_ready(cache_lreq_ready), .lreq_line(cache_lreq_line),
-    .lreq_rows({4{4'hf}}),
+    .lreq_rows(cache_lreq_rows),
     .lrsp_valid, .lrsp_data,
     .flush_req(flush_copy[FLUSH_CACHE]), .flushed(cache_flushed),
     .invalidate(cache_inval_request && !cache_inval_pending), .invalidating(cache_invalidating),

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <memory>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -70,6 +71,22 @@ void Bench::run(const std::string &name, const Library &library, const std::vect
     model.record(rip::rec_tile_end(stripe, unsigned(t)));
     commands.push_back(mark_command(stripe, unsigned(t), t + 1 == tiles.size()));
   }
+  // bytes the stamps use, 16 for every block row that holds a pixel on the tile
+  uint64_t expected_bytes = 0;
+  for (const auto &tile_stamps : tiles)
+    for (const Stamp &s : tile_stamps) {
+      const rip::Cell &cell = library.cell(s.cell);
+      std::set<std::pair<unsigned, unsigned>> rows;
+      for (unsigned v = 0; v < cell.h; ++v)
+        for (unsigned u = 0; u < cell.w; ++u) {
+          int64_t x, y;
+          rip::orient_apply(s.orient, u, v, x, y);
+          if (s.dx + x >= 0 && s.dx + x <= 255 && s.dy + y >= 0 && s.dy + y <= 255)
+            rows.insert({u / 32, v});
+        }
+      expected_bytes += 16 * rows.size();
+    }
+
   rip::RasterResult result = model.take();
   if (result.stripes.size() != 1 || result.stripes[0].tiles.size() != tiles.size()) {
     report_.fail(name + " reference", "model did not render the tiles");
@@ -107,6 +124,7 @@ void Bench::run(const std::string &name, const Library &library, const std::vect
   Evidence pixels, marks, lines, outstanding, handshake, progress;
   std::string update_counts;
 
+  uint64_t request_bytes = 0;
   bool last_upd_valid = false, last_upd_ready = false, last_req_valid = false, last_req_ready = false;
   uint32_t last_line = 0;
   rip::Word128 last_data;
@@ -165,6 +183,7 @@ void Bench::run(const std::string &name, const Library &library, const std::vect
         outstanding.add(format("cycle %llu: request for line %u makes %zu outstanding", (unsigned long long)cycle_,
                                line, after));
       reads.request(line, cycle_, random, mode);
+      request_bytes += 16 * __builtin_popcount(top_->lreq_rows);
     }
     if (top_->lrsp_valid)
       reads.beat_taken();
@@ -225,6 +244,9 @@ void Bench::run(const std::string &name, const Library &library, const std::vect
   report_.check(lines.empty() && outstanding.empty(), name + " line requests (addresses, at most four open)",
                 lines.summary() + " " + outstanding.summary());
   report_.check(handshake.empty(), name + " handshake", handshake.summary());
+  report_.check(request_bytes == expected_bytes, name + " rows used by the line requests, 16 bytes each",
+                format("%llu bytes, %llu expected", (unsigned long long)request_bytes,
+                       (unsigned long long)expected_bytes));
 }
 
 Library make_library(Random &random) {
