@@ -204,6 +204,7 @@ module rip_top
   logic [3:0]             engine_idle;
   logic [3:0]             lreq_valid, lreq_ready, lrsp_valid;
   logic [3:0][18:0]       lreq_line;
+  logic [3:0][3:0]        lreq_rows;
   logic [3:0][127:0]      lrsp_data;
   logic [3:0]             upd_valid, upd_ready, upd_mark, upd_last;
   logic [3:0][7:0]        upd_row;
@@ -234,7 +235,7 @@ module rip_top
       .table_identity(engine_table_identity), .table_half(engine_table_half),
       .table_data(engine_table_data),
       .lreq_valid(lreq_valid[index]), .lreq_ready(lreq_ready[index]),
-      .lreq_line(lreq_line[index]),
+      .lreq_line(lreq_line[index]), .lreq_rows(lreq_rows[index]),
       .lrsp_valid(lrsp_valid[index]), .lrsp_data(lrsp_data[index]),
       .upd_valid(upd_valid[index]), .upd_ready(upd_ready[index]), .upd_mark(upd_mark[index]),
       .upd_row(upd_row[index]), .upd_col(upd_col[index]), .upd_data(upd_data[index]),
@@ -247,14 +248,16 @@ module rip_top
   // drops what the skids hold, as the cache drops its own lookups.
   logic [3:0]        cache_lreq_valid, cache_lreq_ready;
   logic [3:0][18:0]  cache_lreq_line;
+  logic [3:0][3:0]   cache_lreq_rows;
   logic              cache_requests_empty;
 
   for (genvar index = 0; index < ENGINES; index++) begin : request_skids
-    rip_skid #(.WIDTH(19)) skid (
+    rip_skid #(.WIDTH(23)) skid (
       .clk(core_clk), .rst(core_rst_branch[RESET_SKIDS]), .clear(flush_copy[FLUSH_SKIDS + index]),
-      .in_valid(lreq_valid[index]), .in_ready(lreq_ready[index]), .in_data(lreq_line[index]),
+      .in_valid(lreq_valid[index]), .in_ready(lreq_ready[index]),
+      .in_data({lreq_rows[index], lreq_line[index]}),
       .out_valid(cache_lreq_valid[index]), .out_ready(cache_lreq_ready[index]),
-      .out_data(cache_lreq_line[index])
+      .out_data({cache_lreq_rows[index], cache_lreq_line[index]})
     );
   end
 
@@ -269,6 +272,7 @@ module rip_top
   logic [63:0]      line_rsp_data;
   logic [2:0]       line_rsp_index;
   logic [47:0]      cache_reads, cache_hits, cache_bytes, cache_hit_bytes, lines_fetched;
+  logic             counters_clear;
   logic             cache_inval_pending, cache_inval_request, diag_inval_valid;
 
   // An invalidation request is held until the cache reports it started. The dispatcher and the
@@ -290,14 +294,14 @@ module rip_top
   rip_cache cache (
     .clk(core_clk), .rst(core_rst_branch[RESET_CACHE]),
     .lreq_valid(cache_lreq_valid), .lreq_ready(cache_lreq_ready), .lreq_line(cache_lreq_line),
-    .lreq_rows({4{4'hf}}),
+    .lreq_rows(cache_lreq_rows),
     .lrsp_valid, .lrsp_data,
     .flush_req(flush_copy[FLUSH_CACHE]), .flushed(cache_flushed),
     .invalidate(cache_inval_request && !cache_inval_pending), .invalidating(cache_invalidating),
     .miss_empty, .mem_ready,
     .line_req_valid, .line_req_ready, .line_req_line, .line_req_tag,
     .line_rsp_valid, .line_rsp_ready, .line_rsp_data, .line_rsp_tag, .line_rsp_index,
-    .count_reads(cache_reads), .count_hits(cache_hits), .count_bytes(cache_bytes),
+    .counters_clear, .count_reads(cache_reads), .count_hits(cache_hits), .count_bytes(cache_bytes),
     .count_hit_bytes(cache_hit_bytes), .count_lines_fetched(lines_fetched)
   );
 
@@ -358,7 +362,7 @@ module rip_top
     .line_rsp_tag(ctrl_rsp_tag), .line_rsp_index(ctrl_rsp_index),
     .lib_wr_valid(ctrl_wr_valid), .lib_wr_ready(ctrl_wr_ready), .lib_wr_addr(ctrl_wr_addr),
     .lib_wr_data(ctrl_wr_data), .lib_wr_empty(ctrl_wr_empty),
-    .mem_ready, .refresh_count, .refresh_forced_count(),
+    .mem_ready, .counters_clear, .refresh_count, .refresh_forced_count(),
     .sdram_clk(sdram_clk_int), .sdram_clk_shift, .sdram_rst, .sdram_fifo_rst, .sdram_in_reset(sdram_rst_core),
     .sdram_clk_pin(sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n,
     .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
@@ -535,15 +539,20 @@ module rip_top
   assign stripe_abort_event = wait_resume && !wait_resume_last;
 
   // registers, supervisor and event log
+  // The synchronized alignment keeps its value from before a receive reset until the receive
+  // clock runs in reset again, so it is masked while that domain is held.
+  logic word_aligned;
+
+  assign word_aligned = rx_aligned && !rx_rst_core;
 
   rip_regs #(.IMAGE_ID(IMAGE_ID)) regs (
     .clk(core_clk), .rst(core_rst_branch[RESET_REGS]),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .host_irq,
     .rx_reset_request, .sdram_reset_request, .tx_reset_request, .rx_pll_reset,
-    .resume, .counters_clear(),
+    .resume, .counters_clear,
     .seq_write, .seq_write_value, .expected_seq, .seq_wait,
     .realign, .retrain, .pause_force,
-    .pause(pause_req), .rx_aligned, .rx_train_fail, .rx_heartbeat, .rx_pll_lock(rx_pll_locked),
+    .pause(pause_req), .rx_aligned(word_aligned), .rx_train_fail, .rx_heartbeat, .rx_pll_lock(rx_pll_locked),
     .packet_ok, .crc_error, .framing_error, .overflow, .align_lost, .accepted, .gap,
     .duplicate, .packet_seq,
     .rx_in_reset(rx_rst_core), .sdram_in_reset(sdram_rst_core), .tx_in_reset(tx_rst_core),
