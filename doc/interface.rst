@@ -431,6 +431,10 @@ Engine to cache
    * - ``lreq_line[18:0]``
      - out
      - Line address
+   * - ``lreq_rows[3:0]``
+     - out
+     - Block rows the request uses. Bit k is set when block row 4m + k holds a
+       pixel of the stamp, and CACHE_BYTES counts 16 bytes per bit set
    * - ``lrsp_valid``
      - in
      - Response beat, no backpressure
