@@ -40,6 +40,7 @@ module rip_dispatch
 
   input  logic                      render_idle,
   input  logic                      miss_empty,
+  input  logic                      stripe_in_progress,
   output logic                      cache_inval_valid,
   input  logic                      cache_inval_ready,
   input  logic                      lib_invalidate,
@@ -362,12 +363,14 @@ module rip_dispatch
 
   // library load order
   // The idle flags are sampled together with an empty output stage, so a record handed over in
-  // the sampled cycle cannot hide behind a stale idle. An invalidation in progress is held through
-  // a flush.
+  // the sampled cycle cannot hide behind a stale idle. A STRIPE_START shows as a stripe in
+  // progress one cycle after it leaves, while the output stage is still busy with it, so the
+  // stage can be empty only once the stripe is seen. An invalidation already started runs to its
+  // end through a flush.
   logic idle_seen, to_invalidate;
 
   always_ff @(posedge clk)
-    idle_seen <= render_idle && miss_empty && path_empty && !desc_pending;
+    idle_seen <= render_idle && miss_empty && path_empty && !desc_pending && !stripe_in_progress;
 
   assign to_invalidate = !flush_req && !hold && held && is_lib_begin && !stripe_open &&
                          lib_phase == L_WAIT_IDLE && idle_seen && path_empty && !desc_pending;
@@ -375,8 +378,8 @@ module rip_dispatch
   always_comb begin
     lib_phase_next = lib_phase;
     if (lib_phase == L_INVALIDATE) begin
-      if (cache_inval_ready && !flush_req)
-        lib_phase_next = L_SEND;
+      if (cache_inval_ready)
+        lib_phase_next = held && !flush_req ? L_SEND : L_NONE;
     end else if (flush_req || record_done) begin
       lib_phase_next = L_NONE;
     end else if (held && is_lib_begin && !stripe_open && !hold) begin
@@ -393,7 +396,7 @@ module rip_dispatch
       cache_inval_valid <= 1'b0;
     end else begin
       lib_phase         <= lib_phase_next;
-      cache_inval_valid <= (cache_inval_valid && (!cache_inval_ready || flush_req)) || to_invalidate;
+      cache_inval_valid <= (cache_inval_valid && !cache_inval_ready) || to_invalidate;
     end
   end
 
@@ -411,10 +414,9 @@ module rip_dispatch
       depth       <= '0;
       walker      <= '0;
     end else if (flush_req) begin
-      // a library record survives a flush and is sent again in full, placements belong to the
-      // aborted stripe
-      if (placement)
-        held <= 1'b0;
+      // Every held record came after the aborted stripe's STRIPE_START, so the server sends it
+      // again, a LIB_BEGIN included.
+      held        <= 1'b0;
       issued      <= 1'b0;
       stripe_open <= 1'b0;
       depth       <= '0;

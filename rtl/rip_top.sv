@@ -135,7 +135,7 @@ module rip_top
   logic             lib_wr_valid, lib_wr_ready, lib_wr_empty;
   logic [22:0]      lib_wr_addr;
   logic [31:0]      lib_wr_data;
-  logic             render_idle, miss_empty;
+  logic             render_idle, miss_empty, stripe_open;
   logic             cache_inval_valid, cache_inval_ready;
   logic             flush_req, discard_until_restart;
   logic [FLUSH_COPIES-1:0] flush_copy;
@@ -159,7 +159,7 @@ module rip_top
     .desc_valid, .desc_ready, .desc_cell, .desc_w_m1, .desc_h_m1, .desc_base,
     .table_write, .table_cell, .table_identity, .table_half, .table_data,
     .lib_wr_valid, .lib_wr_ready, .lib_wr_addr, .lib_wr_data, .lib_wr_empty,
-    .render_idle, .miss_empty,
+    .render_idle, .miss_empty, .stripe_in_progress(stripe_open),
     .cache_inval_valid, .cache_inval_ready,
     .lib_invalidate(library_invalidate),
     .flush_req(flush_copy[FLUSH_DISPATCH]), .discard(discard_until_restart),
@@ -320,7 +320,7 @@ module rip_top
   logic             diag_event_valid;
   logic [7:0]       diag_event_code;
   logic [15:0]      diag_event_argument;
-  logic             diag_render_idle, stripe_open;
+  logic             diag_render_idle;
 
   assign diag_render_idle = render_idle && dispatch_output_empty && !flush_req;
 

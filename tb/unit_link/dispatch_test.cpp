@@ -43,6 +43,7 @@ class Bench {
     d.lib_wr_empty = 1;
     d.render_idle = 1;
     d.miss_empty = 1;
+    d.stripe_in_progress = 0;
     d.cache_inval_ready = 1;
     d.lib_invalidate = 0;
     d.flush_req = 0;
@@ -59,7 +60,7 @@ class Bench {
   // stimulus controls
   unsigned source_percent = 80, drain_percent = 30, desc_percent = 70, write_percent = 70;
   unsigned empty_delay = 200;  // cycles the write path takes to drain after its last write
-  bool render_idle = true, miss_empty = true, walkers_stalled = false;
+  bool render_idle = true, miss_empty = true, walkers_stalled = false, stripe_in_progress = false;
 
   void send(const Packet &packet) { packets_.push_back(packet); }
   void send_records(const std::vector<rip::Record> &records, unit::Random &random) {
@@ -223,6 +224,7 @@ class Bench {
     d.lib_wr_empty = empty;
     d.render_idle = render_idle;
     d.miss_empty = miss_empty;
+    d.stripe_in_progress = stripe_in_progress;
     d.cache_inval_ready = random_.chance(60);
 
     // packet source, one beat per payload word or one empty beat
@@ -578,8 +580,12 @@ void library_load(Checker &check) {
   bench.render_idle = false;
   bench.run(300);
   quiet("with render_idle low");
-  check.expect(bench.dut().library_valid, "library_valid dropped while LIB_BEGIN waits");
   bench.render_idle = true;
+  bench.stripe_in_progress = true;
+  bench.run(300);
+  quiet("with a stripe in progress");
+  check.expect(bench.dut().library_valid, "library_valid dropped while LIB_BEGIN waits");
+  bench.stripe_in_progress = false;
   bench.run_until([&] { return bench.invalidations.size() > invalidations_before; }, 2000,
                   "cache invalidation for the second LIB_BEGIN");
   bench.run(5);
@@ -679,6 +685,45 @@ void abort_discard(Checker &check) {
   check.expect(bench.errors == errors_before,
                format("err_valid raised %u times on the resent stripe (cause %llu)", bench.errors - errors_before,
                       (unsigned long long)bench.last_error_cause));
+  for (const std::string &text : bench.problems)
+    check.fail(text);
+}
+
+// A LIB_BEGIN that waits for a stripe in progress came after the aborted stripe's STRIPE_START,
+// so the flush drops it and the library stays valid.
+void abort_drops_waiting_load(Checker &check) {
+  Bench bench(35);
+  unit::Random random(45);
+  bench.reset(4);
+  std::vector<rip::Record> load = {rip::rec_lib_begin()};
+  std::vector<rip::Record> descs = library_records(random, 3);
+  load.insert(load.end(), descs.begin(), descs.end());
+  load.push_back(rip::rec_lib_end());
+  bench.send_records(load, random);
+  bench.run_until([&] { return bench.drained(); }, 100000, "the first library");
+  bench.run(300);
+  check.expect(bench.dut().library_valid, "library_valid low after the first LIB_END");
+
+  size_t invalidations = bench.invalidations.size();
+  bench.stripe_in_progress = true;
+  bench.send_records({rip::rec_lib_begin()}, random);
+  bench.run_until([&] { return bench.drained(); }, 20000, "the second LIB_BEGIN");
+  bench.run(200);
+  check.expect(bench.dut().library_busy, "no load shown as open while the second LIB_BEGIN waits");
+
+  bench.dut().flush_req = 1;
+  bench.dut().discard = 1;
+  bench.stripe_in_progress = false;
+  bench.run(1);
+  bench.run_until([&] { return bench.dut().flushed != 0; }, 2000, "flushed during the flush");
+  bench.run(5);
+  bench.dut().flush_req = 0;
+  bench.run(500);
+  check.expect(bench.invalidations.size() == invalidations,
+               format("the waiting LIB_BEGIN invalidated the cache %zu times after the flush",
+                      bench.invalidations.size() - invalidations));
+  check.expect(bench.dut().library_valid, "library_valid dropped by a LIB_BEGIN that waited through the flush");
+  check.expect(!bench.dut().library_busy, "a load still shown as open after the flush");
   for (const std::string &text : bench.problems)
     check.fail(text);
 }
@@ -797,6 +842,7 @@ int main(int argc, char **argv) {
       {"routing", routing},
       {"library_load", library_load},
       {"abort_discard", abort_discard},
+      {"abort_drops_waiting_load", abort_drops_waiting_load},
       {"library_errors", library_errors},
   };
   return unit::run("dispatch", tests, argc, argv, 60);
