@@ -1818,7 +1818,11 @@ Each event source holds one event, stamped with the cycle in which it
 occurred, until the log takes it. The log takes one entry per core cycle, in
 fixed source priority: the supervisor first, then the stripe control, then
 the host register writes, then the clock loss flag, then the diagnostics
-unit. A second event from a source whose first is still
+unit. The stripe control has one source for stripe done and one for aborts,
+and a done comes first. The host register writes have one source for
+LINK_RETRY and one for the other writes, and a resume comes before a
+LINK_RETRY of the same write. No event is therefore lost to another raised in
+the same cycle. A second event from a source whose first is still
 held is lost and counted. When the log is full, held events are dropped and
 counted in LOST_EVENTS, and when space returns one overflow entry is written
 before any other. The host removes the oldest entry with LOG_POP.

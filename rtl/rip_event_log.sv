@@ -23,7 +23,8 @@ module rip_event_log #(
 
   import rip_regmap_pkg::*;
 
-  localparam int DEPTH = 512;
+  localparam int DEPTH      = 512;
+  localparam int COUNT_BITS = $clog2(SOURCES + 1);
 
   always_ff @(posedge clk)
     if (rst)
@@ -59,12 +60,11 @@ module rip_event_log #(
   logic [15:0] overflow_count;
   logic [16:0] overflow_sum;
   logic [71:0] chosen;
-  logic [SOURCES-1:0] freed;
-  logic [2:0]  drops_now, busy_now;
-  logic [2:0]  drop_losses, busy_losses;
+  logic [SOURCES-1:0] freed, busy, busy_seen;
+  logic [COUNT_BITS-1:0] drops_now;
+  logic [COUNT_BITS-1:0] drop_losses, busy_losses;
   logic [32:0] lost_sum;
 
-  assign full  = entries == 10'(DEPTH);
   assign fetch = stored != '0 && (!head_valid || pop);
 
   always_comb begin
@@ -85,14 +85,22 @@ module rip_event_log #(
   // for its next event and the losses are counted in the cycle they happen.
   always_comb begin
     freed     = full ? pending : (write && !write_overflow ? serve : '0);
+    busy      = event_valid & pending & ~freed;
     drops_now = '0;
-    busy_now  = '0;
-    for (int i = 0; i < SOURCES; i++) begin
+    for (int i = 0; i < SOURCES; i++)
       if (full && pending[i])
-        drops_now = drops_now + 1'b1;
-      if (event_valid[i] && pending[i] && !freed[i])
-        busy_now = busy_now + 1'b1;
-    end
+        drops_now = drops_now + COUNT_BITS'(1);
+  end
+
+  // events lost to a busy source, counted two cycles late
+  always_ff @(posedge clk) begin
+    logic [COUNT_BITS-1:0] count;
+    count = '0;
+    for (int i = 0; i < SOURCES; i++)
+      if (busy_seen[i])
+        count = count + COUNT_BITS'(1);
+    busy_seen   <= rst ? '0 : busy;
+    busy_losses <= rst ? '0 : count;
   end
 
   assign overflow_sum = 17'(overflow_count) + 17'(drops_now);
@@ -117,8 +125,8 @@ module rip_event_log #(
       stored           <= '0;
       entries          <= '0;
       drop_losses      <= '0;
-      busy_losses      <= '0;
       head_valid       <= 1'b0;
+      full             <= 1'b0;
       overflow_pending <= 1'b0;
       overflow_count   <= '0;
       lost_events      <= '0;
@@ -129,6 +137,7 @@ module rip_event_log #(
         read_pointer <= read_pointer + 1'b1;
       stored  <= stored + 10'(write) - 10'(fetch);
       entries <= entries + 10'(write) - 10'(pop && head_valid);
+      full    <= full ? !(pop && head_valid) : entries == 10'(DEPTH - 1) && write && !(pop && head_valid);
 
       if (fetch)
         head_valid <= 1'b1;
@@ -160,7 +169,6 @@ module rip_event_log #(
 
       // counted a cycle late to keep the adder off the arbitration path
       drop_losses <= drops_now;
-      busy_losses <= busy_now;
       if (lost_clear)
         lost_events <= '0;
       else if (lost_sum >= 33'h0_FFFF_FFF0)
@@ -168,7 +176,7 @@ module rip_event_log #(
       else
         lost_events <= lost_sum[31:0];
 
-      if (busy_now != '0)
+      if (busy != '0)
         dropped <= 1'b1;
     end
   end

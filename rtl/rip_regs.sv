@@ -301,9 +301,10 @@ module rip_regs #(
   end
 
   // event log, sources in priority order
-  logic [5:0]       log_valid;
-  logic [5:0][7:0]  log_code;
-  logic [5:0][15:0] log_argument;
+  // Events that one unit can raise in the same cycle have a source each, so none of them is lost.
+  logic [7:0]       log_valid;
+  logic [7:0][7:0]  log_code;
+  logic [7:0][15:0] log_argument;
   logic [47:0]      now;
   logic             head_valid;
   logic [71:0]      head;
@@ -323,24 +324,34 @@ module rip_regs #(
     log_code[1:0]     = sup_event_code;
     log_argument[1:0] = sup_event_argument;
 
-    log_valid[2]    = stripe_abort || stripe_done;
-    log_code[2]     = stripe_abort ? EV_STRIPE_ABORT : EV_STRIPE_DONE;
-    log_argument[2] = stripe_abort ? {abort_cause, stream_error, stripe_tile[7:0]} : stripe_number;
+    // a stripe done in the cycle of an abort is the older stripe, so it is logged first
+    log_valid[2]    = stripe_done;
+    log_code[2]     = EV_STRIPE_DONE;
+    log_argument[2] = stripe_number;
 
-    log_valid[3]    = seq_write || resume || link_retry;
-    log_code[3]     = seq_write ? EV_HOST_SEQ_WRITE : resume ? EV_HOST_RESUME : EV_HOST_RETRY;
-    log_argument[3] = seq_write ? seq_write_value[15:0] : resume ? '0 : {15'd0, !link_down};
+    log_valid[3]    = stripe_abort;
+    log_code[3]     = EV_STRIPE_ABORT;
+    log_argument[3] = {abort_cause, stream_error, stripe_tile[7:0]};
 
-    log_valid[4]    = clock_lost && !clock_lost_last;
-    log_code[4]     = EV_CLOCK_LOSS;
-    log_argument[4] = {13'd0, clock_lost_source};
+    // EXPECTED_SEQ and CONTROL are separate writes, RESUME and LINK_RETRY can share one
+    log_valid[4]    = seq_write || resume;
+    log_code[4]     = seq_write ? EV_HOST_SEQ_WRITE : EV_HOST_RESUME;
+    log_argument[4] = seq_write ? seq_write_value[15:0] : '0;
 
-    log_valid[5]    = diag_event_valid;
-    log_code[5]     = diag_event_code;
-    log_argument[5] = diag_event_argument;
+    log_valid[5]    = link_retry;
+    log_code[5]     = EV_HOST_RETRY;
+    log_argument[5] = {15'd0, !link_down};
+
+    log_valid[6]    = clock_lost && !clock_lost_last;
+    log_code[6]     = EV_CLOCK_LOSS;
+    log_argument[6] = {13'd0, clock_lost_source};
+
+    log_valid[7]    = diag_event_valid;
+    log_code[7]     = diag_event_code;
+    log_argument[7] = diag_event_argument;
   end
 
-  rip_event_log #(.SOURCES(6)) event_log (
+  rip_event_log #(.SOURCES(8)) event_log (
     .clk            (clk),
     .rst            (rst),
     .event_valid    (log_valid),
