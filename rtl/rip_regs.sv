@@ -63,6 +63,7 @@ module rip_regs #(
   input  logic        resume_wait,
   input  logic [15:0] stripe_tile,
   input  logic        stripe_done,
+  input  logic [15:0] stripe_done_number,
   input  logic        stripe_abort,
 
   output logic [17:0][6:0] output_delay,
@@ -327,7 +328,7 @@ module rip_regs #(
     // a stripe done in the cycle of an abort is the older stripe, so it is logged first
     log_valid[2]    = stripe_done;
     log_code[2]     = EV_STRIPE_DONE;
-    log_argument[2] = stripe_number;
+    log_argument[2] = stripe_done_number;
 
     log_valid[3]    = stripe_abort;
     log_code[3]     = EV_STRIPE_ABORT;

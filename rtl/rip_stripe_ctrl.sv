@@ -30,16 +30,20 @@ module rip_stripe_ctrl #(
   output logic [15:0]      last_stripe,
   output logic [1:0]       outcome,
   output logic [4:0]       abort_cause,
+  output logic             abort_event,
+  output logic             done_event,
+  output logic [15:0]      done_number,
   output logic [31:0]      start_latency
 );
+
+  import rip_regmap_pkg::OUTCOME_RUNNING;
+  import rip_regmap_pkg::OUTCOME_DONE;
+  import rip_regmap_pkg::OUTCOME_ABORTED;
 
   localparam logic [4:0] CAUSE_UNDERRUN    = 5'd13;
   localparam logic [4:0] CAUSE_TX_RESET    = 5'd14;
   localparam logic [4:0] CAUSE_SDRAM_RESET = 5'd15;
   localparam logic [4:0] CAUSE_CLOCK_LOSS  = 5'd16;
-
-  localparam logic [1:0] OUTCOME_COMPLETE = 2'd1;
-  localparam logic [1:0] OUTCOME_ABORTED  = 2'd2;
 
   typedef enum logic [1:0] {
     C_RUN     = 2'd0,
@@ -152,6 +156,13 @@ module rip_stripe_ctrl #(
     end
   end
 
+  // stripe done and abort events
+  always_ff @(posedge clk) begin
+    done_event  <= !rst && pop;
+    done_number <= open_number[open_head];
+    abort_event <= !rst && flush_set;
+  end
+
   // abort, flush and resume
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -176,9 +187,17 @@ module rip_stripe_ctrl #(
       if (drop)
         open_head <= open_head + 4'd1;
 
-      if (pop) begin
-        last_stripe <= open_number[open_head];
-        outcome     <= OUTCOME_COMPLETE;
+      // STRIPE_STATUS follows the link while no abort waits for its resume
+      if (state == C_RUN) begin
+        if (pop) begin
+          last_stripe <= open_number[open_head];
+          outcome     <= OUTCOME_DONE;
+          abort_cause <= '0;
+        end else if (stripe_begin && open_count != '0) begin
+          last_stripe <= open_number[open_head];
+          outcome     <= OUTCOME_RUNNING;
+          abort_cause <= '0;
+        end
       end
 
       if (stripe_begin && open_count != '0)

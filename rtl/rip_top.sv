@@ -432,10 +432,11 @@ module rip_top
 
   // stripe control
   logic        stripe_start;
-  logic [15:0] stripe_number, last_stripe;
+  logic [15:0] stripe_number, last_stripe, stripe_done_number;
   logic        wait_resume;
   logic [1:0]  stripe_outcome;
   logic [4:0]  stripe_cause;
+  logic        stripe_abort_event, stripe_done_event;
   stream_err_t stream_error_cause;
 
   // the dispatcher broadcasts STRIPE_START to all walkers, so walker 0 sees every one
@@ -491,13 +492,13 @@ module rip_top
     .flush_req, .flush_copy,
     .flushed(flushed_units),
     .resume, .restart_seen, .discard_until_restart, .wait_resume, .stripe_open,
-    .last_stripe, .outcome(stripe_outcome), .abort_cause(stripe_cause), .start_latency()
+    .last_stripe, .outcome(stripe_outcome), .abort_cause(stripe_cause),
+    .abort_event(stripe_abort_event), .done_event(stripe_done_event), .done_number(stripe_done_number),
+    .start_latency()
   );
 
   // stripe status as the register map codes it
-  logic [1:0]  status_outcome;
   logic [3:0]  status_cause, status_error;
-  logic        stripe_abort_event;
 
   always_comb begin
     status_error = '0;
@@ -512,27 +513,7 @@ module rip_top
         status_error = stripe_cause[3:0];
       end
     endcase
-    if (stripe_outcome == 2'd2)
-      status_outcome = rip_regmap_pkg::OUTCOME_ABORTED;
-    else if (stripe_open)
-      status_outcome = rip_regmap_pkg::OUTCOME_RUNNING;
-    else if (stripe_outcome == 2'd1)
-      status_outcome = rip_regmap_pkg::OUTCOME_DONE;
-    else
-      status_outcome = rip_regmap_pkg::OUTCOME_NONE;
   end
-
-  // every abort raises the resume wait once, even when it repeats the previous status
-  logic wait_resume_last;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst_branch[RESET_CONTROL])
-      wait_resume_last <= 1'b0;
-    else
-      wait_resume_last <= wait_resume;
-  end
-
-  assign stripe_abort_event = wait_resume && !wait_resume_last;
 
   // registers, supervisor and event log
 
@@ -551,9 +532,10 @@ module rip_top
     .clock_lost, .clock_lost_source,
     .cache_reads, .cache_hits, .cache_bytes, .cache_hit_bytes, .lines_fetched,
     .sdram_refresh(refresh_count),
-    .stripe_number(last_stripe), .stripe_outcome(status_outcome), .abort_cause(status_cause),
+    .stripe_number(last_stripe), .stripe_outcome(stripe_outcome), .abort_cause(status_cause),
     .stream_error(status_error), .resume_wait(wait_resume),
-    .stripe_tile(link_tile), .stripe_done(stripe_end), .stripe_abort(stripe_abort_event),
+    .stripe_tile(link_tile), .stripe_done(stripe_done_event), .stripe_done_number,
+    .stripe_abort(stripe_abort_event),
     .output_delay,
     .diag_start, .diag_stop, .diag_mode, .diag_first, .diag_last, .diag_seed,
     .diag_running, .diag_state, .diag_run_mode, .diag_reason, .diag_library_cleared,
