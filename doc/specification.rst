@@ -1444,9 +1444,10 @@ Abort and flush
 ---------------
 
 A stripe is aborted by an underrun, a stream error, a transmit reset, an
-SDRAM reset or a clock loss. An abort always takes the oldest stripe in progress and every
-later one, because the flush erases the frames of all of them. The sequence
-is:
+SDRAM reset or a clock loss. An abort takes the oldest stripe in progress and every
+later one, because the flush erases the frames of all of them. The exception
+is a stripe whose last packet is already whole in the output FIFO (step 2).
+The sequence is:
 
 1. The stripe control records the cause, the aborted stripe number and, for
    a stream error, its code in STRIPE_STATUS, logs the abort and sets
@@ -1468,6 +1469,26 @@ is:
    The flags of an ABORT packet do not follow its slot. The last flag ends
    the stripe for the blanker in every slot, and the first flag is 0 even in
    the first slot so that an ABORT packet can never open a stripe.
+
+   A stream error or an SDRAM reset does not abort the stripe on the link
+   when the last packet of that stripe is already whole in the output FIFO.
+   The stripe control takes the abort one core cycle after the fault, and the
+   framer writes nothing into the FIFO from that cycle on, so a packet counts
+   as whole when its last payload word was written before that cycle. The
+   stripe on the link is then sent whole with no ABORT packet and completes
+   as usual, with its stripe done event. The abort takes the later stripes in
+   progress, and STRIPE_STATUS names the first of them. None of them has
+   started on the link, so no ABORT packet is sent. When no later stripe is
+   in progress, the fault has the same effect as a fault with no stripe in
+   progress, and nothing is flushed, logged or flagged.
+
+   The spared stripe stays in progress until its last packet has left the
+   link. An underrun, a transmit reset or a clock loss in that time aborts it
+   after all. If the first abort took later stripes, STRIPE_STATUS then names
+   the spared stripe with the new cause, a second abort entry is logged and
+   INT_STRIPE_ABORT is set again. A resume written before this second abort
+   has no effect, so the host reads STRIPE_STATUS again and writes resume
+   again.
 3. The dispatcher, walkers, distributor, engines, cache request side and
    merge flush. Work in flight is dropped, and the merge sweeps all three
    frames to zero at once in 512 cycles. The output FIFO is emptied. Each
@@ -1536,7 +1557,7 @@ its reads have returned, and a diagnostic cannot start while the flag is set
 
 A system PLL loss also resets the core, which empties the event log and the
 registers but not the flag. The stripe control keeps the number of the stripe
-that was open when the reset began, and in the first cycle after the reset
+that was open when the reset began, and in the second cycle after the reset
 it aborts that stripe with cause 5, so STRIPE_STATUS names it and the log
 holds its abort entry with tile 0. The flush that follows only repeats the
 sweep that the reset made. As after any core reset, the library is invalid,
@@ -1859,8 +1880,9 @@ in the first cycle after its reset ends.
        each acknowledges. Outstanding misses cancelled, cache invalidated,
        library marked invalid and a library load in progress cancelled. The
        miss path and the library write path refuse requests until the SDRAM
-       initialization completes. A stripe in progress is aborted, and input
-       is discarded until RESTART only if one was in progress. The cache
+       initialization completes. A stripe in progress is aborted as `Abort
+       and flush`_ describes, and input is discarded until RESTART only if
+       one was aborted. The cache
        issues its cancelled line reads again once the SDRAM is ready, so
        every request it has accepted is still answered unless a flush drops
        it. Refresh stops while the domain is in reset, so the SDRAM contents

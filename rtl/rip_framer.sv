@@ -34,9 +34,11 @@ module rip_framer
   output logic [15:0]   link_tile,
 
   input  logic          flush_req,
+  input  logic          abort_hold,
   output logic          flushed,
   output logic          stripe_begin,
   output logic          stripe_end,
+  output logic          last_queued,
   output logic          underrun,
   input  logic          clock_fault,
   output logic          beam_blank
@@ -60,6 +62,8 @@ module rip_framer
   logic [127:0]  header;
   logic          header_first;
   logic          header_last;
+  logic          packet_last;
+  logic          fifo_open;
 
   logic [2:0]    end_sync;
   logic [2:0]    underrun_sync;
@@ -80,18 +84,22 @@ module rip_framer
   end
 
   // fifo write
+  // Nothing is written while the stripe control decides an abort or flushes, so the fifo
+  // then holds exactly the packets that the link will still send.
+  assign fifo_open = fifo_ready && !abort_hold && !flush_req;
+
   always_comb begin
     fifo_valid  = 1'b0;
     fifo_data   = drain_data;
     drain_ready = 1'b0;
     case (state)
       F_HEADER: begin
-        fifo_valid = drain_valid;
+        fifo_valid = drain_valid && !abort_hold && !flush_req;
         fifo_data  = header;
       end
       F_PAYLOAD: begin
-        fifo_valid  = drain_valid;
-        drain_ready = fifo_ready;
+        fifo_valid  = drain_valid && !abort_hold && !flush_req;
+        drain_ready = fifo_open;
       end
       default: drain_ready = 1'b1;
     endcase
@@ -107,14 +115,15 @@ module rip_framer
     end else begin
       case (state)
         F_HEADER: begin
-          if (drain_valid && fifo_ready) begin
+          if (drain_valid && fifo_open) begin
             state         <= F_PAYLOAD;
             payload_count <= '0;
             row           <= (drain_sot ? 8'd0 : row) + 8'd16;
+            packet_last   <= header_last;
           end
         end
         F_PAYLOAD: begin
-          if (drain_valid && fifo_ready) begin
+          if (drain_valid && fifo_open) begin
             payload_count <= payload_count + 7'd1;
             if (payload_count == 7'd127)
               state <= F_HEADER;
@@ -192,7 +201,7 @@ module rip_framer
       stripe_end   <= 1'b0;
       underrun     <= underrun_event && running;
 
-      if (state == F_HEADER && drain_valid && fifo_ready && header_first) begin
+      if (state == F_HEADER && drain_valid && fifo_open && header_first) begin
         prestart    <= 1'b1;
         single_tile <= drain_last;
       end
@@ -213,11 +222,21 @@ module rip_framer
         stripe_end <= !aborted && !underrun_event;
       end
 
+      // a stripe whose last packet is queued stays on the link through a flush
       if (flush_req && state != F_DONE) begin
         prestart <= 1'b0;
-        running  <= 1'b0;
+        if (!last_queued)
+          running <= 1'b0;
       end
     end
+  end
+
+  // last packet of the stripe on the link whole in the fifo
+  always_ff @(posedge clk) begin
+    if (rst || tx_in_reset || end_event || underrun_event)
+      last_queued <= 1'b0;
+    else if (state == F_PAYLOAD && drain_valid && fifo_open && payload_count == 7'd127 && packet_last)
+      last_queued <= 1'b1;
   end
 
   // the power-up value blanks the beam from configuration, before the first clock edge

@@ -9,6 +9,7 @@ module rip_stripe_ctrl #(
   input  logic [15:0]      stripe_number,
   input  logic             stripe_begin,
   input  logic             stripe_end,
+  input  logic             last_queued,
 
   input  logic             underrun,
   input  logic             stream_error,
@@ -17,6 +18,7 @@ module rip_stripe_ctrl #(
   input  logic             sdram_reset,
   input  logic             clock_lost,
 
+  output logic             abort_hold,
   output logic             flush_req,
   output logic [FLUSH_COPIES-1:0] flush_copy,
   input  logic [UNITS-1:0] flushed,
@@ -98,7 +100,6 @@ module rip_stripe_ctrl #(
   // reset and offered to the abort in the first cycle after it.
   logic        reset_last, reset_open;
   logic [15:0] reset_number;
-  logic        abort_any;
 
   initial begin
     reset_last = 1'b1;
@@ -115,7 +116,40 @@ module rip_stripe_ctrl #(
     end
   end
 
-  assign abort_any = cause_valid && (open_count != '0 || (reset_open && clock_lost));
+  // abort decision, one cycle after the cause
+  // The framer writes nothing into the output fifo while the decision is pending, so
+  // last_queued then says exactly whether the stripe on the link will end whole.
+  logic        pending, pending_reset;
+  logic [4:0]  pending_cause;
+  logic        link_stop, spare, skip, keep_oldest, open_any, taken_any;
+  logic [15:0] oldest_number, next_number;
+  logic        abort_now, abort_again;
+
+  always_ff @(posedge clk) begin
+    pending       <= !rst && cause_valid && (open_count != '0 || (reset_open && clock_lost));
+    pending_reset <= open_count == '0;
+    pending_cause <= cause;
+  end
+
+  // a copy of its own, so that it can be placed beside the framer
+  (* keep *) always_ff @(posedge clk)
+    abort_hold <= !rst && cause_valid && (open_count != '0 || (reset_open && clock_lost));
+
+  // A stripe whose last packet is whole in the output fifo reaches the blanker whole unless
+  // the link itself stops, so only an underrun, a transmit reset or a clock loss takes it.
+  assign link_stop   = pending_cause == CAUSE_UNDERRUN || pending_cause == CAUSE_TX_RESET ||
+                       pending_cause == CAUSE_CLOCK_LOSS;
+  assign spare       = !link_stop && last_queued;
+  assign open_any    = open_count != '0;
+  assign skip        = open_any && (spare || pop);
+  assign taken_any   = open_count[16:1] != '0 || (open_count[0] && !skip);
+  assign keep_oldest = open_any && spare && !pop;
+
+  assign oldest_number = open_number[open_head];
+  assign next_number   = open_number[open_head + 4'd1];
+
+  assign abort_now   = state == C_RUN && pending && (taken_any || pending_reset);
+  assign abort_again = state != C_RUN && pending && link_stop && open_any && !pop;
 
   // only the sixteen oldest open stripes keep their numbers
   assign push = stripe_start && state == C_RUN && open_count != 17'h1_FFFF;
@@ -142,7 +176,7 @@ module rip_stripe_ctrl #(
   // the keep attribute stops synthesis from merging them.
   logic flush_set, flush_clear;
 
-  assign flush_set   = state == C_RUN && abort_any;
+  assign flush_set   = abort_now;
   assign flush_clear = state == C_FLUSH && &flushed;
 
   for (genvar copy = 0; copy < FLUSH_COPIES; copy++) begin : flush_copies
@@ -156,11 +190,11 @@ module rip_stripe_ctrl #(
     end
   end
 
-  // stripe done and abort events
+  // stripe done, whatever the state
   always_ff @(posedge clk) begin
     done_event  <= !rst && pop;
-    done_number <= open_number[open_head];
-    abort_event <= !rst && flush_set;
+    done_number <= oldest_number;
+    abort_event <= !rst && (abort_now || abort_again);
   end
 
   // abort, flush and resume
@@ -190,11 +224,11 @@ module rip_stripe_ctrl #(
       // STRIPE_STATUS follows the link while no abort waits for its resume
       if (state == C_RUN) begin
         if (pop) begin
-          last_stripe <= open_number[open_head];
+          last_stripe <= oldest_number;
           outcome     <= OUTCOME_DONE;
           abort_cause <= '0;
         end else if (stripe_begin && open_count != '0) begin
-          last_stripe <= open_number[open_head];
+          last_stripe <= oldest_number;
           outcome     <= OUTCOME_RUNNING;
           abort_cause <= '0;
         end
@@ -214,21 +248,42 @@ module rip_stripe_ctrl #(
         restart_pending       <= 1'b0;
       end
 
+      // The abort takes every open stripe after a spared one. The spared stripe stays open
+      // until the link ends it, and the flush cannot end before that.
+      if (abort_now || abort_again) begin
+        if (!taken_any && !abort_again)
+          last_stripe <= reset_number;
+        else
+          last_stripe <= skip ? next_number : oldest_number;
+        outcome     <= OUTCOME_ABORTED;
+        abort_cause <= pending_cause;
+        if (keep_oldest && !abort_again) begin
+          open_tail  <= open_head + 4'd1;
+          open_count <= 17'd1;
+          kept       <= 5'd1;
+        end else begin
+          open_head  <= '0;
+          open_tail  <= '0;
+          open_count <= '0;
+          kept       <= '0;
+        end
+      end
+
+      // a resume written before a later abort of the spared stripe is dropped, so the host
+      // reads STRIPE_STATUS again before it resumes
+      if (abort_again) begin
+        resume_seen     <= 1'b0;
+        restart_pending <= 1'b0;
+      end
+
       case (state)
         C_RUN: begin
-          if (abort_any) begin
+          if (abort_now) begin
             state                 <= C_FLUSH;
             flush_req             <= 1'b1;
             discard_until_restart <= 1'b1;
             resume_seen           <= 1'b0;
             restart_pending       <= 1'b0;
-            last_stripe           <= open_count != '0 ? open_number[open_head] : reset_number;
-            outcome               <= OUTCOME_ABORTED;
-            abort_cause           <= cause;
-            open_head             <= '0;
-            open_tail             <= '0;
-            open_count            <= '0;
-            kept                  <= '0;
           end
         end
         C_FLUSH: begin
@@ -243,7 +298,7 @@ module rip_stripe_ctrl #(
         end
         // the resume write also clears the clock loss flag, whose copy falls a few cycles later
         C_RESUME: begin
-          if ((resume || resume_seen) && !clock_lost) begin
+          if ((resume || resume_seen) && !clock_lost && !abort_again) begin
             resume_seen <= 1'b0;
             state       <= C_RUN;
           end

@@ -387,6 +387,7 @@ module rip_top
   logic         tile_request, tile_ack;
   logic [15:0]  tx_tile, link_tile;
   logic         framer_flushed, stripe_begin, stripe_end, underrun;
+  logic         abort_hold, last_queued;
   logic         out_rd_valid, out_rd_ready, out_rd_busy;
   logic [127:0] out_rd_data;
   logic [10:0]  out_rd_count;
@@ -401,8 +402,8 @@ module rip_top
     .start_toggle, .end_toggle, .underrun_toggle,
     .tx_sending(sending), .tx_in_reset(tx_rst_core),
     .tx_tile, .tile_request, .tile_ack, .link_tile,
-    .flush_req(flush_copy[FLUSH_FRAMER]), .flushed(framer_flushed),
-    .stripe_begin, .stripe_end, .underrun, .clock_fault, .beam_blank
+    .flush_req(flush_copy[FLUSH_FRAMER]), .abort_hold, .flushed(framer_flushed),
+    .stripe_begin, .stripe_end, .last_queued, .underrun, .clock_fault, .beam_blank
   );
 
   rip_out_fifo out_fifo (
@@ -486,10 +487,10 @@ module rip_top
 
   rip_stripe_ctrl #(.FLUSH_COPIES(FLUSH_COPIES)) stripe_ctrl (
     .clk(core_clk), .rst(core_rst_branch[RESET_CONTROL]),
-    .stripe_start, .stripe_number, .stripe_begin, .stripe_end, .underrun,
+    .stripe_start, .stripe_number, .stripe_begin, .stripe_end, .last_queued, .underrun,
     .stream_error, .stream_error_cause(4'(stream_error_cause)),
     .tx_reset(tx_rst_core), .sdram_reset(sdram_rst_core), .clock_lost,
-    .flush_req, .flush_copy,
+    .abort_hold, .flush_req, .flush_copy,
     .flushed(flushed_units),
     .resume, .restart_seen, .discard_until_restart, .wait_resume, .stripe_open,
     .last_stripe, .outcome(stripe_outcome), .abort_cause(stripe_cause),

@@ -58,7 +58,8 @@ module output_path (
     .start_toggle, .end_toggle(end_sync[1]), .underrun_toggle(underrun_sync[1]),
     .tx_sending(sending_sync[1]), .tx_in_reset,
     .tx_tile, .tile_request, .tile_ack, .link_tile,
-    .flush_req, .flushed, .stripe_begin, .stripe_end, .underrun, .clock_fault(1'b0), .beam_blank
+    .flush_req, .abort_hold(1'b0), .flushed, .stripe_begin, .stripe_end, .last_queued(),
+    .underrun, .clock_fault(1'b0), .beam_blank
   );
 
   rip_out_fifo fifo (
