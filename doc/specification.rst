@@ -1452,9 +1452,10 @@ Abort and flush
 ---------------
 
 A stripe is aborted by an underrun, a stream error, a transmit reset, an
-SDRAM reset or a clock loss. An abort always takes the oldest stripe in progress and every
-later one, because the flush erases the frames of all of them. The sequence
-is:
+SDRAM reset or a clock loss. An abort takes the oldest stripe in progress and every
+later one, because the flush erases the frames of all of them. The exception
+is a stripe whose last packet is already whole in the output FIFO (step 2).
+The sequence is:
 
 1. The stripe control records the cause, the aborted stripe number and, for
    a stream error, its code in STRIPE_STATUS, logs the abort and sets
@@ -1476,6 +1477,26 @@ is:
    The flags of an ABORT packet do not follow its slot. The last flag ends
    the stripe for the blanker in every slot, and the first flag is 0 even in
    the first slot so that an ABORT packet can never open a stripe.
+
+   A stream error or an SDRAM reset does not abort the stripe on the link
+   when the last packet of that stripe is already whole in the output FIFO.
+   The stripe control takes the abort one core cycle after the fault, and the
+   framer writes nothing into the FIFO from that cycle on, so a packet counts
+   as whole when its last payload word was written before that cycle. The
+   stripe on the link is then sent whole with no ABORT packet and completes
+   as usual, with its stripe done event. The abort takes the later stripes in
+   progress, and STRIPE_STATUS names the first of them. None of them has
+   started on the link, so no ABORT packet is sent. When no later stripe is
+   in progress, the fault has the same effect as a fault with no stripe in
+   progress, and nothing is flushed, logged or flagged.
+
+   The spared stripe stays in progress until its last packet has left the
+   link. An underrun, a transmit reset or a clock loss in that time aborts it
+   after all. If the first abort took later stripes, STRIPE_STATUS then names
+   the spared stripe with the new cause, a second abort entry is logged and
+   INT_STRIPE_ABORT is set again. A resume written before this second abort
+   has no effect, so the host reads STRIPE_STATUS again and writes resume
+   again.
 3. The dispatcher, walkers, distributor, engines, cache request side and
    merge flush. Work in flight is dropped, and the merge sweeps all three
    frames to zero at once in 512 cycles. The output FIFO is emptied. Each
@@ -1551,7 +1572,7 @@ its reads have returned, and a diagnostic cannot start while the flag is set
 
 A system PLL loss also resets the core, which empties the event log and the
 registers but not the flag. The stripe control keeps the number of the stripe
-that was open when the reset began, and in the first cycle after the reset
+that was open when the reset began, and in the second cycle after the reset
 it aborts that stripe with cause 5, so STRIPE_STATUS names it and the log
 holds its abort entry with tile 0. The flush that follows only repeats the
 sweep that the reset made. As after any core reset, the library is invalid
@@ -1846,7 +1867,11 @@ Each event source holds one event, stamped with the cycle in which it
 occurred, until the log takes it. The log takes one entry per core cycle, in
 fixed source priority: the supervisor first, then the stripe control, then
 the host register writes, then the clock loss flag, then the diagnostics
-unit. A second event from a source whose first is still
+unit. The stripe control has one source for stripe done and one for aborts,
+and a done comes first. The host register writes have one source for
+LINK_RETRY and one for the other writes, and a resume comes before a
+LINK_RETRY of the same write. No event is therefore lost to another raised in
+the same cycle. A second event from a source whose first is still
 held is lost and counted. When the log is full, held events are dropped and
 counted in LOST_EVENTS, and when space returns one overflow entry is written
 before any other. The host removes the oldest entry with LOG_POP.
@@ -1883,8 +1908,9 @@ in the first cycle after its reset ends.
        each acknowledges. Outstanding misses cancelled, cache invalidated,
        library marked invalid and a library load in progress cancelled. The
        miss path and the library write path refuse requests until the SDRAM
-       initialization completes. A stripe in progress is aborted, and input
-       is discarded until RESTART only if one was in progress. The cache
+       initialization completes. A stripe in progress is aborted as `Abort
+       and flush`_ describes, and input is discarded until RESTART only if
+       one was aborted. The cache
        issues its cancelled line reads again once the SDRAM is ready, so
        every request it has accepted is still answered unless a flush drops
        it. Refresh stops while the domain is in reset, so the SDRAM contents

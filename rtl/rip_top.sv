@@ -135,7 +135,7 @@ module rip_top
   logic             lib_wr_valid, lib_wr_ready, lib_wr_empty;
   logic [22:0]      lib_wr_addr;
   logic [31:0]      lib_wr_data;
-  logic             render_idle, miss_empty;
+  logic             render_idle, miss_empty, stripe_open;
   logic             cache_inval_valid, cache_inval_ready;
   logic             flush_req, discard_until_restart;
   logic [FLUSH_COPIES-1:0] flush_copy;
@@ -159,7 +159,7 @@ module rip_top
     .desc_valid, .desc_ready, .desc_cell, .desc_w_m1, .desc_h_m1, .desc_base,
     .table_write, .table_cell, .table_identity, .table_half, .table_data,
     .lib_wr_valid, .lib_wr_ready, .lib_wr_addr, .lib_wr_data, .lib_wr_empty,
-    .render_idle, .miss_empty,
+    .render_idle, .miss_empty, .stripe_in_progress(stripe_open),
     .cache_inval_valid, .cache_inval_ready,
     .lib_invalidate(library_invalidate),
     .flush_req(flush_copy[FLUSH_DISPATCH]), .discard(discard_until_restart),
@@ -324,7 +324,7 @@ module rip_top
   logic             diag_event_valid;
   logic [7:0]       diag_event_code;
   logic [15:0]      diag_event_argument;
-  logic             diag_render_idle, stripe_open;
+  logic             diag_render_idle;
 
   assign diag_render_idle = render_idle && dispatch_output_empty && !flush_req;
 
@@ -391,6 +391,7 @@ module rip_top
   logic         tile_request, tile_ack;
   logic [15:0]  tx_tile, link_tile;
   logic         framer_flushed, stripe_begin, stripe_end, underrun;
+  logic         abort_hold, last_queued;
   logic         out_rd_valid, out_rd_ready, out_rd_busy;
   logic [127:0] out_rd_data;
   logic [10:0]  out_rd_count;
@@ -405,8 +406,8 @@ module rip_top
     .start_toggle, .end_toggle, .underrun_toggle,
     .tx_sending(sending), .tx_in_reset(tx_rst_core),
     .tx_tile, .tile_request, .tile_ack, .link_tile,
-    .flush_req(flush_copy[FLUSH_FRAMER]), .flushed(framer_flushed),
-    .stripe_begin, .stripe_end, .underrun, .clock_fault, .beam_blank
+    .flush_req(flush_copy[FLUSH_FRAMER]), .abort_hold, .flushed(framer_flushed),
+    .stripe_begin, .stripe_end, .last_queued, .underrun, .clock_fault, .beam_blank
   );
 
   rip_out_fifo out_fifo (
@@ -436,10 +437,11 @@ module rip_top
 
   // stripe control
   logic        stripe_start;
-  logic [15:0] stripe_number, last_stripe;
+  logic [15:0] stripe_number, last_stripe, stripe_done_number;
   logic        wait_resume;
   logic [1:0]  stripe_outcome;
   logic [4:0]  stripe_cause;
+  logic        stripe_abort_event, stripe_done_event;
   stream_err_t stream_error_cause;
 
   // the dispatcher broadcasts STRIPE_START to all walkers, so walker 0 sees every one
@@ -489,19 +491,19 @@ module rip_top
 
   rip_stripe_ctrl #(.FLUSH_COPIES(FLUSH_COPIES)) stripe_ctrl (
     .clk(core_clk), .rst(core_rst_branch[RESET_CONTROL]),
-    .stripe_start, .stripe_number, .stripe_begin, .stripe_end, .underrun,
+    .stripe_start, .stripe_number, .stripe_begin, .stripe_end, .last_queued, .underrun,
     .stream_error, .stream_error_cause(4'(stream_error_cause)),
     .tx_reset(tx_rst_core), .sdram_reset(sdram_rst_core), .clock_lost,
-    .flush_req, .flush_copy,
+    .abort_hold, .flush_req, .flush_copy,
     .flushed(flushed_units),
     .resume, .restart_seen, .discard_until_restart, .wait_resume, .stripe_open,
-    .last_stripe, .outcome(stripe_outcome), .abort_cause(stripe_cause), .start_latency()
+    .last_stripe, .outcome(stripe_outcome), .abort_cause(stripe_cause),
+    .abort_event(stripe_abort_event), .done_event(stripe_done_event), .done_number(stripe_done_number),
+    .start_latency()
   );
 
   // stripe status as the register map codes it
-  logic [1:0]  status_outcome;
   logic [3:0]  status_cause, status_error;
-  logic        stripe_abort_event;
 
   always_comb begin
     status_error = '0;
@@ -516,27 +518,7 @@ module rip_top
         status_error = stripe_cause[3:0];
       end
     endcase
-    if (stripe_outcome == 2'd2)
-      status_outcome = rip_regmap_pkg::OUTCOME_ABORTED;
-    else if (stripe_open)
-      status_outcome = rip_regmap_pkg::OUTCOME_RUNNING;
-    else if (stripe_outcome == 2'd1)
-      status_outcome = rip_regmap_pkg::OUTCOME_DONE;
-    else
-      status_outcome = rip_regmap_pkg::OUTCOME_NONE;
   end
-
-  // every abort raises the resume wait once, even when it repeats the previous status
-  logic wait_resume_last;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst_branch[RESET_CONTROL])
-      wait_resume_last <= 1'b0;
-    else
-      wait_resume_last <= wait_resume;
-  end
-
-  assign stripe_abort_event = wait_resume && !wait_resume_last;
 
   // registers, supervisor and event log
   // The synchronized alignment keeps its value from before a receive reset until the receive
@@ -560,9 +542,10 @@ module rip_top
     .clock_lost, .clock_lost_source,
     .cache_reads, .cache_hits, .cache_bytes, .cache_hit_bytes, .lines_fetched,
     .sdram_refresh(refresh_count),
-    .stripe_number(last_stripe), .stripe_outcome(status_outcome), .abort_cause(status_cause),
+    .stripe_number(last_stripe), .stripe_outcome(stripe_outcome), .abort_cause(status_cause),
     .stream_error(status_error), .resume_wait(wait_resume),
-    .stripe_tile(link_tile), .stripe_done(stripe_end), .stripe_abort(stripe_abort_event),
+    .stripe_tile(link_tile), .stripe_done(stripe_done_event), .stripe_done_number,
+    .stripe_abort(stripe_abort_event),
     .output_delay,
     .diag_start, .diag_stop, .diag_mode, .diag_first, .diag_last, .diag_seed,
     .diag_running, .diag_state, .diag_run_mode, .diag_reason, .diag_library_cleared,
