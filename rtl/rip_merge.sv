@@ -290,12 +290,20 @@ module rip_merge (
         logic [1:0] bank_in;
 
         bank_in = upd_row[e][1:0] + upd_col[e][1:0];
+        // The grant arrives late, so both counts and both zero tests are formed from the
+        // registered count and the grant only selects. A grant implies a count of at least
+        // one, so an increment and a grant together leave the bank non-empty.
         for (int k = 0; k < 4; k++) begin
-          logic [COUNT_BITS-1:0] bank_next;
-          bank_next = bank_count[e][k] + COUNT_BITS'(accept[e] && bank_in == 2'(k))
-                      - COUNT_BITS'(grant[e][k]);
-          bank_count[e][k] <= bank_next;
-          has_bank[e][k]   <= bank_next != '0;
+          logic bank_up, bank_down;
+          bank_up   = accept[e] && bank_in == 2'(k);
+          bank_down = grant[e][k];
+          case ({bank_up, bank_down})
+            2'b10:   bank_count[e][k] <= bank_count[e][k] + COUNT_BITS'(1);
+            2'b01:   bank_count[e][k] <= bank_count[e][k] - COUNT_BITS'(1);
+            default: bank_count[e][k] <= bank_count[e][k];
+          endcase
+          has_bank[e][k] <= bank_up || (bank_down ? bank_count[e][k] != COUNT_BITS'(1)
+                                                  : bank_count[e][k] != '0);
         end
 
         win_valid[e] <= (win_valid[e] & ~issue_slot[e]) | (accept[e] ? insert_slot[e] : '0);
