@@ -450,7 +450,8 @@ module rip_clocks #(
   // The transmit domain is also held while the clock loss flag is set, so a tx_sclk that
   // comes back does not go on sending the aborted stripe from the output fifo.
   logic rx_hold, sdram_hold, tx_hold;
-  logic [2:0] rx_sync, sdram_sync, tx_sync;
+  logic [2:0] rx_sync, tx_sync;
+  logic [1:0] sdram_sync;
 
   // The SDRAM reset starts asserted, as a preset register does on the device,
   // because the first SDRAM clock edge can come before the first core clock edge.
@@ -480,7 +481,7 @@ module rip_clocks #(
 
   always_ff @(posedge sdram_clk or posedge sdram_hold) begin
     if (sdram_hold) sdram_sync <= '1;
-    else            sdram_sync <= {sdram_sync[1:0], 1'b0};
+    else            sdram_sync <= {sdram_sync[0], 1'b0};
   end
 
   always_ff @(posedge tx_sclk or posedge tx_hold) begin
@@ -491,7 +492,7 @@ module rip_clocks #(
   assign rx_rst    = rx_sync[2];
 
   // The SDRAM controller takes its own copy of the last stage, so the copy
-  // can be placed beside the controller while sdram_sync[2] feeds the status
+  // can be placed beside the controller while sdram_status feeds the status
   // synchronizer near the core.
   (* keep *) always_ff @(posedge sdram_clk or posedge sdram_hold) begin
     if (sdram_hold) sdram_rst <= 1'b1;
@@ -504,6 +505,16 @@ module rip_clocks #(
     if (sdram_hold) sdram_fifo_rst <= 1'b1;
     else            sdram_fifo_rst <= sdram_sync[1];
   end
+
+  // The status synchronizer samples a kept copy of its own. A plain third stage was
+  // merged into the FIFO copy by synthesis, and the placer then put that register beside
+  // the core, a long route from the FIFO busy flags.
+  logic sdram_status;
+
+  (* keep *) always_ff @(posedge sdram_clk or posedge sdram_hold) begin
+    if (sdram_hold) sdram_status <= 1'b1;
+    else            sdram_status <= sdram_sync[1];
+  end
   assign tx_rst    = tx_sync[2];
 
   // domain resets back into core, for the request handshakes
@@ -514,7 +525,7 @@ module rip_clocks #(
       status_meta <= '1;
       status_core <= '1;
     end else begin
-      status_meta <= {tx_rst, sdram_sync[2], rx_rst};
+      status_meta <= {tx_rst, sdram_status, rx_rst};
       status_core <= status_meta;
     end
   end
