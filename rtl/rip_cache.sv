@@ -126,21 +126,33 @@ module rip_cache #(
   logic [18:0]      hold_line;
   logic [3:0]       hold_rows;
 
+  // round robin from the engine after the last one granted, written flat so that the
+  // engine number is a shallow function of the requests and last_engine
+  logic [3:0] request;
+  logic [2:0] rotated;
+  logic [1:0] start, first;
+
+  assign request = lreq_valid & credit_ok;
+  assign start   = last_engine + 2'd1;
+  assign rotated = 3'({request, request} >> start);
+
   always_comb begin
-    grant        = '0;
-    grant_engine = '0;
-    for (int k = 1; k <= 4; k++) begin
-      automatic logic [1:0] e = last_engine + 2'(k);
-      if (grant == '0 && lreq_valid[e] && credit_ok[e]) begin
-        grant[e]     = 1'b1;
-        grant_engine = e;
-      end
-    end
-    if (!accepting || hold_valid)
+    if (rotated[0])      first = 2'd0;
+    else if (rotated[1]) first = 2'd1;
+    else if (rotated[2]) first = 2'd2;
+    else                 first = 2'd3;
+    grant_engine = start + first;
+    grant        = 4'b0001 << grant_engine;
+    if (!accepting || hold_valid || request == '0)
       grant = '0;
   end
 
   assign lreq_ready = grant;
+
+  // the same as grant != '0, formed beside the round robin rather than after it
+  logic grant_any;
+
+  assign grant_any = accepting && !hold_valid && request != '0;
 
   // lookup pipeline
   // s1 reads the tags, s2 compares tags, miss registers and pins, and s3
@@ -184,12 +196,12 @@ module rip_cache #(
       hold_valid  <= 1'b0;
       last_engine <= 2'd3;
     end else begin
-      if (grant != '0)
+      if (grant_any)
         last_engine <= grant_engine;
       if (s1_ready) begin
-        s1_valid   <= hold_valid || grant != '0;
+        s1_valid   <= hold_valid || grant_any;
         hold_valid <= 1'b0;
-      end else if (grant != '0) begin
+      end else if (grant_any) begin
         hold_valid <= 1'b1;
       end
     end
@@ -198,12 +210,12 @@ module rip_cache #(
       s1_engine <= hold_engine;
       s1_line   <= hold_line;
       s1_rows   <= hold_rows;
-    end else if (s1_ready && grant != '0) begin
+    end else if (s1_ready && grant_any) begin
       s1_engine <= grant_engine;
       s1_line   <= lreq_line[grant_engine];
       s1_rows   <= lreq_rows[grant_engine];
     end
-    if (!s1_ready && grant != '0) begin
+    if (!s1_ready && grant_any) begin
       hold_engine <= grant_engine;
       hold_line   <= lreq_line[grant_engine];
       hold_rows   <= lreq_rows[grant_engine];
