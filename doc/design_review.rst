@@ -13,7 +13,9 @@ carries the fixes.
 The plan of the dose tables and of the beam_blank rule was checked in the same
 way before that work began, which added cases D1 to D7. Release 1.1 was then
 read in full as a hand-off, which added Q1 to Q7, and the plan of the SDRAM
-bring-up work was checked as before, which added E1 to E5.
+bring-up work was checked as before, which added E1 to E5. The tree after that
+work was then driven at its pins with legal inputs, which added F1 to F8, and the
+testbench's SDRAM model was compared with the part it stands for, which added F9.
 
 Each row names the test or run that covers the finding, with the result of the
 latest run that judged it. The full result of each row, with its figures, is
@@ -273,6 +275,83 @@ kept in the run record ``runs/design-review-results.md``.
      - A skid stage, the cycle stated, and the register counted in the empty checks.
      - Pass: diag_load_then_place exact, the unit bench's empty check, and the five rate
        runs exact at 2.1721 Gpixel/s in the third release 1.2 run (runs/release-1.2.md).
+   * - F1
+     - A LIB_BEGIN waiting for the render path when a stream error or a transmit reset
+       aborts an earlier stripe is carried out after the flush. The library is lost, and
+       every resent stripe is aborted again.
+     - Serious
+     - The flush of an abort drops a waiting library record with the rest of the input
+       after the aborted stripe, and the server resends it.
+     - Pass: abort_drops_waiting_load and abort_drops_waiting_load_tx_reset, and the
+       dispatcher unit check abort_drops_waiting_load. Each failed on the earlier tree.
+   * - F2
+     - A library load completes while an earlier stripe is still on the link. When that
+       stripe is aborted, it is resent and rendered from the new library with no flag.
+     - Serious
+     - LIB_BEGIN also waits until no stripe is in progress. The server resends everything
+       from the aborted stripe's STRIPE_START on, library loads included.
+     - Pass: load_waits_for_link, which failed on the earlier tree with a pixel mismatch
+       in stripe 0x400.
+   * - F3
+     - An SDRAM reset or a stream error that comes while the last packets of the stripe on
+       the link are whole in the output FIFO names that stripe as aborted. The blanker
+       already has it whole, and the server resends it.
+     - Serious
+     - The abort is decided a cycle after its cause with the framer's FIFO writes held.
+       A stripe whose last packet is queued is spared and completes, and the abort takes
+       the later stripes in progress, or nothing.
+     - Pass: abort_after_last_packet_whole (SDRAM reset landing 14.0 to 1.0 us before the
+       end) and abort_after_last_packet_whole_stream. Both failed on the earlier tree.
+   * - F4
+     - The SDRAM controller spaced PRECHARGE to ACTIVE or REFRESH, and ACTIVE to READ or
+       WRITE, by 16 ns, below the 18 ns of the -6 part that the clock plan assumes.
+     - Serious
+     - tRCD and tRP of three cycles in every path, and the part's row figures in the
+       clock plan and checked by the SDRAM model.
+     - Pass: every SDRAM unit check and top-level scenario with the model at tRCD and tRP
+       18 ns. Before the change, 71 of 73 scenarios failed on the model's checks.
+   * - F5
+     - STRIPE_STATUS named the stripe before the one on the link, the stripe done event
+       carried the previous stripe's number, and a completed stripe kept the cause of an
+       earlier abort.
+     - Minor
+     - NUMBER is loaded when a stripe starts on the link, CAUSE and ERROR are cleared at
+       the start and at completion, and the done event takes the ending stripe's number.
+     - Pass: stripe_status_number_on_link, stripe_done_event_number and
+       stripe_status_cause_cleared. Each failed on the earlier tree.
+   * - F6
+     - After a core reset the supervisor reported the link up at once from a stale
+       alignment flag, 70 to 145 us before the link had aligned.
+     - Minor
+     - The alignment flag is masked while the receive domain is held in reset.
+     - Pass: core_reset_link_trains, which failed on the earlier tree with link up logged
+       at cycle 1.
+   * - F7
+     - COUNTER_CLEAR did not reach the cache and SDRAM counters, CACHE_BYTES counted four
+       rows for every line, and an SDRAM reset could add one to SDRAM_REFRESH.
+     - Minor
+     - The clear reaches every counter but TIME, the engines pass each request's row mask
+       to the cache, and the refresh toggles keep their state through an SDRAM reset.
+     - Pass: counter_clear_all, cache_bytes_row_mask and sdram_refresh_count_resets, the
+       cache unit counters check and the engine's row count check. Each failed on the
+       earlier tree.
+   * - F8
+     - One CONTROL write with RESUME and LINK_RETRY logged only the resume and counted
+       nothing for the lost event.
+     - Minor
+     - Each event that a unit can raise in the same cycle has a log source of its own.
+     - Pass: control_two_events, which failed on the earlier tree.
+   * - F9
+     - The SDRAM model applied a column-line fault to each word of a read burst, where a
+       part takes only the start column from the pins, so the address bus checks of
+       column lines 1 and 2 passed where a part would differ.
+     - Minor
+     - The model counts the burst's low column bits after the faulted start column. The
+       failing-bits rule covers word address bits 3 to 22, and lines 0 to 2 only fail the
+       test.
+     - Pass: the diagnostics unit bench's burst_column0_stuck_0, burst_column1_stuck_1
+       and burst_column_short, and the existing address bus checks against the
+       corrected rule. The three new checks failed on the earlier model.
 
 Fault, reset and load cases at the top level
 ============================================

@@ -594,9 +594,9 @@ Requests that meet
        value.
    * - Several events raised in one cycle
      - Written to the log one per cycle in source priority (supervisor,
-       stripe control, host writes), each with the timestamp of its own
-       cycle. A second event from a source still holding one is lost and
-       counted.
+       stripe done, stripe abort, host writes, LINK_RETRY), each with the
+       timestamp of its own cycle. A second event from a source still
+       holding one is lost and counted.
    * - LOG_POP and an event in one cycle on a full log
      - The pop frees one entry, the overflow entry takes it, and the event
        of that cycle is counted as lost.
