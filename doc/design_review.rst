@@ -54,8 +54,9 @@ kept in the run record ``runs/design-review-results.md``.
      - A new library's descriptor overtakes a queued leaf, a late fill lands after
        invalidation, or a miss reads a block before its write.
      - Serious
-     - LIB_BEGIN waits for an idle render and miss path. Fills carry a generation. The
-       first record after LIB_END waits for the write drain.
+     - LIB_BEGIN waits until no stripe is in progress and the render and miss paths are
+       idle (F2). Fills carry a generation. The first record after LIB_END waits for the
+       write drain.
      - Pass: library_reload and cache_lib_then_place (release 1.0), cache Murphi model.
    * - R5
      - A missing POP shifts every later tile without an error.
