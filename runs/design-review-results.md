@@ -352,3 +352,84 @@ The distributed-RAM lookup came to 13 to 17% of an engine, and about a third wit
 - Scenario: ``tx_reset_cut``
 - Result: Pass. The second attempt stopped the lanes 4 bits into a payload word, the cut stripe flagged, every stripe resent exact
 
+
+## F1
+
+A LIB_BEGIN waiting in the dispatcher when an earlier stripe is aborted is carried out after the flush, so the library is lost and every resent stripe is aborted again.
+
+- Fix: The flush of an abort drops the held library record. The server resends everything from the aborted stripe's STRIPE_START on, library loads included.
+- Test: `abort_drops_waiting_load` (stream error in stripe 203 with a load queued behind it) and `abort_drops_waiting_load_tx_reset` (transmit reset in stripe 300), and the dispatcher unit check `abort_drops_waiting_load`.
+- Result on a38c51e: fail, "LIBRARY_VALID read 0 21.0 us after the abort, with input discarded until RESTART (STATUS 0x000114e0)" and the same at 30.2 us with STATUS 0x000114f0.
+- Result after the fix: pass, in the CI set of the merged tree (86 of 86 top-level scenarios, 106 of 106 link, control and memory unit checks).
+
+## F2
+
+A library load completes while the stripe before it is still on the link. When that stripe is aborted, the server resends it and it is rendered from the new library with no flag.
+
+- Fix: LIB_BEGIN also waits until no stripe is in progress, that is until the last packet of every open stripe has left the output link.
+- Test: `load_waits_for_link`, libraries A and B on the same cells with inverted bitmaps.
+- Result on a38c51e: fail, "stripe 1024 WRONG: pixel mismatch at tile 0 x 112 y 0: got 7, expected 8".
+- Result after the fix: pass, in the same CI set.
+
+## F3
+
+An SDRAM reset or a stream error that comes while the last packets of the stripe on the link are whole in the output FIFO names that stripe as aborted (STRIPE_STATUS 0x10430051), although the blanker receives it whole with no ABORT packet, so the server sends it twice.
+
+- Fix: The stripe control decides an abort one core cycle after its cause, with the framer's FIFO writes held in that cycle. A stripe whose last packet is whole in the FIFO is spared and completes, and the abort takes the later stripes in progress, or nothing. An underrun, a transmit reset or a clock loss still aborts the spared stripe, as a second abort.
+- Test: `abort_after_last_packet_whole` (SDRAM reset landing 14.0, 9.7, 5.4 and 1.0 us before the end of two-tile stripes) and `abort_after_last_packet_whole_stream` (stream error landing 12, 7 and 2 us before the end).
+- Result on a38c51e: fail, "STRIPE_STATUS 0x10430051 names stripe 0x51 as the first to resend, but it reached the blanker whole with no ABORT packet" and the same with 0x12230051.
+- Result after the fix: pass, in the same CI set. A spared stripe later cut by a transmit reset was tried once outside the CI set and gave a second abort naming it with cause 3 and both stripes exact after the resend.
+
+## F4
+
+The SDRAM controller spaced PRECHARGE to ACTIVE or REFRESH, and ACTIVE to READ or WRITE, by two cycles (16 ns), below the 18 ns of the -6 part that the clock plan assumes.
+
+- Fix: tRCD and tRP of three cycles in initialization, refresh, reads and writes. The clock plan gives tRCD, tRP, tRAS, tRC, tRRD, tRFC and tWR, and the SDRAM model checks each at the pins.
+- Test: every SDRAM unit check and top-level scenario, which fail on any model violation, and the SDRAM unit check `timing_figures`, which drives a second model at each figure and 0.5 ns short of it.
+- Result on a38c51e with the new model: 71 of 73 top-level scenarios failed, with 23,190 violations (19,138 "ACTIVE within tRP of PRECHARGE (16.0 ns < 18.0 ns)", 3,699 REFRESH within tRP, 209 READ and 144 WRITE within tRCD), and 33 of 106 link, control and memory unit checks.
+- Result after the fix: pass, in the same CI set. The rate runs are judged in the release run (runs/release-1.2.md).
+
+## F5
+
+STRIPE_STATUS named the stripe before the one on the link, the stripe done event carried the number of the stripe before, and a completed stripe kept the cause of an earlier abort.
+
+- Fix: NUMBER is loaded when a stripe starts on the link, CAUSE and ERROR are cleared at the start and at completion, and the done event takes the number of the stripe that ended.
+- Test: `stripe_status_number_on_link`, `stripe_done_event_number`, `stripe_status_cause_cleared`.
+- Result on a38c51e: fail, "STRIPE_STATUS 0x00010000 while stripe 0x1234 was on the link, expected 0x00011234", "stripe done entries carry 0x00, 0x1234, expected 0x1234 then 0xbeef" and "STRIPE_STATUS 0x02220002 after stripe 2 completed, expected 0x00020002".
+- Result after the fix: pass, in the same CI set.
+
+## F6
+
+After a core reset the supervisor reported the link up at once, from an alignment flag that still showed the alignment from before the reset.
+
+- Fix: The alignment flag is masked while the receive domain is held in reset.
+- Test: `core_reset_link_trains`.
+- Result on a38c51e: fail, "STATUS 0x000010d8 at cycle 0 after the core reset: SUP_STEP 1 with WORD_ALIGNED 0 ... link up logged at cycle 1, while the link was not aligned until after cycle 10932".
+- Result after the fix: pass, in the same CI set.
+
+## F7
+
+COUNTER_CLEAR did not reach the cache counters and SDRAM_REFRESH, CACHE_BYTES counted four block rows for every line, and an SDRAM reset could add one to SDRAM_REFRESH.
+
+- Fix: counters_clear reaches the cache and the SDRAM controller, TIME excepted. The engines pass each line request's block-row mask to the cache. The refresh toggles keep their level through an SDRAM domain reset.
+- Test: `counter_clear_all`, `cache_bytes_row_mask`, `sdram_refresh_count_resets`, the cache unit check `counters` (now ending with a clear) and the engine unit bench's row count check.
+- Result on a38c51e: fail, "CACHE_READS 220 after COUNTER_CLEAR (220 before), expected 0 ... SDRAM_REFRESH 74 after COUNTER_CLEAR (47 before), expected 8 to 12", "the leaf of the 32 x 30 cell at (40, 40) added 512 to CACHE_BYTES, expected 480 ... added 384, expected 352" and "SDRAM_REFRESH 46 after 8 SDRAM resets, 41 periodic REFRESH commands at the pins".
+- Result after the fix: pass, in the same CI set, and 303 of 303 render and output unit checks.
+
+## F8
+
+One CONTROL write with RESUME and LINK_RETRY logged only the resume, and the lost LINK_RETRY event was not counted.
+
+- Fix: Each event that a unit can raise in the same cycle has a log source of its own: stripe done and stripe abort, host writes and LINK_RETRY.
+- Test: `control_two_events`.
+- Result on a38c51e: fail, "the LINK_RETRY event (0x42) is not logged and LOST_EVENTS went from 0 to 0".
+- Result after the fix: pass, in the same CI set.
+
+## F9
+
+The SDRAM model applied a column-line fault to every word of a read burst. A part takes only the start column from the pins and counts the low three column bits itself, so with column line 0, 1 or 2 stuck or shorted it returns the burst rotated.
+
+- Fix: The model passes only a READ's start column through the fault and counts the burst after it. The failing-bits rule of the address bus test covers word address bits 3 to 22, and a fault on lines 0 to 2 only fails the test.
+- Test: diagnostics unit bench `burst_column0_stuck_0`, `burst_column1_stuck_1`, `burst_column_short`, and the existing address bus checks against the corrected rule, with the bench's reference reading lines as the model does.
+- Result on the earlier model: the three new checks failed (1 error against 2, 1 against 2, 2 against 3), as did `column_stuck_1` and `column_short`, whose expected words changed with the model. With the column faults kept out of the model, the six column checks fail with "failed by the address fault 0x2, expected 0x3".
+- Result with the new model: 30 of 30 diagnostics unit checks pass.
