@@ -43,6 +43,15 @@ adder and zero test back into `has_bank`, 16 LUT levels. The flag and the count 
 formed from the registered count, and the grant only selects (commit c6c27a6), which
 takes about five LUT levels off the loop.
 
+The merge was then placed out of context at 100 MHz on seeds 1 and 2 with `flow/ooc.sh`.
+Neither reports the grant loop as its worst path any more, and both missed the aim on the
+drain collect, from a bank's valid or forward register to `collect_data`, which the grant
+change does not touch: 98.46 MHz (10.16 ns, 8.66 ns of it routing) and 95.11 MHz
+(10.51 ns, 9.01 ns routing). The release 1.1 RTL gave 108.80 and 99.55 MHz on the same
+seeds, the second also on the collect (`runs/merge-grant.md`). The collect is 3 ns inside
+the full device's 13.33 ns, and nextpnr reports only the worst path, so the routed delay
+of the grant loop after the change is not known from these runs.
+
 Seeds 1 and 4 had their worst path from a request skid's count through the cache's
 sequential round robin into the s1 registers, 14.36 ns (seed 1, into the s1 enable) and
 13.16 ns (seed 4, into `s1_line`). The round robin is now written flat and the any-grant
