@@ -319,15 +319,27 @@ module rip_diag
                      && (!element_write || write_done)
                      && !read_valid && !compare_valid && !crc_high && drained;
 
-  logic [3:0]  arrive_low, arrive_high;
+  logic [3:0]  arrive_low;
   logic [22:0] arrive_address;
   logic        arrive_first, arrive_last;
 
   assign arrive_low     = {ctrl_rsp_index, 1'b0};
-  assign arrive_high    = {ctrl_rsp_index, 1'b1};
   assign arrive_address = {return_line, arrive_low};
   assign arrive_first   = return_line == first_line;
   assign arrive_last    = return_line == last_line;
+
+  // The beat index comes late from the response FIFO memory across the die, so the bounds
+  // test is formed for all eight beats beforehand and the index only selects.
+  logic [7:0] inside_low, inside_high;
+
+  always_comb begin
+    for (int beat = 0; beat < 8; beat++) begin
+      inside_low[beat]  = (!arrive_first || {3'(beat), 1'b0} >= first_word)
+                       && (!arrive_last || {3'(beat), 1'b0} <= last_word);
+      inside_high[beat] = (!arrive_first || {3'(beat), 1'b1} >= first_word)
+                       && (!arrive_last || {3'(beat), 1'b1} <= last_word);
+    end
+  end
 
   always_ff @(posedge clk) begin
     compare_valid <= !rst && in_element && !stop && !clock_lost && response_take;
@@ -337,8 +349,8 @@ module rip_diag
     compare_address     <= arrive_address;
     compare_expected    <= {data_at(base, element_read_invert, with_address, arrive_address | 23'd1),
                             data_at(base, element_read_invert, with_address, arrive_address)};
-    compare_inside_low  <= (!arrive_first || arrive_low >= first_word) && (!arrive_last || arrive_low <= last_word);
-    compare_inside_high <= (!arrive_first || arrive_high >= first_word) && (!arrive_last || arrive_high <= last_word);
+    compare_inside_low  <= inside_low[ctrl_rsp_index];
+    compare_inside_high <= inside_high[ctrl_rsp_index];
   end
 
   logic [31:0] difference_low, difference_high;
