@@ -294,16 +294,15 @@ module rip_merge (
         // registered count and the grant only selects. A grant implies a count of at least
         // one, so an increment and a grant together leave the bank non-empty.
         for (int k = 0; k < 4; k++) begin
-          logic bank_up, bank_down;
-          bank_up   = accept[e] && bank_in == 2'(k);
-          bank_down = grant[e][k];
-          case ({bank_up, bank_down})
-            2'b10:   bank_count[e][k] <= bank_count[e][k] + COUNT_BITS'(1);
-            2'b01:   bank_count[e][k] <= bank_count[e][k] - COUNT_BITS'(1);
-            default: bank_count[e][k] <= bank_count[e][k];
-          endcase
-          has_bank[e][k] <= bank_up || (bank_down ? bank_count[e][k] != COUNT_BITS'(1)
-                                                  : bank_count[e][k] != '0);
+          logic                  bank_up, bank_down;
+          logic [COUNT_BITS-1:0] count_kept, count_granted;
+          bank_up       = accept[e] && bank_in == 2'(k);
+          bank_down     = grant[e][k];
+          count_kept    = bank_up ? bank_count[e][k] + COUNT_BITS'(1) : bank_count[e][k];
+          count_granted = bank_up ? bank_count[e][k] : bank_count[e][k] - COUNT_BITS'(1);
+          bank_count[e][k] <= bank_down ? count_granted : count_kept;
+          has_bank[e][k]   <= bank_up || (bank_down ? bank_count[e][k] != COUNT_BITS'(1)
+                                                    : bank_count[e][k] != '0);
         end
 
         win_valid[e] <= (win_valid[e] & ~issue_slot[e]) | (accept[e] ? insert_slot[e] : '0);
