@@ -99,3 +99,68 @@ placement (54.84 and 105.74 MHz on seed 2), and they are not a verdict, since th
 routed to 75.84 and 143.74 MHz. The sdram_clk figure is lower on every seed, so the next
 run should read the SDRAM paths first. The diagnostics unit was placed at the lower right,
 away from the SDRAM controller in the trial (`runs/pnr-trial-1.2.md`).
+
+## Fourth run, commit 57baab2
+
+Started 04:01 UTC on 2026-12-22 in a fresh clone with an empty `build/` and an empty home
+directory, on the tree with the mends of the defects found at the pins (review rows F1 to
+F8), the SDRAM model's burst addressing and row timing checks (F9), and the first closure
+fixes of `runs/pnr-routed-a38c51e.md`. Image identity as computed from that commit. Every
+group but place and route passed. Seeds 1 and 3 routed and missed, and seeds 2 and 4 were
+stopped at 05:38 after about 4,300 s of routing with 22,302 and 15,580 arcs left, no longer
+falling, so `make release` exited 2.
+
+| Check | Result |
+|---|---|
+| Model unit tests | 73 of 73 |
+| CI set (`make ci`) | Passed: lint and the identity check, 73 model tests, pin check, 303 render and 106 link, control and memory unit checks, 86 of 86 top-level scenarios with nothing listed as failing, synthesis and packing, 8 of 8 planted bugs caught |
+| Long set (`make rate`) | 14 of 14. The five rate runs exact at 2.1721 Gpixel/s with tRCD and tRP of three cycles, hit rates 99.90% (arrayed, with and without tables), 99.85% (envelope, with and without tables) and 99.98% (flat tile), by reads and by bytes, start latencies 47.5 to 89.3 us. `diag_window_scan_full` passed in 710.1 s |
+| Gate-level smoke test | `one_tile`, `dose_dense` and `diag_modes_clean` pass on the synthesized netlist |
+| Murphi models | Every run passed, `link_replay` with 17,727,992 states in 279 s, the cache runs in 20 to 174 s |
+| Formal | Merge bank proof and bounded check pass |
+| Four-state run | Passes to 541.28 us |
+| Coverage | 99.0% of design lines (4,122 of 4,165), the event log 94.4% |
+| Place and route | Not met, below |
+
+| Seed | Placer wirelength | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Crossings |
+|---|---|---|---|---|---|---|
+| 1 | 543,591 | 68.00, fail | 101.03, fail | 95.09 | 100.55 | one endpoint in no row |
+| 2 | 552,510 | stopped | | | | |
+| 3 | 541,161 | 74.02, fail | 101.10, fail | 109.00 | 99.71 | one endpoint in no row |
+| 4 | 562,356 | stopped | | | | |
+
+Routing of seeds 1 and 3 took 4,204 and 3,488 s. No hold violation was reported. The
+synthesized netlist has 64,929 LUT4 equivalents, 33,456 flip-flops and 143 DP16KD; the
+register unit grew to 3,110 with the split log sources, the diagnostics unit is 1,656.
+
+The sdram_clk misses came from the kept FIFO reset copy, which the placer left beside the
+core on both seeds (4.84 ns and 5.00 ns of route to the controller), although synthesis no
+longer merged the status stage into it. Its D and preset inputs both come from the clock
+unit's registers near the core, so the placer kept it there. The controller now releases
+its FIFO resets from a local register preset by that copy (commit 70f7044).
+
+The crossing check failed on both seeds on one endpoint,
+`clocks.sdram_hold -> clocks.sdram_status`, the preset of the new status register, which
+no row of `constraints/crossings.tsv` named. The SDRAM reset request row now names it.
+
+Seed 1 missed core_clk on the merge grant, now ending in the bank counts three LUT levels
+after the grant, with the merge spread over 35 rows (14.70 ns, 11.54 ns of it routing).
+The next count is now selected by the grant from two precomputed counts (commit 1b17712).
+Seed 3 missed on the diagnostics unit's bounds test of the beat index, which comes from the
+response FIFO memory at the lower left (5.05 ns clock to output, 4.53 ns of route) into six
+LUT levels at the lower right (13.51 ns). The test is now formed for all eight beats
+beforehand (commit d54fd15).
+
+```
+57baab2 seed 1, core_clk 68.00 MHz
+merge.rotate (96,4) -> grant chain -> merge.grant[3] (75,37) 13.21 ns -> bank_count (DI) 14.70 ns
+57baab2 seed 3, core_clk 74.02 MHz
+sdram.response_fifo.memory DOB10 5.05 ns -> ctrl_rsp_index (10,82) -> (89,87) 9.58 ns
+  -> diag.compare_inside_low (DI) 13.51 ns
+57baab2 seed 3, sdram_clk 101.10 MHz
+clocks.sdram_fifo_rst (90,90) -> 5.00 ns -> sdram.response_busy (4,79) -> command_fifo.rd_data (CE) 9.89 ns
+```
+
+The placement of seed 3 is `img/release-1.2-run4-seed3.png`. The SDRAM controller and the
+response FIFO sit at the lower left, the diagnostics unit at the lower right beside the
+registers.
