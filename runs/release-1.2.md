@@ -105,7 +105,7 @@ away from the SDRAM controller in the trial (`runs/pnr-trial-1.2.md`).
 Started 04:01 UTC on 2026-12-22 in a fresh clone with an empty `build/` and an empty home
 directory, on the tree with the mends of the defects found at the pins (review rows F1 to
 F8), the SDRAM model's burst addressing and row timing checks (F9), and the first closure
-fixes of `runs/pnr-routed-a38c51e.md`. Image identity as computed from that commit. Every
+fixes of `runs/pnr-routed-a38c51e.md`, image identity `483f388b`. Every
 group but place and route passed. Seeds 1 and 3 routed and missed, and seeds 2 and 4 were
 stopped at 05:38 after about 4,300 s of routing with 22,302 and 15,580 arcs left, no longer
 falling, so `make release` exited 2.
