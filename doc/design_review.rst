@@ -191,8 +191,10 @@ kept in the run record ``runs/design-review-results.md``.
        grant from counts held by offset from each engine's bank was taken out again,
        because it raised the placed wirelength by a quarter.
      - Cache OOC 103.8 to 108.0 MHz and output FIFO read side 149.0 to 154.9 MHz
-       (runs/cache-s3-epoch.md, runs/tx-clock-watch.md). The grant loop is open, and no
-       routed seed of this tree exists yet (runs/merge-grant.md, runs/release-1.2.md).
+       (runs/cache-s3-epoch.md, runs/tx-clock-watch.md). With the grant only selecting
+       precomputed counts, seeds 1, 2 and 4 of release 1.2 met core_clk (76.87, 75.64 and
+       81.16 MHz), the committed seed by 0.11 ns on the grant loop, and seed 3 missed at
+       68.88 MHz (runs/release-1.2.md).
    * - Q2
      - A stopped tx_sclk blanked the beam 221 ns after the stop, against 57.1 ns.
      - Serious
@@ -237,8 +239,8 @@ kept in the run record ``runs/design-review-results.md``.
      - Minor
      - A release is named only on a commit whose make release, from a clean checkout with
        an empty build folder and home directory, exited 0.
-     - No release 1.2 is named. Three runs did not exit 0, each recorded with its fix
-       (runs/release-1.2.md).
+     - Release 1.2 is named on 1b17712, whose make release exited 0 in its fifth run. The
+       four runs before it did not exit 0, each recorded with its fix (runs/release-1.2.md).
    * - E1
      - A cancelled diagnostic gives the read port back with reads in flight, and a late
        diagnostic line is written into the cache as a current fill.

@@ -164,3 +164,70 @@ clocks.sdram_fifo_rst (90,90) -> 5.00 ns -> sdram.response_busy (4,79) -> comman
 The placement of seed 3 is `img/release-1.2-run4-seed3.png`. The SDRAM controller and the
 response FIFO sit at the lower left, the diagnostics unit at the lower right beside the
 registers.
+
+## Fifth run, commit 1b17712
+
+Started 05:44 UTC on 2026-12-22 in a fresh clone with an empty `build/` and an empty home
+directory (`env -i HOME=<empty folder>`), image identity `0be7ce85`. It carries the fixes
+that the fourth run called for: the SDRAM-side FIFO resets released from a register inside
+the controller, the status register's crossing in the table, the diagnostics bounds test
+formed for all eight beats, and the merge's next bank count selected by the grant.
+`make release` exited 0 at 07:43 UTC after 1 h 59 min, and release 1.2 is this commit.
+
+```
+seed        core_clk         rx_sclk   sdram_clk_int         tx_sclk  crossings  met  bitstream
+   1     76.87/75.0      97.32/80.0     145.05/125.0     97.29/80.0          ok  yes        yes
+   2     75.64/75.0      97.40/80.0     136.78/125.0    101.40/80.0          ok  yes        yes
+   3     68.88/75.0     106.96/80.0     136.05/125.0     92.18/80.0          ok   no         no
+   4     81.16/75.0      87.74/80.0     145.18/125.0     96.47/80.0          ok  yes        yes
+release timing: met
+release: model tests exit 0, ci, rate and gatesim exit 0,
+release: models and formal exit 0, fourstate and coverage exit 0,
+release: place and route exit 0
+```
+
+| Check | Result |
+|---|---|
+| Model unit tests | 73 of 73 |
+| CI set (`make ci`) | Passed: lint and the identity check, 73 model tests, pin check, 303 render and 106 link, control and memory unit checks, 86 of 86 top-level scenarios with nothing listed as failing, synthesis and packing, 8 of 8 planted bugs caught |
+| Long set (`make rate`) | 14 of 14. The five rate runs exact at 2.1721 Gpixel/s, start latencies 47.5 to 89.3 us, hit rates as in the fourth run |
+| Gate-level smoke test | `one_tile`, `dose_dense` and `diag_modes_clean` pass on the synthesized netlist |
+| Murphi models | Every run passed, `link_replay` in 280 s, the cache runs in 16 to 146 s |
+| Formal | Merge bank proof and bounded check pass |
+| Four-state run | Passes to 541.28 us |
+| Coverage | 99.0% of design lines (4,132 of 4,175) |
+| Place and route | Below |
+
+| Seed | Placer wirelength | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Hold | Crossings | Bitstream |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 539,273 | 76.87 | 145.05 | 97.32 | 97.29 | none | 205, all within bound | packed, 1,670,736 bytes |
+| 2 (committed) | 523,338 | 75.64 | 136.78 | 97.40 | 101.40 | none | 205, all within bound | packed, 1,660,721 bytes |
+| 3 | 559,015 | 68.88, fail | 136.05 | 106.96 | 92.18 | none | 205, all within bound | not packed |
+| 4 | 550,763 | 81.16 | 145.18 | 87.74 | 96.47 | none | 205, all within bound | packed, 1,669,681 bytes |
+
+Routing took 5,076, 3,946, 3,807 and 5,856 s on seeds 1 to 4. The longest crossing net is
+a DELAYF control of the output lanes, 5.13 ns on seed 4 against 12.5 ns.
+
+The FIFO reset fix took sdram_clk from 101 MHz to 136 to 145 MHz: the worst sdram_clk path
+of seed 2 now starts at the controller's own `fifo_rst` register (7.31 ns). The worst core
+path of the committed seed is the merge grant into the bank count enables, with 0.11 ns of
+slack, and seed 1 ends in the diagnostics unit's `ready_lines`:
+
+```
+1b17712 seed 2, core_clk 75.64 MHz
+merge.has_bank -> grant chain (eleven levels) -> merge.bank_count (CE) 13.22 ns
+2.96 ns logic, 10.26 ns routing
+1b17712 seed 1, core_clk 76.87 MHz
+sdram.core_rst -> ... -> diag.ready_lines (DI) 13.01 ns, 2.33 ns logic, 10.68 ns routing
+1b17712 seed 3, core_clk 68.88 MHz
+sdram.core_rst (90,85) -> 3.24 ns -> sdram.response_busy_core, init_done (25,85)
+  -> 4.78 ns -> diag.response_take (105,67) -> 2.06 ns -> diag.ready_lines (DI) 14.52 ns
+2.33 ns logic, 12.19 ns routing
+```
+
+Seed 3 missed on the diagnostics unit's response take, which is formed from the SDRAM
+controller's core-side ready at the lower left and used by the diagnostics unit at the
+right, with the controller's core reset copy placed at the right as well. It was not
+changed after this run.
+
+The placement of the committed seed is `img/release-1.2-run5-seed2.png`.
