@@ -156,8 +156,10 @@ module rip_framer
   end
 
   // transmit side events
-  // A transmit reset clears the toggles, so events are ignored while that domain is held and
-  // for a few cycles after.
+  // The transmit domain keeps the toggles' level through its reset, so every change is an
+  // end or an underrun that happened on the link. Events are also ignored while that domain
+  // is held and for a few cycles after, so a stripe whose end reaches the core only then
+  // counts as cut by the reset.
   always_ff @(posedge clk) begin
     end_sync      <= {end_sync[1:0], end_toggle};
     underrun_sync <= {underrun_sync[1:0], underrun_toggle};
@@ -168,8 +170,8 @@ module rip_framer
       quiet <= quiet - 4'd1;
   end
 
-  assign end_event      = end_sync[2] != end_sync[1] && quiet == '0;
-  assign underrun_event = underrun_sync[2] != underrun_sync[1] && quiet == '0;
+  assign end_event      = end_sync[2] != end_sync[1] && quiet == '0 && !tx_in_reset;
+  assign underrun_event = underrun_sync[2] != underrun_sync[1] && quiet == '0 && !tx_in_reset;
 
   // tile of the slot on the link, held by the transmit side until acknowledged
   always_ff @(posedge clk) begin

@@ -69,6 +69,14 @@ module rip_tx_gearbox
       start_pending <= 1'b0;
   end
 
+  // stripe end and underrun events to the core
+  // The toggles start from configuration and keep their level through a domain reset, so
+  // every change the core sees is a stripe that ended or an ABORT slot that was sent.
+  initial begin
+    end_toggle      = 1'b0;
+    underrun_toggle = 1'b0;
+  end
+
   // packet slots
   // A slot is 132 words (header, 128 payload, crc, two idles). The sequence number and crc
   // are filled in here, so an abort packet takes the number of the slot it replaces and the
@@ -87,8 +95,6 @@ module rip_tx_gearbox
       crc             <= CRC_INIT;
       word_q          <= TX_IDLE_WORD;
       sending         <= 1'b0;
-      end_toggle      <= 1'b0;
-      underrun_toggle <= 1'b0;
       last_stripe     <= '0;
       last_tile       <= '0;
       last_row        <= 8'd240;
