@@ -40,9 +40,11 @@ Procedure
    data lines.
 3. Address bus test: mode 1. For each word address bit n from 3 to 22 that a
    stuck or shorted address line changes, DIAG_FAIL_BITS shows bit n (and
-   bit n + 23 for n below 9). A fault on address lines 0 to 2 fails the test
-   with failing bits that depend on words never written, so it names only
-   that group of three lines.
+   bit n + 23 for n below 9). Address lines 4 to 6, 9 and 10 also set the
+   CAS latency, the write burst mode and auto precharge, so a fault on them
+   fails the test with failing bits that need not follow this rule. A fault
+   on address lines 0 to 2 fails the test with failing bits that depend on
+   words never written, so it names only that group of three lines.
 4. Window scan, for every offset from -24 to +23:
 
    a. Set CONTROL.SDRAM_RESET and wait for STATUS.SDRAM_IN_RESET.

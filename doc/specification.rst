@@ -660,7 +660,9 @@ shorted address line makes two or more of the 24 words one SDRAM word, and a
 read of such a word returns the value last written to the SDRAM word it
 reaches. For every word address bit n from 3 to 22 that the fault changes,
 DIAG_FAIL_BITS then shows bit n and, for n below 9, bit n + 23, whatever the
-seed.
+seed. Address lines 4 to 6, 9 and 10 also set the CAS latency, the write
+burst mode and auto precharge, so a fault on them fails the test with failing
+bits that need not follow this rule.
 
 The reads are bursts of eight, for which the SDRAM takes only the start
 column from the pins and counts the low three column bits itself. A fault on
@@ -1673,9 +1675,9 @@ that arrive are discarded as duplicates. Further gaps during the wait are
 counted, not logged, and set no new request. The wait ends when the expected
 packet is accepted, which is logged as replay done.
 
-A fault of class 1, 2, 4, 7 or 8 is counted, logged and sets INT_LINK_FAULT,
-inside the wait or outside it, but it neither starts the replay wait nor
-climbs the ladder. Such a fault does not tell which sequence numbers were
+A fault of class 1, 2, 4, 7 or 8 is logged and sets INT_LINK_FAULT, inside
+the wait or outside it, but it neither starts the replay wait nor climbs the
+ladder. Classes 1, 2 and 4 are also counted. Such a fault does not tell which sequence numbers were
 lost. A wait started by it could be ended by a packet committed before the
 fault, and the lost packet would then not be requested. The loss shows
 instead as a gap on the next good packet or KEEPALIVE, which starts the wait.
