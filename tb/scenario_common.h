@@ -21,6 +21,9 @@ void run_fault(Harness &h, rip::Fault kind, uint64_t seed);
 uint64_t read_counter(Harness &h, uint16_t low_address);
 void report_rates(Harness &h, bool require_rate);
 
+// values that reset_probe.sv reported under this name, in order (stripe_start, discarded_beat)
+const std::vector<long long> &reset_probe_notes(const std::string &name);
+
 // Event log entries as drain_log returns them, searched by code and argument. The names sit in
 // their own namespace, so a scenario file brings them in with a using directive.
 namespace event_log {
@@ -121,3 +124,4 @@ std::vector<Scenario> clockloss_scenarios();
 std::vector<Scenario> diag_scenarios();
 std::vector<Scenario> abort_scenarios();
 std::vector<Scenario> counters_scenarios();
+std::vector<Scenario> txreset_scenarios();

@@ -496,6 +496,7 @@ const std::vector<Scenario> &scenarios() {
                              diag_scenarios(),
                              abort_scenarios(),
                              counters_scenarios(),
+                             txreset_scenarios(),
                             })
       list.insert(list.end(), more.begin(), more.end());
     std::vector<Scenario> dose = dose_scenarios();

@@ -290,6 +290,8 @@ void scenario_tx_reset_next_rendered(Harness &h) {
 
 extern "C" void tb_reset_probe(const char *name, long long value) { probe_notes[name].push_back(value); }
 
+const std::vector<long long> &reset_probe_notes(const std::string &name) { return noted(name); }
+
 std::vector<Scenario> reset_scenarios() {
   return {
       {"sdram_reset_with_misses", true, "SDRAM reset in mid-stripe with line reads in flight",
