@@ -44,6 +44,9 @@ Harness
    * - ``scenarios_abort.cpp``
      - Aborts that meet a waiting library load or a stripe already whole in the output FIFO,
        and the reporting of STRIPE_STATUS and of the event log
+   * - ``scenarios_txreset.cpp``
+     - Transmit resets after one stripe end on the link, with one stripe in progress, with a
+       later stripe in progress and on a stripe that an SDRAM reset spared
    * - ``scenarios_counters.cpp``
      - Link-up after a core reset, counter clear, cache byte counter and SDRAM refresh
        count scenarios
@@ -937,6 +940,45 @@ Scenarios
      - CI
      - One CONTROL write with RESUME and LINK_RETRY on a link that is up. The log must hold
        0x41, and 0x42 with argument 1 unless LOST_EVENTS rose by one
+   * - ``tx_reset_after_done_one_open``
+     - CI
+     - One-tile stripe 0x64, then four-tile stripe 0x65, and stripe 0x66 held at the server.
+       Once 0x64 has ended, the only stripe end since bring-up, INT_STATUS is cleared and a
+       transmit reset is written when 0x65 reaches packet 18, so it cuts 0x65 in tile 1.
+       Only 0x64 and 0x65 opened before the reset, and 0x66 is released after it. With the
+       host procedure held off, STRIPE_STATUS must read 0x10330065, INT_STATUS must have
+       STRIPE_ABORT and LOG_EVENT set and STRIPE_DONE clear, STATUS must show DISCARDING,
+       and the stripe entries of the event log must be exactly 0x31 with 0x0064 and 0x30 with
+       0x3001. The input of 0x66 must be discarded (DISCARDING still set and discarded beats
+       seen 60 us after it is sent, no stripe opened). After the resume, 0x65 and 0x66 are
+       the only stripes opened, 0x65 is cut once and then exact, 0x64 and 0x66 are exact
+       once, the log holds the resume and then only the done entries of 0x65 and 0x66, and
+       STRIPE_STATUS reads 0x00020066 with DISCARDING clear
+   * - ``tx_reset_after_done_later_open``
+     - CI
+     - Two-tile stripes 1 and 3 and one-tile stripe 2. A transmit reset cuts stripe 1 in
+       tile 0 with no stripe ended, and the host procedure resumes with STRIPE_STATUS
+       0x10330001. Once the resent stripe 1 has ended, INT_STATUS is cleared and a
+       transmit reset is written when stripe 2 is on the link and stripe 3 has opened behind
+       it, by packet 8 of stripe 2, so it cuts stripe 2 in tile 0. STRIPE_STATUS must read
+       0x10330002, the stripe entries must be exactly 0x30 with 0x3000, 0x31 with 0x0001 and
+       0x30 with 0x3000, and INT_STATUS and STATUS are judged as above. The resend must open
+       stripes 2 and 3 only, stripe 2 is cut once and then exact, stripe 3 is exact once,
+       and the log after the resume and the final STRIPE_STATUS (0x00020003) are judged as
+       above
+   * - ``tx_reset_cuts_spared_stripe_after_done``
+     - CI
+     - Two-tile stripes 0x66 to 0x68. Once 0x66 has ended, the only stripe end since
+       bring-up, INT_STATUS is cleared and the end of 0x67 is computed from the first header
+       of its tile 1. An SDRAM reset lands 12.9 us before that end, with 0x68 opened, and
+       the CONTROL write that follows it at once also sets TX_RESET, which lands 3.7 us
+       before the end and cuts 0x67 in tile 1. STRIPE_STATUS must read 0x10330067, the
+       stripe entries must be exactly 0x31 with 0x0066, 0x30 with 0x4001 and 0x30 with
+       0x3001, and INT_STATUS and STATUS are judged as above. The two aborts are 9.2 us
+       apart, less than one SPI write, so INT_STRIPE_ABORT cannot be cleared between them
+       and is judged after both. The library and the stripes from 0x67 on are resent, and
+       0x67 is cut once and then exact. The log after the resume and the final STRIPE_STATUS
+       (0x00020068) are judged as above
    * - ``core_reset_link_trains``
      - CI
      - Link trained on idle words, ``rst_n`` low for 2 us. SUP_STEP 0 in every STATUS read
@@ -987,6 +1029,26 @@ in a ladder step were each seen to fail on a supervisor edited to the other outc
    * - LINK_RETRY taken in the up state
      - ``link_retry_in_training`` finds the supervisor in the PLL reset step 20 us after
        the write on the link that is up
+
+The three scenarios of ``scenarios_txreset.cpp`` were seen to fail on the design in which
+the transmit domain reset cleared its stripe end and underrun toggles. After an odd number
+of stripe ends, that reset was taken in the core as the end of the cut stripe:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Scenario
+     - Result on that design
+   * - ``tx_reset_after_done_one_open``
+     - STRIPE_STATUS 0x00020065, INT_STATUS 0x00000050, DISCARDING clear, and stripe
+       entries 0x31 with 0x0064 and 0x31 with 0x0065, with no abort entry
+   * - ``tx_reset_after_done_later_open``
+     - STRIPE_STATUS 0x10330003, INT_STATUS 0x00000070, and stripe entries 0x30 with
+       0x3000, 0x31 with 0x0001, 0x31 with 0x0002 and 0x30 with 0x3000
+   * - ``tx_reset_cuts_spared_stripe_after_done``
+     - STRIPE_STATUS 0x10430068, INT_STATUS 0x00000070, and stripe entries 0x31 with
+       0x0066, 0x30 with 0x4001 and 0x31 with 0x0067, with no second abort entry
 
 In the four lock-loss scenarios the host procedure is held off from the lock drop until
 20 us after the lock returns, and the scenario fails on any of these:
