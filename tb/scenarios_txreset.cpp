@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cstdio>
+#include <memory>
 #include <vector>
 
 #include "Vtb_top.h"
@@ -62,14 +63,18 @@ void shorten(rip::Section &section, unsigned tiles) {
   section.records = kept;
 }
 
-// every section in packets of its own, with the server held ahead of one of them
-std::vector<rip::LinkItem> script_held_before(const rip::Layout &layout, size_t held) {
+// every section in packets of its own, with the server held ahead of some of them and a
+// RESTART packet sent after some of those holds
+std::vector<rip::LinkItem> script_held_before(const rip::Layout &layout, const std::vector<size_t> &held,
+                                              const std::vector<size_t> &restarted = {}) {
   std::vector<rip::LinkItem> items;
   for (size_t i = 0; i < layout.sections.size(); ++i) {
-    if (i == held) {
+    if (std::find(held.begin(), held.end(), i) != held.end()) {
       rip::LinkItem hold;
       hold.kind = rip::LinkItem::WAIT_RESUME;
       items.push_back(hold);
+      if (std::find(restarted.begin(), restarted.end(), i) != restarted.end())
+        items.push_back(rip::restart_item());
     }
     std::vector<rip::LinkItem> section = rip::packetize_section(layout, i);
     items.insert(items.end(), section.begin(), section.end());
@@ -172,7 +177,7 @@ struct HostView {
   Log log;
 };
 
-HostView read_outcome(Harness &h) {
+HostView read_outcome(Harness &h, const std::string &after = "the transmit reset") {
   HostView view;
   h.run_for(2 * PS_PER_US);
   view.pending = h.spi_read(reg::INT_STATUS);
@@ -182,7 +187,7 @@ HostView read_outcome(Harness &h) {
   while (!reg::resume_wait(view.stripe_status) && h.now() < deadline);
   view.status = h.spi_read(reg::STATUS);
   view.log = h.drain_log(64);
-  h.log("after the transmit reset: INT_STATUS " + hex32(view.pending) + ", STRIPE_STATUS " +
+  h.log("after " + after + ": INT_STATUS " + hex32(view.pending) + ", STRIPE_STATUS " +
         hex32(view.stripe_status) + ", STATUS " + hex32(view.status) + ", stripe entries " +
         log_text(stripe_entries(view.log)));
   return view;
@@ -250,6 +255,12 @@ void check_resend_log(Harness &h, const std::vector<unsigned> &done) {
   fail_on(wrong, "after the resend");
 }
 
+void require_no_wrong(Harness &h) {
+  for (const rip::StripeVerdict &verdict : h.checker().verdicts())
+    if (verdict.verdict == rip::VERDICT_WRONG)
+      throw Failure("stripe " + stripe_name(verdict.stripe) + " WRONG: " + verdict.reason);
+}
+
 void require_idle_status(Harness &h, unsigned last) {
   uint32_t status = h.spi_read(reg::STATUS);
   uint32_t stripe_status = h.spi_read(reg::STRIPE_STATUS);
@@ -268,7 +279,7 @@ void scenario_tx_reset_after_done_one_open(Harness &h) {
   shorten(layout.sections[1], 1);
   h.load(layout);
   describe(h);
-  h.set_script(script_held_before(layout, 3));
+  h.set_script(script_held_before(layout, {3}));
   h.bring_up();
 
   h.run_until([&] { return !verdicts_of(h, done).empty(); }, 3000 * PS_PER_US,
@@ -467,6 +478,197 @@ void scenario_tx_reset_cuts_spared_stripe_after_done(Harness &h) {
   h.verdict("spared stripe " + stripe_name(spared) + " named again with cause 3 after its cut, then resent from");
 }
 
+// Tile 2 renders from about the end of tile 1 to its first slot, two tile periods later, in
+// which the engines have 18,104 update slots. 24,000 updates are beyond those even without
+// stalls, so an ABORT packet takes the slot.
+rip::Layout underrun_stripe(unsigned stripe, uint64_t seed) {
+  rip::GenOptions options;
+  options.kind = "envelope";
+  options.tiles = 3;
+  options.first_stripe = stripe;
+  options.seed = seed;
+  options.params = {{"updates", "24000"}};
+  rip::Layout layout;
+  std::string error;
+  if (!rip::generate(options, layout, error))
+    throw Failure("layout generator: " + error);
+  return layout;
+}
+
+// ABORT packets and stripe ends that left the pins. The transmit side changes its underrun
+// toggle at every ABORT packet and its end toggle after the CRC word of every packet with the
+// last flag, ABORT packets included. A lane stop cuts the packet in progress, so the count
+// starts again at the next header.
+struct LinkEvents {
+  unsigned aborts = 0;
+  unsigned ends = 0;
+  unsigned position = 0;
+  bool last = false;
+  size_t stops = 0;
+};
+
+void watch_link_events(Harness &h, const std::shared_ptr<LinkEvents> &events) {
+  h.tamper_word = [&h, events](rip::Word128 &word, uint64_t) {
+    if (h.output_stops().size() != events->stops) {
+      events->stops = h.output_stops().size();
+      events->position = 0;
+    }
+    if (events->position == 0) {
+      if (!rip::is_header(word))
+        return;
+      rip::OutputHeader header = rip::parse_header(word);
+      events->last = header.last;
+      events->aborts += header.type == rip::OUT_ABORT;
+      events->position = 1;
+    } else if (++events->position == rip::TX_PAYLOAD_WORDS + 2) {
+      events->ends += events->last;
+      events->position = 0;
+    }
+  };
+}
+
+std::string link_events_text(const LinkEvents &events) {
+  return std::to_string(events.aborts) + " ABORT packets and " + std::to_string(events.ends) + " stripe ends";
+}
+
+// The envelope stripe ends in one underrun ABORT packet, the only one since bring-up, and is
+// not sent again. After its resume the server loads a new library and sends the dense
+// stripes. With done_between one of them ends first, so at the transmit reset the underrun
+// toggle has changed once and the end toggle twice. Without it both have changed once. The
+// reset cuts the next stripe in its tile 1 while the last stripe is held at the server.
+void run_tx_reset_after_underrun(Harness &h, unsigned underrun, bool done_between, uint64_t seed) {
+  const unsigned first = underrun + 1;
+  const unsigned cut = done_between ? first + 1 : first, later = cut + 1;
+  rip::Layout layout = underrun_stripe(underrun, seed);
+  rip::Layout dense = generate(3, done_between ? 3 : 2, first, seed);
+  if (done_between)
+    shorten(dense.sections[1], 1);
+  shorten(dense.sections.back(), 1);
+  layout.sections.insert(layout.sections.end(), dense.sections.begin(), dense.sections.end());
+  h.load(layout);
+  describe(h);
+  const size_t reload = 2, held = layout.sections.size() - 1;
+  h.set_script(script_held_before(layout, {reload, held}, {reload}));
+  auto events = std::make_shared<LinkEvents>();
+  watch_link_events(h, events);
+  h.service_enabled = false;
+  h.bring_up();
+
+  // underrun abort
+  h.run_until([&] { return !verdicts_of(h, underrun).empty(); }, 3000 * PS_PER_US,
+              "stripe " + stripe_name(underrun) + " judged");
+  HostView view = read_outcome(h, "the underrun");
+  std::vector<std::string> wrong;
+  check_registers(view, 0x10130000u | underrun, wrong);
+  check_entries(view.log, {{EV_STRIPE_ABORT, 0x1002}}, wrong);
+  std::vector<rip::StripeVerdict> found = verdicts_of(h, underrun);
+  if (found.size() != 1 || found[0].verdict != rip::VERDICT_FLAGGED || events->aborts != 1)
+    wrong.push_back("stripe " + stripe_name(underrun) + " reached the blanker as " + verdict_list(found) +
+                    " with " + link_events_text(*events) + " on the link, expected flagged by one ABORT packet");
+  fail_on(wrong, "underrun in stripe " + stripe_name(underrun));
+
+  h.run_until([&] { return h.server().waiting_resume(); }, 500 * PS_PER_US,
+              "the server to hold after stripe " + stripe_name(underrun));
+  h.spi_write(reg::INT_STATUS, INT_ALL);
+  h.checker().note_aborted(underrun);
+  h.spi_write(reg::CONTROL, reg::RESUME);
+  h.server().resume();
+  h.log("server: RESTART, the new library and stripe " + stripe_name(first) + " on after the resume");
+  h.service_enabled = true;
+
+  // stripe to cut, with the toggle changes counted at the pins
+  if (done_between) {
+    h.run_until([&] { return !verdicts_of(h, first).empty(); }, 3000 * PS_PER_US,
+                "stripe " + stripe_name(first) + " judged");
+    require_once_exact(h, first);
+  }
+  h.run_until([&] { return packets_on_link(h, cut) >= 2; }, 3000 * PS_PER_US,
+              "stripe " + stripe_name(cut) + " on the link");
+  h.service_enabled = false;
+  h.spi_write(reg::INT_STATUS, INT_ALL);
+  h.run_until([&] { return packets_on_link(h, cut) >= rip::TX_PACKETS_PER_TILE + 2; }, 200 * PS_PER_US,
+              "stripe " + stripe_name(cut) + " in tile 1");
+  std::vector<long long> opened = {underrun};
+  if (done_between)
+    opened.push_back(first);
+  opened.push_back(cut);
+  if (starts_from(0) != opened)
+    throw Failure("stripes opened before the transmit reset: " + note_text(starts_from(0)) + ", expected " +
+                  note_text(opened));
+  if (!h.server().waiting_resume())
+    throw Failure("the server is not holding stripe " + stripe_name(later));
+  const unsigned ends = done_between ? 2 : 1;
+  if (events->aborts != 1 || events->ends != ends)
+    throw Failure("the link carried " + link_events_text(*events) + " before the transmit reset, expected 1 and " +
+                  std::to_string(ends));
+  h.spi_write(reg::CONTROL, reg::TX_RESET);
+  h.log("transmit reset at packet " + std::to_string(packets_on_link(h, cut)) + " of stripe " + stripe_name(cut) +
+        ", " + link_events_text(*events) + " on the link since bring-up");
+  h.spi_write(reg::CONTROL, 0);
+  size_t discarded_at_reset = reset_probe_notes("discarded_beat").size();
+  h.server().resume();
+  h.log("server: stripe " + stripe_name(later) + " released");
+
+  // transmit reset abort
+  view = read_outcome(h);
+  std::vector<std::pair<unsigned, unsigned>> entries;
+  if (done_between)
+    entries.push_back({EV_STRIPE_DONE, first});
+  entries.push_back({EV_STRIPE_ABORT, 0x3001});
+  check_registers(view, 0x10330000u | cut, wrong);
+  check_entries(view.log, entries, wrong);
+  if (events->aborts != 1)
+    wrong.push_back(link_events_text(*events) + " on the link since bring-up, an ABORT packet after the reset");
+  fail_on(wrong, "transmit reset in tile 1 of stripe " + stripe_name(cut) + " after one underrun ABORT packet");
+
+  // the held stripe arrives and is dropped while the host has not resumed
+  h.run_until([&] { return h.server().in_packet() || h.server().done(); }, 100 * PS_PER_US,
+              "stripe " + stripe_name(later) + " on the input");
+  h.run_for(60 * PS_PER_US);
+  uint32_t status = h.spi_read(reg::STATUS);
+  size_t discarded = reset_probe_notes("discarded_beat").size() - discarded_at_reset;
+  h.log("before the resume: STATUS " + hex32(status) + ", " + std::to_string(discarded) + " beats discarded");
+  if (!(status & DISCARDING) || discarded == 0)
+    throw Failure("input of stripe " + stripe_name(later) + " not discarded before the resume (STATUS " +
+                  hex32(status) + ", " + std::to_string(discarded) + " beats discarded)");
+  size_t starts_at_reset = reset_probe_notes("stripe_start").size();
+  if (starts_from(0) != opened)
+    throw Failure("stripes opened before the resume: " + note_text(starts_from(0)));
+
+  // resend from the cut stripe
+  resume_and_resend(h, view.stripe_status);
+  h.run_until(
+      [&] {
+        return h.server().done() && !h.checker().busy() && verdicts_of(h, cut).size() >= 2 &&
+               !verdicts_of(h, later).empty();
+      },
+      4000 * PS_PER_US, "stripes " + stripe_name(cut) + " and " + stripe_name(later) + " resent");
+  h.run_for(20 * PS_PER_US);
+  h.checker().finish();
+  require_no_wrong(h);
+  found = verdicts_of(h, underrun);
+  if (found.size() != 1 || found[0].verdict != rip::VERDICT_FLAGGED)
+    throw Failure("stripe " + stripe_name(underrun) + " reached the blanker as " + verdict_list(found) +
+                  ", expected flagged once");
+  if (done_between)
+    require_once_exact(h, first);
+  require_cut_then_exact(h, cut, 1);
+  require_once_exact(h, later);
+  if (events->aborts != 1)
+    throw Failure(link_events_text(*events) + " on the link since bring-up, expected one ABORT packet");
+  if (starts_from(starts_at_reset) != std::vector<long long>{cut, later})
+    throw Failure("stripes opened after the resume: " + note_text(starts_from(starts_at_reset)) + ", expected " +
+                  stripe_name(cut) + ", " + stripe_name(later));
+  check_resend_log(h, {cut, later});
+  require_idle_status(h, later);
+  h.verdict("stripe " + stripe_name(cut) + " aborted with cause 3 after one underrun ABORT packet, never " +
+            "reported done or underrun, and resent from");
+}
+
+void scenario_tx_reset_after_underrun(Harness &h) { run_tx_reset_after_underrun(h, 0x70, true, 64); }
+
+void scenario_tx_reset_right_after_underrun(Harness &h) { run_tx_reset_after_underrun(h, 0x74, false, 65); }
+
 }  // namespace
 
 std::vector<Scenario> txreset_scenarios() {
@@ -478,5 +680,11 @@ std::vector<Scenario> txreset_scenarios() {
       {"tx_reset_cuts_spared_stripe_after_done", true,
        "SDRAM reset sparing the stripe on the link, then a transmit reset cutting it",
        scenario_tx_reset_cuts_spared_stripe_after_done},
+      {"tx_reset_after_underrun", true,
+       "transmit reset after one underrun ABORT packet and one stripe end since it",
+       scenario_tx_reset_after_underrun},
+      {"tx_reset_right_after_underrun", true,
+       "transmit reset cutting the first stripe after one underrun ABORT packet",
+       scenario_tx_reset_right_after_underrun},
   };
 }
