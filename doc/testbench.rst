@@ -979,6 +979,24 @@ Scenarios
        and is judged after both. The library and the stripes from 0x67 on are resent, and
        0x67 is cut once and then exact. The log after the resume and the final STRIPE_STATUS
        (0x00020068) are judged as above
+   * - ``tx_reset_after_underrun``
+     - CI
+     - Three-tile stripe 0x70 of 24,000 updates per tile, which ends in one ABORT packet at
+       tile 2 and is not sent again, then a new library, one-tile stripe 0x71, three-tile
+       stripe 0x72 and one-tile stripe 0x73 held at the server. The underrun must read
+       STRIPE_STATUS 0x10130070 with DISCARDING set and the stripe entry 0x30 with 0x1002.
+       After the resume and RESTART, 0x71 ends and a transmit reset is written when 0x72
+       reaches packet 18, with exactly one ABORT packet and two stripe ends counted at the
+       pins since bring-up. STRIPE_STATUS must read 0x10330072, the stripe entries since the
+       underrun must be exactly 0x31 with 0x0071 and 0x30 with 0x3001, no further ABORT
+       packet may appear, and INT_STATUS, STATUS, the discarded input of 0x73, the resend of
+       0x72 and 0x73 and the final STRIPE_STATUS (0x00020073) are judged as in
+       ``tx_reset_after_done_one_open``
+   * - ``tx_reset_right_after_underrun``
+     - CI
+     - The same with stripes 0x74 to 0x76 and no stripe between the underrun and the cut
+       stripe 0x75, so one ABORT packet and one stripe end are counted at the reset. The
+       stripe entries after the underrun must be exactly 0x30 with 0x3001
    * - ``core_reset_link_trains``
      - CI
      - Link trained on idle words, ``rst_n`` low for 2 us. SUP_STEP 0 in every STATUS read
@@ -1049,6 +1067,15 @@ of stripe ends, that reset was taken in the core as the end of the cut stripe:
    * - ``tx_reset_cuts_spared_stripe_after_done``
      - STRIPE_STATUS 0x10430068, INT_STATUS 0x00000070, and stripe entries 0x31 with
        0x0066, 0x30 with 0x4001 and 0x31 with 0x0067, with no second abort entry
+
+The two underrun scenarios pass on that design as well. A probe of the framer showed the
+reset's change of the underrun toggle as an underrun event in the cycle in which
+``tx_in_reset`` was first seen, with the stripe still running, so the stimulus reaches the
+condition. The framer registers that event once more before the stripe control sees it,
+and by then the transmit reset cause, taken from the edge of the same reset, has aborted
+every open stripe, so the event adds no abort. In ``tx_reset_right_after_underrun`` the
+event also came in the same cycle as the false stripe end, and the framer drops an end
+that meets an underrun event, so no done entry was written either.
 
 In the four lock-loss scenarios the host procedure is held off from the lock drop until
 20 us after the lock returns, and the scenario fails on any of these:
