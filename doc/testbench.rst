@@ -1048,35 +1048,6 @@ in a ladder step were each seen to fail on a supervisor edited to the other outc
      - ``link_retry_in_training`` finds the supervisor in the PLL reset step 20 us after
        the write on the link that is up
 
-The three scenarios of ``scenarios_txreset.cpp`` were seen to fail on the design in which
-the transmit domain reset cleared its stripe end and underrun toggles. After an odd number
-of stripe ends, that reset was taken in the core as the end of the cut stripe:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Scenario
-     - Result on that design
-   * - ``tx_reset_after_done_one_open``
-     - STRIPE_STATUS 0x00020065, INT_STATUS 0x00000050, DISCARDING clear, and stripe
-       entries 0x31 with 0x0064 and 0x31 with 0x0065, with no abort entry
-   * - ``tx_reset_after_done_later_open``
-     - STRIPE_STATUS 0x10330003, INT_STATUS 0x00000070, and stripe entries 0x30 with
-       0x3000, 0x31 with 0x0001, 0x31 with 0x0002 and 0x30 with 0x3000
-   * - ``tx_reset_cuts_spared_stripe_after_done``
-     - STRIPE_STATUS 0x10430068, INT_STATUS 0x00000070, and stripe entries 0x31 with
-       0x0066, 0x30 with 0x4001 and 0x31 with 0x0067, with no second abort entry
-
-The two underrun scenarios pass on that design as well. A probe of the framer showed the
-reset's change of the underrun toggle as an underrun event in the cycle in which
-``tx_in_reset`` was first seen, with the stripe still running, so the stimulus reaches the
-condition. The framer registers that event once more before the stripe control sees it,
-and by then the transmit reset cause, taken from the edge of the same reset, has aborted
-every open stripe, so the event adds no abort. In ``tx_reset_right_after_underrun`` the
-event also came in the same cycle as the false stripe end, and the framer drops an end
-that meets an underrun event, so no done entry was written either.
-
 In the four lock-loss scenarios the host procedure is held off from the lock drop until
 20 us after the lock returns, and the scenario fails on any of these:
 

@@ -433,3 +433,22 @@ The SDRAM model applied a column-line fault to every word of a read burst. A par
 - Test: diagnostics unit bench `burst_column0_stuck_0`, `burst_column1_stuck_1`, `burst_column_short`, and the existing address bus checks against the corrected rule, with the bench's reference reading lines as the model does.
 - Result on the earlier model: the three new checks failed (1 error against 2, 1 against 2, 2 against 3), as did `column_stuck_1` and `column_short`, whose expected words changed with the model. With the column faults kept out of the model, the six column checks fail with "failed by the address fault 0x2, expected 0x3".
 - Result with the new model: 30 of 30 diagnostics unit checks pass.
+
+## F10
+
+A transmit reset that cut a stripe on the link after an odd number of stripe ends since the last transmit reset was counted as that stripe's end. The cut stripe was reported done, a later stripe was named in the abort, or a stripe spared by an SDRAM reset escaped its second abort. The transmit domain reset cleared the gearbox's end and underrun toggles, the framer saw the change as an event in the first cycle in which `tx_in_reset` was seen, and the stripe control, which decides an abort one cycle after its cause, counted the end as the oldest stripe completing.
+
+- Fix: the end and underrun toggles keep their level through the transmit reset (commit 7aa7c07), so every change the core sees happened on the link. The framer also ignores both events while `tx_in_reset` is high.
+- Test: `tx_reset_after_done_one_open`, `tx_reset_after_done_later_open`, `tx_reset_cuts_spared_stripe_after_done`, and for the underrun toggle `tx_reset_after_underrun` and `tx_reset_right_after_underrun`.
+- Result on 84a7d4a (the testbench of 2ac5b86 built against the RTL of 84a7d4a, not committed):
+
+| Scenario | Result on 84a7d4a |
+|---|---|
+| `tx_reset_after_done_one_open` | fail: STRIPE_STATUS 0x00020065, expected 0x10330065; INT_STATUS 0x00000050; DISCARDING clear; stripe entries 0x31/0x0064, 0x31/0x0065, expected 0x31/0x0064, 0x30/0x3001 |
+| `tx_reset_after_done_later_open` | fail: STRIPE_STATUS 0x10330003, expected 0x10330002; INT_STATUS 0x00000070; stripe entries 0x30/0x3000, 0x31/0x0001, 0x31/0x0002, 0x30/0x3000 |
+| `tx_reset_cuts_spared_stripe_after_done` | fail: STRIPE_STATUS 0x10430068, expected 0x10330067; INT_STATUS 0x00000070; stripe entries 0x31/0x0066, 0x30/0x4001, 0x31/0x0067 |
+| `tx_reset_after_underrun` | pass |
+| `tx_reset_right_after_underrun` | pass |
+
+  The two underrun scenarios reach the condition on 84a7d4a: a probe in the framer showed the reset's change of the underrun toggle as an underrun event in the first cycle with `tx_in_reset` seen, with the stripe still running. The framer registers that event once more, and by the time the stripe control sees it, the transmit reset cause, taken from the edge of the same reset, has aborted every open stripe, so it adds no abort. In `tx_reset_right_after_underrun` the false end came in the same cycle, and the framer drops an end that meets an underrun event. They stay in the CI set as checks of the underrun toggle, but they are not evidence of the defect.
+- Result after the fix: the five scenarios pass on 7aa7c07 with its testbench (91 of 91 top-level scenarios). Results in the release run are in the release record.
