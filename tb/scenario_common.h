@@ -111,6 +111,65 @@ inline void require_step_time(Harness &h, const Harness::LogEntry &from, const H
 
 }  // namespace event_log
 
+// Helpers shared by the abort and transmit reset scenarios. They sit in their own namespace
+// because other scenario files keep local functions of the same names.
+namespace stripe_checks {
+
+constexpr uint32_t DISCARDING = 1u << 16;
+
+// The SPI write takes effect at the last rising SCK edge of its 56 bits (111 half periods of
+// 80 ns), and the request then crosses into the core in a few cycles.
+constexpr uint64_t SPI_WRITE_EFFECT_PS = 8950000;
+
+// eight packets fill the output FIFO, so only the last 15.1 us of a stripe can be whole in it
+constexpr double FIFO_SPAN_US = 8 * rip::TX_PACKET_WORDS / 70.0;
+
+inline const std::map<std::string, std::string> SMALL = {
+    {"cells", "6"}, {"maxsize", "32"}, {"leaves", "8"}, {"depth", "2"}};
+
+inline std::string hex32(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%08x", value);
+  return text;
+}
+
+inline std::string stripe_name(unsigned stripe) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%x", stripe);
+  return text;
+}
+
+inline rip::Layout generate(unsigned tiles, unsigned stripes, unsigned first, uint64_t seed,
+                            const std::map<std::string, std::string> &params = SMALL) {
+  rip::GenOptions options;
+  options.kind = "dense";
+  options.tiles = tiles;
+  options.stripes = stripes;
+  options.first_stripe = first;
+  options.seed = seed;
+  options.params = params;
+  rip::Layout layout;
+  std::string error;
+  if (!rip::generate(options, layout, error))
+    throw Failure("layout generator: " + error);
+  return layout;
+}
+
+inline uint64_t packets_on_link(Harness &h, unsigned stripe) {
+  auto found = h.timing().find(stripe);
+  return found != h.timing().end() && found->second.started ? found->second.packets : 0;
+}
+
+inline std::vector<rip::StripeVerdict> verdicts_of(Harness &h, unsigned stripe) {
+  std::vector<rip::StripeVerdict> found;
+  for (const rip::StripeVerdict &verdict : h.checker().verdicts())
+    if (!verdict.link && verdict.stripe == stripe)
+      found.push_back(verdict);
+  return found;
+}
+
+}  // namespace stripe_checks
+
 // scenario lists kept in their own files
 std::vector<Scenario> reset_scenarios();
 std::vector<Scenario> link_scenarios();

@@ -6,49 +6,12 @@
 #include "scenario_common.h"
 
 using namespace event_log;
+using namespace stripe_checks;
 
 namespace {
 
-constexpr uint32_t DISCARDING = 1u << 16;
 constexpr uint32_t LINK_RETRY = 1u << 9;
 constexpr unsigned STRIPE_PACKETS_2 = 2 * rip::TX_PACKETS_PER_TILE;
-
-// The SPI write takes effect at the last rising SCK edge of its 56 bits (111 half periods of
-// 80 ns), and the request then crosses into the core in a few cycles.
-constexpr uint64_t SPI_WRITE_EFFECT_PS = 8950000;
-
-// eight packets fill the output FIFO, so only the last 15.1 us of a stripe can be whole in it
-constexpr double FIFO_SPAN_US = 8 * rip::TX_PACKET_WORDS / 70.0;
-
-std::string hex32(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%08x", value);
-  return text;
-}
-
-std::string stripe_name(unsigned stripe) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%x", stripe);
-  return text;
-}
-
-rip::Layout generate(unsigned tiles, unsigned stripes, unsigned first, uint64_t seed,
-                     std::map<std::string, std::string> params) {
-  rip::GenOptions options;
-  options.kind = "dense";
-  options.tiles = tiles;
-  options.stripes = stripes;
-  options.first_stripe = first;
-  options.seed = seed;
-  options.params = params;
-  rip::Layout layout;
-  std::string error;
-  if (!rip::generate(options, layout, error))
-    throw Failure("layout generator: " + error);
-  return layout;
-}
-
-const std::map<std::string, std::string> SMALL = {{"cells", "6"}, {"maxsize", "32"}, {"leaves", "8"}, {"depth", "2"}};
 
 void renumber(rip::Section &section, unsigned stripe) {
   for (rip::Record &record : section.records) {
@@ -117,19 +80,6 @@ long long record_seq(Harness &h, unsigned type, unsigned nth) {
 }
 
 bool accepted(uint32_t last_good, long long seq) { return seq >= 0 && int32_t(last_good - uint32_t(seq)) >= 0; }
-
-uint64_t packets_on_link(Harness &h, unsigned stripe) {
-  auto found = h.timing().find(stripe);
-  return found != h.timing().end() && found->second.started ? found->second.packets : 0;
-}
-
-std::vector<rip::StripeVerdict> verdicts_of(Harness &h, unsigned stripe) {
-  std::vector<rip::StripeVerdict> found;
-  for (const rip::StripeVerdict &verdict : h.checker().verdicts())
-    if (!verdict.link && verdict.stripe == stripe)
-      found.push_back(verdict);
-  return found;
-}
 
 // exactly one attempt of the stripe, and it came out whole and exact
 void require_once_exact(Harness &h, unsigned stripe) {

@@ -8,45 +8,12 @@
 #include "scenario_common.h"
 
 using namespace event_log;
+using namespace stripe_checks;
 
 namespace {
 
-constexpr uint32_t DISCARDING = 1u << 16;
 constexpr uint32_t INT_LOG_EVENT = 1u << 6;
 constexpr uint32_t INT_ALL = 0x3FF;
-
-// The SPI write takes effect at the last rising SCK edge of its 56 bits (111 half periods of
-// 80 ns), and the request then crosses into the core in a few cycles.
-constexpr uint64_t SPI_WRITE_EFFECT_PS = 8950000;
-
-constexpr double FIFO_SPAN_US = 8 * rip::TX_PACKET_WORDS / 70.0;
-
-std::string hex32(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%08x", value);
-  return text;
-}
-
-std::string stripe_name(unsigned stripe) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%x", stripe);
-  return text;
-}
-
-rip::Layout generate(unsigned tiles, unsigned stripes, unsigned first, uint64_t seed) {
-  rip::GenOptions options;
-  options.kind = "dense";
-  options.tiles = tiles;
-  options.stripes = stripes;
-  options.first_stripe = first;
-  options.seed = seed;
-  options.params = {{"cells", "6"}, {"maxsize", "32"}, {"leaves", "8"}, {"depth", "2"}};
-  rip::Layout layout;
-  std::string error;
-  if (!rip::generate(options, layout, error))
-    throw Failure("layout generator: " + error);
-  return layout;
-}
 
 // keep the first tiles of a stripe
 void shorten(rip::Section &section, unsigned tiles) {
@@ -80,19 +47,6 @@ std::vector<rip::LinkItem> script_held_before(const rip::Layout &layout, const s
     items.insert(items.end(), section.begin(), section.end());
   }
   return items;
-}
-
-uint64_t packets_on_link(Harness &h, unsigned stripe) {
-  auto found = h.timing().find(stripe);
-  return found != h.timing().end() && found->second.started ? found->second.packets : 0;
-}
-
-std::vector<rip::StripeVerdict> verdicts_of(Harness &h, unsigned stripe) {
-  std::vector<rip::StripeVerdict> found;
-  for (const rip::StripeVerdict &verdict : h.checker().verdicts())
-    if (!verdict.link && verdict.stripe == stripe)
-      found.push_back(verdict);
-  return found;
 }
 
 std::string verdict_list(const std::vector<rip::StripeVerdict> &found) {
@@ -261,6 +215,19 @@ void require_no_wrong(Harness &h) {
       throw Failure("stripe " + stripe_name(verdict.stripe) + " WRONG: " + verdict.reason);
 }
 
+// the held stripe arrives and is dropped while the host has not resumed
+void require_held_discarded(Harness &h, unsigned later, size_t discarded_at_reset) {
+  h.run_until([&] { return h.server().in_packet() || h.server().done(); }, 100 * PS_PER_US,
+              "stripe " + stripe_name(later) + " on the input");
+  h.run_for(60 * PS_PER_US);
+  uint32_t status = h.spi_read(reg::STATUS);
+  size_t discarded = reset_probe_notes("discarded_beat").size() - discarded_at_reset;
+  h.log("before the resume: STATUS " + hex32(status) + ", " + std::to_string(discarded) + " beats discarded");
+  if (!(status & DISCARDING) || discarded == 0)
+    throw Failure("input of stripe " + stripe_name(later) + " not discarded before the resume (STATUS " +
+                  hex32(status) + ", " + std::to_string(discarded) + " beats discarded)");
+}
+
 void require_idle_status(Harness &h, unsigned last) {
   uint32_t status = h.spi_read(reg::STATUS);
   uint32_t stripe_status = h.spi_read(reg::STRIPE_STATUS);
@@ -311,16 +278,7 @@ void scenario_tx_reset_after_done_one_open(Harness &h) {
   check_entries(view.log, {{EV_STRIPE_DONE, done}, {EV_STRIPE_ABORT, 0x3001}}, wrong);
   fail_on(wrong, "transmit reset in tile 1 of stripe " + stripe_name(cut) + " after one stripe end");
 
-  // the held stripe arrives and is dropped while the host has not resumed
-  h.run_until([&] { return h.server().in_packet() || h.server().done(); }, 100 * PS_PER_US,
-              "stripe " + stripe_name(later) + " on the input");
-  h.run_for(60 * PS_PER_US);
-  uint32_t status = h.spi_read(reg::STATUS);
-  size_t discarded = reset_probe_notes("discarded_beat").size() - discarded_at_reset;
-  h.log("before the resume: STATUS " + hex32(status) + ", " + std::to_string(discarded) + " beats discarded");
-  if (!(status & DISCARDING) || discarded == 0)
-    throw Failure("input of stripe " + stripe_name(later) + " not discarded before the resume (STATUS " +
-                  hex32(status) + ", " + std::to_string(discarded) + " beats discarded)");
+  require_held_discarded(h, later, discarded_at_reset);
   size_t starts_at_resume = reset_probe_notes("stripe_start").size();
   if (starts_at_resume != 2)
     throw Failure("stripes opened before the resume: " + note_text(starts_from(0)));
@@ -621,16 +579,7 @@ void run_tx_reset_after_underrun(Harness &h, unsigned underrun, bool done_betwee
     wrong.push_back(link_events_text(*events) + " on the link since bring-up, an ABORT packet after the reset");
   fail_on(wrong, "transmit reset in tile 1 of stripe " + stripe_name(cut) + " after one underrun ABORT packet");
 
-  // the held stripe arrives and is dropped while the host has not resumed
-  h.run_until([&] { return h.server().in_packet() || h.server().done(); }, 100 * PS_PER_US,
-              "stripe " + stripe_name(later) + " on the input");
-  h.run_for(60 * PS_PER_US);
-  uint32_t status = h.spi_read(reg::STATUS);
-  size_t discarded = reset_probe_notes("discarded_beat").size() - discarded_at_reset;
-  h.log("before the resume: STATUS " + hex32(status) + ", " + std::to_string(discarded) + " beats discarded");
-  if (!(status & DISCARDING) || discarded == 0)
-    throw Failure("input of stripe " + stripe_name(later) + " not discarded before the resume (STATUS " +
-                  hex32(status) + ", " + std::to_string(discarded) + " beats discarded)");
+  require_held_discarded(h, later, discarded_at_reset);
   size_t starts_at_reset = reset_probe_notes("stripe_start").size();
   if (starts_from(0) != opened)
     throw Failure("stripes opened before the resume: " + note_text(starts_from(0)));
