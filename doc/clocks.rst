@@ -679,7 +679,10 @@ same core edge as core_rst. The keep attribute stops synthesis from merging them
 lets each copy be placed beside its unit. The SDRAM controller likewise takes its own
 copy of the last stage of the SDRAM reset, while the acknowledge synchronizer samples
 the original, and the SDRAM sides of its two dual-clock FIFOs take a second copy, because
-their busy flags gate the FIFO push and fetch in the same cycle.
+their busy flags gate the FIFO push and fetch in the same cycle. The controller registers
+that copy once more without a preset, so the register is placed by its timing beside the
+FIFOs, and the SDRAM sides of the FIFOs enter and leave reset one sdram_clk edge after the
+rest of the domain.
 
 The register unit resets one domain with a request level in the core domain
 (rx_reset_req, sdram_reset_req or tx_reset_req). The domain reset asserts one core

@@ -125,17 +125,17 @@ module rip_sdram_ctrl #(
   logic [RESPONSE_BITS-1:0] response_data;
   logic [9:0]               response_used;
 
-  // SDRAM-side FIFO reset, asserted with sdram_fifo_rst and released one edge later
-  // The copy from the clock unit is placed where its synchronizer stage is, beside the
-  // core, so the busy flags take this local stage instead. Only its preset crosses the die.
+  // SDRAM-side FIFO reset, sdram_fifo_rst one edge later
+  // A stage preset by sdram_fifo_rst was placed beside the clock unit in every seed, up to
+  // 80 columns from the busy flags it feeds. This stage has no preset, so it is placed by
+  // its timing. The FIFOs then enter reset one edge after the controller, which is already
+  // held by sdram_rst in that edge, and leave it one edge after the controller.
   logic fifo_rst;
 
   initial fifo_rst = 1'b1;
 
-  always_ff @(posedge sdram_clk or posedge sdram_fifo_rst) begin
-    if (sdram_fifo_rst) fifo_rst <= 1'b1;
-    else                fifo_rst <= 1'b0;
-  end
+  always_ff @(posedge sdram_clk)
+    fifo_rst <= sdram_fifo_rst;
 
   // verilator lint_off PINCONNECTEMPTY
   // The write side takes a reset copy of its own, because its busy flag gates the push into
