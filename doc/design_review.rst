@@ -16,6 +16,7 @@ read in full as a hand-off, which added Q1 to Q7, and the plan of the SDRAM
 bring-up work was checked as before, which added E1 to E5. The tree after that
 work was then driven at its pins with legal inputs, which added F1 to F8, and the
 testbench's SDRAM model was compared with the part it stands for, which added F9.
+Transmit resets driven at the pins of release 1.2 added F10.
 
 Each row names the test or run that covers the finding, with the result of the
 latest run that judged it. The full result of each row, with its figures, is
@@ -355,6 +356,17 @@ kept in the run record ``runs/design-review-results.md``.
      - Pass: the diagnostics unit bench's burst_column0_stuck_0, burst_column1_stuck_1
        and burst_column_short, and the existing address bus checks against the
        corrected rule. The three new checks failed on the earlier model.
+   * - F10
+     - A transmit reset that cut a stripe after an odd number of stripe ends since the last
+       transmit reset was counted as that stripe's end. The cut stripe was reported done, a
+       later stripe was named, or a spared stripe escaped its second abort.
+     - Serious
+     - The transmit side's end and underrun toggles keep their level through its reset, and
+       the framer ignores both events while the transmit domain is in reset.
+     - Pass: tx_reset_after_done_one_open, tx_reset_after_done_later_open and
+       tx_reset_cuts_spared_stripe_after_done, which each failed on the earlier tree, and
+       tx_reset_after_underrun and tx_reset_right_after_underrun for the underrun toggle,
+       which passed on it as well (CI set of 3b02bea).
 
 Fault, reset and load cases at the top level
 ============================================
