@@ -672,17 +672,17 @@ synchronous active-high reset, which is legal because its release is synchronous
 
 The last stage of the core reset synchronizer is replicated once for each unit of the
 core domain (21 copies, ``core_rst_copy`` in ``rip_clocks``). The write side of the SDRAM
-command FIFO has a copy of its own apart from the rest of the SDRAM controller, because its
-busy flag gates the FIFO push in the same cycle. Every copy takes the same
+command FIFO has a copy of its own apart from the rest of the SDRAM controller, so that
+the copy can be placed beside it. Every copy takes the same
 second stage and is preset by the same asynchronous source, so all copies release on the
 same core edge as core_rst. The keep attribute stops synthesis from merging them, which
 lets each copy be placed beside its unit. The SDRAM controller likewise takes its own
 copy of the last stage of the SDRAM reset, while the acknowledge synchronizer samples
-the original, and the SDRAM sides of its two dual-clock FIFOs take a second copy, because
-their busy flags gate the FIFO push and fetch in the same cycle. The controller registers
-that copy once more without a preset, so the register is placed by its timing beside the
-FIFOs, and the SDRAM sides of the FIFOs enter and leave reset one sdram_clk edge after the
-rest of the domain.
+the original, and the SDRAM sides of its two dual-clock FIFOs take a second copy. A
+dual-clock FIFO side reports busy from its registered hold flag alone, one edge after
+its reset rises, because the reset copies are placed beside the clock unit and a busy
+flag formed from a copy directly crossed the die into the push and fetch enables. The
+logic on that side is held by the same reset in that edge.
 
 The register unit resets one domain with a request level in the core domain
 (rx_reset_req, sdram_reset_req or tx_reset_req). The domain reset asserts one core

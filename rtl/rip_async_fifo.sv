@@ -70,8 +70,16 @@ module rip_async_fifo #(
     rd_hold <= rd_rst | rd_request | rd_peer_ack | rd_peer_request;
   end
 
-  assign wr_busy = wr_rst | wr_hold;
-  assign rd_busy = rd_rst | rd_hold;
+  // Busy is the registered hold alone, so it rises one edge after the side's reset, while
+  // the logic on that side is held by the same reset. Reset copies are placed beside the
+  // clock unit, and a busy flag formed from one directly crossed the die into the enables.
+  initial begin
+    wr_hold = 1'b1;
+    rd_hold = 1'b1;
+  end
+
+  assign wr_busy = wr_hold;
+  assign rd_busy = rd_hold;
 
   logic [WIDTH-1:0] memory [DEPTH];
 

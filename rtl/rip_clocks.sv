@@ -499,8 +499,7 @@ module rip_clocks #(
     else            sdram_rst <= sdram_sync[1];
   end
 
-  // a second copy for the SDRAM sides of the two dual-clock FIFOs, whose busy
-  // flags gate their push and fetch in the same cycle
+  // a second copy for the SDRAM sides of the two dual-clock FIFOs
   (* keep *) always_ff @(posedge sdram_clk or posedge sdram_hold) begin
     if (sdram_hold) sdram_fifo_rst <= 1'b1;
     else            sdram_fifo_rst <= sdram_sync[1];

@@ -125,26 +125,13 @@ module rip_sdram_ctrl #(
   logic [RESPONSE_BITS-1:0] response_data;
   logic [9:0]               response_used;
 
-  // SDRAM-side FIFO reset, sdram_fifo_rst one edge later
-  // A stage preset by sdram_fifo_rst was placed beside the clock unit in every seed, up to
-  // 80 columns from the busy flags it feeds. This stage has no preset, so it is placed by
-  // its timing. The FIFOs then enter reset one edge after the controller, which is already
-  // held by sdram_rst in that edge, and leave it one edge after the controller.
-  logic fifo_rst;
-
-  initial fifo_rst = 1'b1;
-
-  always_ff @(posedge sdram_clk)
-    fifo_rst <= sdram_fifo_rst;
-
   // verilator lint_off PINCONNECTEMPTY
-  // The write side takes a reset copy of its own, because its busy flag gates the push into
-  // the FIFO memory in the same cycle and a shared copy was placed too far from it.
+  // the write side takes a reset copy of its own, placed beside it
   rip_async_fifo #(.WIDTH(COMMAND_BITS), .DEPTH_LOG2(4)) command_fifo (
     .wr_clk(core_clk), .wr_rst(command_rst),
     .wr_valid(command_valid_core), .wr_ready(command_ready_core), .wr_data(command_data_core),
     .wr_level(), .wr_busy(command_busy_core),
-    .rd_clk(sdram_clk), .rd_rst(fifo_rst),
+    .rd_clk(sdram_clk), .rd_rst(sdram_fifo_rst),
     .rd_valid(command_valid), .rd_ready(command_ready), .rd_data(command_data),
     .rd_busy(command_busy)
   );
@@ -157,7 +144,7 @@ module rip_sdram_ctrl #(
   // verilator lint_on UNUSEDSIGNAL
 
   rip_async_fifo #(.WIDTH(RESPONSE_BITS), .DEPTH_LOG2(9)) response_fifo (
-    .wr_clk(sdram_clk), .wr_rst(fifo_rst),
+    .wr_clk(sdram_clk), .wr_rst(sdram_fifo_rst),
     .wr_valid(response_valid), .wr_ready(response_ready), .wr_data(response_data),
     .wr_level(response_used), .wr_busy(response_busy),
     .rd_clk(core_clk), .rd_rst(core_rst),
