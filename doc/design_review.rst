@@ -366,7 +366,7 @@ kept in the run record ``runs/design-review-results.md``.
      - Pass: tx_reset_after_done_one_open, tx_reset_after_done_later_open and
        tx_reset_cuts_spared_stripe_after_done, which each failed on the earlier tree, and
        tx_reset_after_underrun and tx_reset_right_after_underrun for the underrun toggle,
-       which passed on it as well (CI set of 3b02bea).
+       which passed on it as well (release run of 7f091d9).
 
 Fault, reset and load cases at the top level
 ============================================

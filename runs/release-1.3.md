@@ -1,0 +1,127 @@
+# Release 1.3 runs
+
+Release 1.3 carries the mend of review finding F10: the transmit side's end and underrun
+toggles keep their level through a transmit reset (commit 7aa7c07), with the five
+scenarios of `tb/scenarios_txreset.cpp`. Tools as in release 1.2.
+
+## Trial place and route, commit 7aa7c07
+
+`make seeds` in the working tree, started 18:47 UTC on 2026-12-22, image identity
+`55213bf8`. Synthesis gave 50,512 LUT4, 33,457 flip-flops and 143 DP16KD, and the placer
+67,012 TRELLIS_COMB. Later in the run the machine also carried a release run and the
+CI simulations, so the routing times are long.
+
+| Seed | Placer wirelength | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Hold | Crossings | Routing |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 548,888 | not routed | | | | | | stopped after 7,270 s with 10,835 arcs overused |
+| 2 (committed) | 534,789 | 76.96 | 112.61, fail | 94.79 | 95.06 | none | 205, all within bound | 4,826 s |
+| 3 | 558,632 | 72.94, fail | 140.53 | 89.60 | 94.98 | none | 205, all within bound | 6,437 s |
+| 4 | 540,723 | 75.63 | 152.67 | 95.74 | 101.39 | none | 205, all within bound | 6,320 s |
+
+The committed seed missed sdram_clk on the SDRAM controller's own FIFO reset stage:
+
+```
+7aa7c07 seed 2, sdram_clk 112.61 MHz
+sdram.fifo_rst (99,87) -> 3.96 ns -> sdram.response_busy (28,83) -> access_open
+  -> command_fifo.rd_ready -> command_fifo.fetch -> command_fifo.rd_pointer_gray (CE) 8.88 ns
+1.29 ns logic, 7.59 ns routing
+```
+
+That stage was added in release 1.2 so that the busy flags would take a register placed
+beside the FIFOs. It had a preset from the clock unit's `sdram_fifo_rst`, and in all four
+seeds the placer put it beside that register, at x 70 to 99, while the SDRAM controller's
+cells have their centroid at x 21 to 37. The controller's `sdram_rst` copy sits at x 67
+to 93 for the same reason, but its paths end in synchronous resets with one LUT. The
+stage is now a plain register of `sdram_fifo_rst` without a preset, so it is placed by
+its timing (commit ecb30b0). The FIFOs' SDRAM sides then enter reset one edge after the
+controller, which is already held by `sdram_rst` in that edge.
+
+Seed 3 missed core_clk in the stripe control's abort decision, which was made a cycle
+later in release 1.2, and seed 4 met it on a library-drain path across the die:
+
+```
+7aa7c07 seed 3, core_clk 72.94 MHz
+stripe_ctrl.open_count -> ... -> stripe_ctrl.abort_cause (CE) 13.71 ns, 2.96 ns logic, 10.75 ns routing
+7aa7c07 seed 4, core_clk 75.63 MHz
+sdram.writes_sent (27,90) -> dispatch.lib_drained ... (90,86) -> diag.library_cleared (CE) 13.22 ns
+3.08 ns logic, 10.14 ns routing
+```
+
+Neither core path was changed before the release run. Seed 1 was still routing when
+the release run started and was stopped, to leave the machine to it. The placement of
+seed 2 is `img/trial-7aa7c07-seed2.png`.
+
+## Stopped release run, commit 3b02bea
+
+Started 20:08 UTC in a fresh clone with an empty `build/` and an empty home directory,
+with the same RTL and identity as the trial. It was stopped at 21:01, once the trial
+had shown that its committed seed would miss sdram_clk (place and route is repeatable for
+one netlist and seed), and its four nextpnr runs were stopped at 20:38 to free the
+machine. By then these groups had ended:
+
+| Check | Result |
+|---|---|
+| Model unit tests | 73 of 73 |
+| CI set (`make ci`) | Passed: 303 render and 106 link unit checks, 91 of 91 top-level scenarios with nothing listed as failing, 8 of 8 planted bugs caught |
+| Four-state run | Passes to 541.28 us |
+| Coverage | 99.0% of design lines (4,135 of 4,176), 91 of 91 scenarios |
+| Murphi models and formal proof | Every run passed within the checker's CPU-time limit. rumur reported 472 s and 377 s for the two link runs, as wall-clock time at a load average near 30 |
+| Long set and gate-level test | Not finished, stopped with the run |
+
+## Stopped release run, commit ecb30b0
+
+Started 21:02 UTC in a fresh clone, image identity `7ba27a85`. After placement the local
+FIFO reset stage, now without a preset, still sat at the far end of its nets in every
+seed, and the placer's sdram_clk estimate for seed 2 was lower than in the trial:
+
+| Seed | `sdram.fifo_rst` | SDRAM controller centroid x | Placer estimate, sdram_clk | Placer estimate, core_clk |
+|---|---|---|---|---|
+| 1 | (65,86) | 31 | 101.80 | 57.06 |
+| 2 | (110,77) | 32 | 74.05 | 58.93 |
+| 3 | (96,90) | 30 | 82.23 | 50.28 |
+| 4 | (85,89) | 33 | 94.94 | 58.45 |
+
+In the trial the estimates routed about 1.35 to 1.4 times faster, so seed 2 would have
+ended near 100 MHz against 125 MHz. The stage's input comes from the clock unit at the
+right and its six loads sit beside the FIFOs at the left, and a register between a far
+source and near loads costs the same wire at either end, so the static placer can leave
+it at the far end whatever its timing. The run was stopped at 21:50, early in routing
+and in the CI set, and nothing of it is used.
+
+The busy flags of the dual-clock FIFOs no longer take the reset term at all: `wr_busy`
+and `rd_busy` are the registered hold flags, whose inputs are the side's own handshake
+registers, so they are placed beside the FIFO. Busy now rises one edge after the side's
+reset, while the logic on that side is held by the same reset, and falls as before. The
+SDRAM sides take `sdram_fifo_rst` directly again (commit 7f091d9).
+
+## Release run, commit 7f091d9
+
+Started 21:51 UTC in a fresh clone with an empty `build/` and an empty home directory
+(`env -i HOME=<empty folder>`), image identity `bb34ecbd`. Every group but place and route
+had ended by 23:00:
+
+| Check | Result |
+|---|---|
+| Model unit tests | 73 of 73 |
+| CI set (`make ci`) | Passed: lint and the identity check, pin check, 303 render and 106 link unit checks, 91 of 91 top-level scenarios with nothing listed as failing, synthesis and packing, 8 of 8 planted bugs caught |
+| Long set (`make rate`) | 14 of 14. The five rate runs exact at 2.1721 Gpixel/s, hit rates 99.85%, 99.90% and 99.98% by reads and by bytes, start latencies 47.5 to 89.3 us; `diag_window_scan_full` in 688.9 s |
+| Gate-level smoke test | `one_tile`, `dose_dense` and `diag_modes_clean` pass on the synthesized netlist |
+| Murphi models | Every run passed within the checker's CPU-time limit |
+| Formal | Merge bank proof and bounded check pass |
+| Four-state run | Passes to 541.28 us |
+| Coverage | 99.0% of design lines (4,134 of 4,175), 91 of 91 scenarios |
+| Synthesis | 64,779 LUT4 equivalents (engines 27,968, merge 17,079, registers 3,089, diagnostics 1,644), 33,456 flip-flops, 143 DP16KD |
+
+After placement the FIFOs' hold flags sat beside them (seed 2: response FIFO write hold
+at (22,87), read hold at (29,88)), while the clock unit's `sdram_fifo_rst` and
+`sdram_rst` stayed at (104,87). The placer's estimates were:
+
+| Seed | sdram_clk | core_clk | rx_sclk | tx_sclk |
+|---|---|---|---|---|
+| 1 | 131.77 | 56.99 | 87.91 | 100.39 |
+| 2 | 87.33 | 58.90 | 74.90 | 96.94 |
+| 3 | 87.29 | 59.16 | 76.88 | 89.54 |
+| 4 | 98.25 | 53.30 | 73.28 | 90.92 |
+
+At 23:41 the four seeds were still routing, after 3,944 to 4,122 s, with 18,663 to
+33,677 arcs overused (seed 2: 29,964).
