@@ -123,5 +123,27 @@ at (22,87), read hold at (29,88)), while the clock unit's `sdram_fifo_rst` and
 | 3 | 87.29 | 59.16 | 76.88 | 89.54 |
 | 4 | 98.25 | 53.30 | 73.28 | 90.92 |
 
-At 23:41 the four seeds were still routing, after 3,944 to 4,122 s, with 18,663 to
-33,677 arcs overused (seed 2: 29,964).
+Seeds 1 and 3 had finished by 00:12 UTC. The committed seed 2 and seed 4 were still
+routing then, with 10,742 and 11,696 arcs overused after about 5,900 and 5,800 s, and
+their results are not known. The run ended with the session.
+
+| Seed | Placer wirelength | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Hold | Crossings |
+|---|---|---|---|---|---|---|---|
+| 1 | 537,815 | 78.78 | 140.83 | 102.41 | 99.83 | none | 205, all within bound |
+| 2 (committed) | | routing | | | | | |
+| 3 | 560,297 | 73.41, fail | 126.49 | 98.96 | 93.27 | none | 205, all within bound |
+| 4 | | routing | | | | | |
+
+sdram_clk met on both finished seeds. Seed 3 missed core_clk on the render-idle term,
+which gathers an engine's response valid, the distributor and the diagnostics unit's
+idle flags across the die into the dispatcher's `quiet` register:
+
+```
+7f091d9 seed 3, core_clk 73.41 MHz
+engines[0].engine.rsp_valid (30,30) -> distributor_idle (31,21) -> 4.03 ns -> (57,67)
+  -> 2.09 ns -> diag.render_idle (90,67) -> (91,80) -> dispatch.quiet (LSR) 13.62 ns
+2.48 ns logic, 11.14 ns routing
+```
+
+The placement of the committed seed 2, drawn from its placement before routing, is
+`img/release-1.3-seed2.png`.
