@@ -116,7 +116,7 @@ ENABLED``). This was checked with a small design through ``synth_ecp5`` and
 pin is set in taps by the TX_DELAY registers and is 0 after a core reset. The
 ``tx_delay_pins`` scenario shows on the pins of the simulated image that each field moves
 its own pin by its taps and no other pin, and that a core reset clears them
-(``doc/testbench.rst``).
+(Top-level testbench, section "Scenarios").
 
 Output window
 ~~~~~~~~~~~~~

@@ -1052,7 +1052,8 @@ In the four lock-loss scenarios the host procedure is held off from the lock dro
 20 us after the lock returns, and the scenario fails on any of these:
 
 * beam_blank at the pin rising more than 2 ns after the lock drop (the primitive models
-  have no delay; the routed bound of ``doc/clocks.rst`` is 20.2 ns), or falling again
+  have no delay; the bound in the Clock and reset plan, section "Loss of lock to
+  beam_blank", is 21.3 ns), or falling again
   before the resume write
 * STRIPE_STATUS after the lock returns not naming stripe 0 as aborted with cause 5 (clock
   loss) and the resume wait, or STATUS without CLOCK_LOSS and the source bit of the fault
