@@ -458,6 +458,11 @@ Pass criteria
 packet buffer at or past the committed pointer of the receive domain, which it samples
 live rather than through the synchronizer.
 
+``engine_idle_check.sv`` is bound into each ``rip_engine``. The engine's ``idle`` output
+comes from registers: it may rise one cycle after the engine's state is idle and must fall
+in the cycle in which the state leaves idle. The check fails in every cycle in which
+``idle`` is high while the state is not idle.
+
 ``reset_probe.sv`` is bound into ``rip_top`` and watches the SDRAM port, the cache fills,
 the frames and the dispatcher. It counts the beats due to each miss register from the
 line requests that the controller accepts, and a reset of the SDRAM domain clears every

@@ -914,8 +914,28 @@ module rip_engine
   assign upd_tile   = out_word.data[16:1];
   assign upd_last   = out_word.data[0];
 
-  assign idle = gen_state == GEN_IDLE && !lreq_valid && meta_count == 0 && stage_count == 0 &&
-                !transpose_busy && !e1_valid && !e2_valid && !e3_valid && !upd_valid &&
-                !skid_valid && beats_due == 0 && !rsp_valid && !corrected_valid;
+  // The idle output starts at flip-flops, so that the render path's idle gather across the die
+  // starts at a register in each engine. An idle engine leaves idle only on a command that it
+  // accepts or a line beat that it is given, so idle_now in the last cycle with neither of those
+  // in it means idle now. The output falls in the cycle in which idle_now falls and rises one
+  // cycle after it. The top-level testbench checks in every scenario that idle is never high
+  // while idle_now is low (engine_idle_check).
+  logic idle_now, idle_last, woken;
+
+  assign idle_now = gen_state == GEN_IDLE && !lreq_valid && meta_count == 0 && stage_count == 0 &&
+                    !transpose_busy && !e1_valid && !e2_valid && !e3_valid && !upd_valid &&
+                    !skid_valid && beats_due == 0 && !rsp_valid && !corrected_valid;
+
+  initial begin
+    idle_last = 1'b0;
+    woken     = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    idle_last <= idle_now;
+    woken     <= (cmd_valid && cmd_ready) || lrsp_valid;
+  end
+
+  assign idle = idle_last && !woken;
 
 endmodule

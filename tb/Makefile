@@ -8,7 +8,7 @@ YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 TOP_FILES ?= $(addprefix ../,$(shell cat ../rtl/files.f))
 
 PRIMITIVES := $(filter-out ecp5/DP16KD.sv,$(wildcard ecp5/*.sv))
-TB_SV      := tb_pkg.sv sdram_model.sv rx_commit_check.sv reset_probe.sv sdram_loss_driver.sv tb_top.sv
+TB_SV      := tb_pkg.sv sdram_model.sv rx_commit_check.sv engine_idle_check.sv reset_probe.sv sdram_loss_driver.sv tb_top.sv
 TB_CPP     := tb_top.cpp harness.cpp scenarios.cpp scenarios_reset.cpp scenarios_link.cpp scenarios_memory.cpp scenarios_checker.cpp
 TB_CPP     += scenarios_dose.cpp
 TB_CPP     += scenarios_txdelay.cpp
