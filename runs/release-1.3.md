@@ -147,3 +147,98 @@ engines[0].engine.rsp_valid (30,30) -> distributor_idle (31,21) -> 4.03 ns -> (5
 
 The placement of the committed seed 2, drawn from its placement before routing, is
 `img/release-1.3-seed2.png`.
+
+## Release run, commit 85b3011 (tree of 7f091d9), second attempt
+
+`make release` in a fresh clone of 85b3011 (records only since 7f091d9, identity
+`bb34ecbd`), started 00:34 UTC on 2026-12-23. Its synthesized netlist is byte-identical to
+that of the 7f091d9 run (same MD5), and the placer's figures matched that run iteration
+for iteration, so seeds 1 and 3 give the results above. A release run of a second tree
+(the registered engine idle, below) was started at 00:50 beside it and stopped at 01:26,
+but by then the two runs' simulations had loaded the machine to a load average of 45 on
+15 cores, and the CI set failed here: `diag_window_scan` timed out at 480 s (290 s in
+the 7f091d9 run; it passed in the coverage run of the same release in 495 s under its
+900 s limit). Every other group passed: 73 model tests, 303 and 106 unit checks, 90 of 91
+top-level scenarios, 8 of 8 planted bugs, 14 of 14 in the long set, the Murphi models,
+the formal proof and coverage (99.0%). So this run does not pass, whatever the seeds give.
+
+Seeds 1 and 3 were stopped at 01:48 as repeats. Seed 4 was stopped at 03:05, since with
+seed 1 known to meet every clock it could not change the verdict. The committed seed 2
+routed in 7,540 s:
+
+| Seed | Placer wirelength | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Hold | Crossings |
+|---|---|---|---|---|---|---|---|
+| 2 (committed) | 542,998 | 75.72 | 123.59, fail | 103.82 | 95.86 | none | 205, all within bound |
+
+```
+85b3011 seed 2, sdram_clk 123.59 MHz
+clocks.sdram_rst (104,87) -> 4.78 ns -> (15,91) -> sdram.open_row / column_wait / precharge_wait
+  LUTs -> sdram.precharge_wait[2] (LSR) 8.09 ns, 1.44 ns logic, 6.65 ns routing
+```
+
+The clock unit's one copy of the SDRAM reset for the controller sat beside the clock unit
+at (104,87) again, and the bank timers form their synchronous reset from it through three
+LUTs. This tree cannot pass `make release` on the committed seed.
+
+## Release run, commit bd078a3 (tree of 7f091d9), third attempt
+
+Started 01:48 UTC in a fresh clone of bd078a3 (documents only since 85b3011, identity
+`bb34ecbd`, netlist again byte-identical). Every check but place and route passed: CI set
+(91 of 91 top-level, 303 and 106 unit checks, 73 model tests, 8 of 8 planted bugs, pin
+check, synthesis and packing; `diag_window_scan` 250.0 s), long set 14 of 14 with the
+same rates, hit rates and latencies as the 7f091d9 run, gate-level test 3 of 3, Murphi
+models and formal proof, four-state run to 541.28 us, coverage 99.0% (4,134 of 4,175).
+Its place and route was stopped at 03:30, once the second attempt had shown that seed 2
+misses sdram_clk: the netlist and the seed are the same, so the result is too.
+
+## Registered engine idle, commit 4daf00b
+
+The render-idle miss of seed 3 above started at an engine's response valid and passed
+three LUT levels inside the engine before 6 ns of routing. Each engine now drives `idle`
+from two registers (`runs/engine-idle-check.md`). A release run of this tree started at
+00:50 beside the second attempt above was stopped at 01:26 with no result, to unload the
+machine; it is not used.
+
+## Release run, commit 4daf00b
+
+`make release` in a fresh clone of 4daf00b with an empty `build/` and an empty home
+directory, started 02:39 UTC, image identity `2b36ee25`. For most of its simulations the
+machine also carried the four seeds of the third attempt above.
+
+| Check | Result |
+|---|---|
+| Model unit tests | 73 of 73 |
+| CI set (`make ci`) | Passed: lint and the identity check, pin check, 303 render and 106 link unit checks, 91 of 91 top-level scenarios with nothing listed as failing (`diag_window_scan` 386.6 s against the 480 s limit), synthesis and packing, 8 of 8 planted bugs caught |
+| Long set (`make rate`) | 14 of 14. The five rate runs exact at 2.1721 Gpixel/s, hit rates 99.85%, 99.90% and 99.98% by reads and by bytes, start latencies 47.5 to 89.3 us; `diag_window_scan_full` in 1,004.7 s |
+| Gate-level smoke test | `one_tile`, `dose_dense` and `diag_modes_clean` pass on the synthesized netlist |
+| Murphi models | Every run passed within the checker's CPU-time limit |
+| Formal | Merge bank proof and bounded check pass |
+| Four-state run | Passes to 541.28 us |
+| Coverage | 99.0% of design lines (4,140 of 4,181), 91 of 91 scenarios |
+| Synthesis | 64,856 LUT4 equivalents (engines 27,984, merge 17,122, registers 2,692, diagnostics 1,657), 33,464 flip-flops, 143 DP16KD |
+
+The placer's estimates (MHz):
+
+| Seed | sdram_clk | core_clk | rx_sclk | tx_sclk |
+|---|---|---|---|---|
+| 1 | 115.55 | 62.36 | 72.98 | 94.19 |
+| 2 | 121.54 | 55.01 | 80.88 | 83.84 |
+| 3 | 99.64 | 56.83 | 68.07 | 92.48 |
+| 4 | 92.46 | 54.98 | 84.34 | 84.70 |
+
+Seed 3 routed in 6,636 s:
+
+| Seed | Placer wirelength | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Hold | Crossings |
+|---|---|---|---|---|---|---|---|
+| 3 | 554,780 | 70.32, fail | 143.04 | 87.95 | 92.40 | none | 205, all within bound |
+
+```
+4daf00b seed 3, core_clk 70.32 MHz
+rx_link.seq.read_pointer (49,45) -> 12 LUT levels of the buffer read check (38,47)
+  -> 3.26 ns -> (86,59) -> rx_link.read_enable -> 3.30 ns -> rx_link.seq.read_pointer (CE)
+14.22 ns, 2.96 ns logic, 11.26 ns routing
+```
+
+The render-idle gather is not the worst path on this seed. At 05:37 UTC seeds 1, 2 and
+4 were still routing, after about 7,550 to 7,860 s, with 11,124, 534 and 2,814 arcs
+overused.
