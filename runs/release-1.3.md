@@ -242,3 +242,6 @@ rx_link.seq.read_pointer (49,45) -> 12 LUT levels of the buffer read check (38,4
 The render-idle gather is not the worst path on this seed. At 05:37 UTC seeds 1, 2 and
 4 were still routing, after about 7,550 to 7,860 s, with 11,124, 534 and 2,814 arcs
 overused.
+
+The placement of the committed seed 2 of 4daf00b, drawn from its placement before
+routing, is `img/release-1.3-4daf00b-seed2.png`.
