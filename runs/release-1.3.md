@@ -239,9 +239,31 @@ rx_link.seq.read_pointer (49,45) -> 12 LUT levels of the buffer read check (38,4
 14.22 ns, 2.96 ns logic, 11.26 ns routing
 ```
 
-The render-idle gather is not the worst path on this seed. At 05:37 UTC seeds 1, 2 and
-4 were still routing, after about 7,550 to 7,860 s, with 11,124, 534 and 2,814 arcs
-overused.
+The render-idle gather is not the worst path on this seed. Seeds 2 and 4 then routed in
+7,724 and 8,085 s, and both missed core_clk:
+
+| Seed | Placer wirelength | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Hold | Crossings |
+|---|---|---|---|---|---|---|---|
+| 2 (committed) | 537,451 | 74.29, fail | 151.79 | 101.82 | 93.46 | none | 205, all within bound |
+| 4 | 550,935 | 69.37, fail | 133.56 | 93.49 | 93.33 | none | 205, all within bound |
+
+```
+4daf00b seed 2, core_clk 74.29 MHz
+stripe_ctrl.open_count -> pending_reset, framer.stripe_end, last_queued -> stripe_ctrl.abort_now
+  -> framer.stripe_begin -> stripe_ctrl.outcome (CE) 13.46 ns, 2.96 ns logic, 10.50 ns routing
+4daf00b seed 4, core_clk 69.37 MHz
+rx_link.seq.read_pointer (35,45) -> 12 LUT levels of the buffer read check (33,49) -> 3.06 ns
+  -> (75,55) -> rx_link.read_enable -> 3.13 ns -> rx_link.seq.read_pointer (CE)
+14.41 ns, 3.16 ns logic, 11.25 ns routing
+```
+
+sdram_clk met on every finished seed of this tree (133.56 to 151.79 MHz). The committed
+seed misses core_clk by 0.13 ns on the stripe control's abort decision, the path that
+seed 3 of the 7aa7c07 trial missed on, and seeds 3 and 4 miss it on the input link's
+buffer read, whose read enable goes to the dispatcher and back. So `make release` does
+not pass on this tree. Seed 1 was still routing at 05:48 UTC, after about 8,140 s with
+9,640 arcs overused, and was ended with the session; it could not change the verdict.
+Neither path was changed in this round.
 
 The placement of the committed seed 2 of 4daf00b, drawn from its placement before
 routing, is `img/release-1.3-4daf00b-seed2.png`.
