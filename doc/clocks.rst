@@ -175,8 +175,13 @@ its bound.
 |                                       |                 | (rip_tx_phy)                           |         |
 +---------------------------------------+-----------------+----------------------------------------+---------+
 | domain reset requests                 | core to rx,     | reset synchronizer, asserted at once,  | 12.5 ns |
-|                                       | sdram, tx       | released on the third domain edge      | (8.0 ns |
+|                                       | sdram           | released on the third domain edge      | (8.0 ns |
 |                                       |                 | (rip_clocks)                           | sdram)  |
++---------------------------------------+-----------------+----------------------------------------+---------+
+| transmit reset request                | core to tx      | three flip-flops, asserted and         | 12.5 ns |
+|                                       |                 | released on the third tx_sclk edge,    |         |
+|                                       |                 | preset by the held path                |         |
+|                                       |                 | (``tx_request_sync``)                  |         |
 +---------------------------------------+-----------------+----------------------------------------+---------+
 | domain reset acknowledge              | rx, sdram, tx   | two flip-flops (rx_rst_core,           | 13.3 ns |
 |                                       | to core         | sdram_rst_core, tx_rst_core)           |         |
@@ -644,7 +649,8 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released on the third
-rising edge of the domain clock after its cause goes away. Units use the reset as a
+rising edge of the domain clock after its cause goes away. A transmit reset request is
+the exception and asserts on a tx_sclk edge as well. Units use the reset as a
 synchronous active-high reset, which is legal because its release is synchronous.
 
 +--------+------------------------------+--------------------------------------------------------+
@@ -666,8 +672,9 @@ synchronous active-high reset, which is legal because its release is synchronous
 +--------+------------------------------+--------------------------------------------------------+
 | tx     | core reset, tx_reset_req,    | both sides of the output FIFO held until each side     |
 |        | transmit PLL unlocked or its | acknowledges, an open stripe aborted, beam_blank       |
-|        | edge clock not started,      | asserted from the core domain                          |
-|        | clock loss flag set          |                                                        |
+|        | edge clock not started,      | asserted from the core domain, lanes and forwarded     |
+|        | clock loss flag set          | clocks given 0 from the first edge, serializers reset  |
+|        |                              | (tx_serial_rst) by every cause but tx_reset_req        |
 +--------+------------------------------+--------------------------------------------------------+
 
 The last stage of the core reset synchronizer is replicated once for each unit of the
@@ -685,8 +692,12 @@ flag formed from a copy directly crossed the die into the push and fetch enables
 logic on that side is held by the same reset in that edge.
 
 The register unit resets one domain with a request level in the core domain
-(rx_reset_req, sdram_reset_req or tx_reset_req). The domain reset asserts one core
-cycle later. Its copy in the core domain (rx_rst_core, sdram_rst_core, tx_rst_core)
+(rx_reset_req, sdram_reset_req or tx_reset_req). The receive and SDRAM resets assert one
+core cycle later. The transmit request is registered in the core domain and then passes
+three tx_sclk flip-flops, so tx_rst asserts on a tx_sclk edge and the gearbox knows
+which serializer loads left before the link stopped (see the specification, section
+"Transmit reset on the link"). The serializers are reset by the held path alone
+(tx_serial_rst: core reset, transmit PLL start-up, clock loss). Its copy in the core domain (rx_rst_core, sdram_rst_core, tx_rst_core)
 rises two core cycles after that and is the acknowledge. The request must be held until
 the acknowledge is seen. After the request drops, the domain leaves reset three of its
 own clock edges later and the acknowledge falls two core cycles after that. A core

@@ -361,8 +361,8 @@ kept in the run record ``runs/design-review-results.md``.
        transmit reset was counted as that stripe's end. The cut stripe was reported done, a
        later stripe was named, or a spared stripe escaped its second abort.
      - Serious
-     - The transmit side's end and underrun toggles keep their level through its reset, and
-       the framer ignores both events while the transmit domain is in reset.
+     - The transmit side's end and underrun toggles keep their level through its reset, so
+       every change the core sees happened on the link.
      - Pass: tx_reset_after_done_one_open, tx_reset_after_done_later_open and
        tx_reset_cuts_spared_stripe_after_done, which each failed on the earlier tree, and
        tx_reset_after_underrun and tx_reset_right_after_underrun for the underrun toggle,

@@ -1340,15 +1340,31 @@ apply again (see `Clock loss`_).
 Transmit reset on the link
 --------------------------
 
-A transmit reset stops the link at once. Its synchronizer presets
-asynchronously, so the serializers are reset at an arbitrary bit of the word
-in progress. The bits of that word already on the wire are followed by 0 on
-every lane, and both forwarded clocks are held at 0 for as long as the
-domain stays in reset. The packet being sent is cut without a CRC word and
-without an ABORT packet, so a receiver that goes on sampling sees a packet
-that fails its CRC, and a receiver locked to the forwarded clock loses the
-clock. The payload words that arrived whole before the stop are the stripe's
-correct pixels.
+A transmit reset request enters the transmit domain through three tx_sclk
+registers, so the domain enters reset on a tx_sclk edge. From that edge the
+gearbox gives 0 to every serializer input, on the data lanes and on both
+forwarded clocks. The serializers themselves are not reset, so every 7-bit
+load given to them before the edge leaves whole, and the link stops between
+two loads. A word takes 8 bits on each lane, so the stop falls at an
+arbitrary bit of the word in progress. The bits of that word already on the
+wire are followed by 0 on every lane, and both forwarded clocks are held at 0
+for as long as the domain stays in reset. The packet being sent is cut
+without a CRC word and without an ABORT packet, so a receiver that goes on
+sampling sees a packet that fails its CRC, and a receiver locked to the
+forwarded clock loses the clock. The payload words that arrived whole before
+the stop are the stripe's correct pixels. A core reset, a clock loss and the
+transmit PLL's start-up reset the serializers as well, asynchronously.
+
+A stripe ends on the link when the serializer load that holds the last bit of
+its last packet's CRC word is given to the serializers. The transmit side
+reports the end in that tx_sclk cycle, and the reset's first edge gives the
+serializers 0 in its place, so a stripe is done exactly when its last packet
+left the pins whole. The core counts every end the transmit side reports,
+also while that domain is in reset. It takes the transmit reset as an abort
+cause eight core cycles after it sees the domain in reset. The end and the
+reset come through separate two-register synchronizers, which can differ by
+one cycle, so an end that left the pins before the stop has always been
+counted by then.
 
 beam_blank is asserted from the core domain within four link words of the
 stop (three core cycles through the reset synchronizer) and stays asserted
@@ -1491,6 +1507,9 @@ The sequence is:
    started on the link, so no ABORT packet is sent. When no later stripe is
    in progress, the fault has the same effect as a fault with no stripe in
    progress, and nothing is flushed, logged or flagged.
+
+   For a transmit reset the fault counts eight core cycles after the core
+   sees the transmit domain in reset (see `Transmit reset on the link`_).
 
    The spared stripe stays in progress until its last packet has left the
    link. An underrun, a transmit reset or a clock loss in that time aborts it

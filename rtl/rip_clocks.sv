@@ -37,6 +37,7 @@ module rip_clocks #(
   output logic tx_eclk,
   output logic tx_sclk,
   output logic tx_rst,
+  output logic tx_serial_rst,
 
   // core domain status
   output logic rx_rst_core,
@@ -449,8 +450,8 @@ module rip_clocks #(
   // domain resets, asserted at once and released on the domain's own clock
   // The transmit domain is also held while the clock loss flag is set, so a tx_sclk that
   // comes back does not go on sending the aborted stripe from the output fifo.
-  logic rx_hold, sdram_hold, tx_hold;
-  logic [2:0] rx_sync, tx_sync;
+  logic rx_hold, sdram_hold, tx_hold, tx_request;
+  logic [2:0] rx_sync, tx_sync, tx_request_sync;
   logic [1:0] sdram_sync;
 
   // The SDRAM reset starts asserted, as a preset register does on the device,
@@ -467,10 +468,12 @@ module rip_clocks #(
       rx_hold    <= 1'b1;
       sdram_hold <= 1'b1;
       tx_hold    <= 1'b1;
+      tx_request <= 1'b0;
     end else begin
       rx_hold    <= rx_reset_req || !rx_ready;
       sdram_hold <= sdram_reset_req;
-      tx_hold    <= tx_reset_req || !tx_ready || clock_lost;
+      tx_hold    <= !tx_ready || clock_lost;
+      tx_request <= tx_reset_req;
     end
   end
 
@@ -487,6 +490,14 @@ module rip_clocks #(
   always_ff @(posedge tx_sclk or posedge tx_hold) begin
     if (tx_hold) tx_sync <= '1;
     else         tx_sync <= {tx_sync[1:0], 1'b0};
+  end
+
+  // A transmit reset request enters the domain on a tx_sclk edge, so the gearbox knows
+  // which of its words left the serializers before the stop. The serializers are reset
+  // only by the held path (core reset, bring-up and clock loss).
+  always_ff @(posedge tx_sclk or posedge tx_hold) begin
+    if (tx_hold) tx_request_sync <= '1;
+    else         tx_request_sync <= {tx_request_sync[1:0], tx_request};
   end
 
   assign rx_rst    = rx_sync[2];
@@ -514,7 +525,8 @@ module rip_clocks #(
     if (sdram_hold) sdram_status <= 1'b1;
     else            sdram_status <= sdram_sync[1];
   end
-  assign tx_rst    = tx_sync[2];
+  assign tx_rst        = tx_request_sync[2];
+  assign tx_serial_rst = tx_sync[2];
 
   // domain resets back into core, for the request handshakes
   logic [2:0] status_meta, status_core;

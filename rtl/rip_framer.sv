@@ -28,6 +28,7 @@ module rip_framer
   input  logic          underrun_toggle,
   input  logic          tx_sending,
   input  logic          tx_in_reset,
+  output logic          tx_reset_settled,
   input  logic [15:0]   tx_tile,
   input  logic          tile_request,
   output logic          tile_ack,
@@ -157,21 +158,35 @@ module rip_framer
 
   // transmit side events
   // The transmit domain keeps the toggles' level through its reset, so every change is an
-  // end or an underrun that happened on the link. Events are also ignored while that domain
-  // is held and for a few cycles after, so a stripe whose end reaches the core only then
-  // counts as cut by the reset.
+  // end or an underrun that happened on the link, and it is taken even while that domain is
+  // held. The synchronizers only settle after a core reset.
   always_ff @(posedge clk) begin
     end_sync      <= {end_sync[1:0], end_toggle};
     underrun_sync <= {underrun_sync[1:0], underrun_toggle};
     sending_sync  <= {sending_sync[0], tx_sending};
-    if (rst || tx_in_reset)
+    if (rst)
       quiet <= '1;
     else if (quiet != '0)
       quiet <= quiet - 4'd1;
   end
 
-  assign end_event      = end_sync[2] != end_sync[1] && quiet == '0 && !tx_in_reset;
-  assign underrun_event = underrun_sync[2] != underrun_sync[1] && quiet == '0 && !tx_in_reset;
+  assign end_event      = end_sync[2] != end_sync[1] && quiet == '0;
+  assign underrun_event = underrun_sync[2] != underrun_sync[1] && quiet == '0;
+
+  // transmit reset as an abort cause
+  // An end that left the pins before the reset can reach the core up to two cycles after
+  // tx_in_reset, because the two synchronizers resolve independently. The stripe control
+  // takes the reset eight cycles late, so such an end has always been counted by then.
+  logic [7:0] reset_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_delay <= '1;
+    else
+      reset_delay <= {reset_delay[6:0], tx_in_reset};
+  end
+
+  assign tx_reset_settled = reset_delay[7];
 
   // tile of the slot on the link, held by the transmit side until acknowledged
   always_ff @(posedge clk) begin
@@ -235,7 +250,7 @@ module rip_framer
 
   // last packet of the stripe on the link whole in the fifo
   always_ff @(posedge clk) begin
-    if (rst || tx_in_reset || end_event || underrun_event)
+    if (rst || tx_reset_settled || end_event || underrun_event)
       last_queued <= 1'b0;
     else if (state == F_PAYLOAD && drain_valid && fifo_open && payload_count == 7'd127 && packet_last)
       last_queued <= 1'b1;

@@ -67,7 +67,7 @@ module rip_top
   logic [RESET_BRANCHES-1:0] core_rst_branch;
   logic sdram_clk_int, sdram_clk_shift, sdram_rst, sdram_fifo_rst;
   logic rx_eclk, rx_sclk, rx_rst;
-  logic tx_eclk, tx_sclk, tx_rst;
+  logic tx_eclk, tx_sclk, tx_rst, tx_serial_rst;
   logic rx_rst_core, sdram_rst_core, tx_rst_core, rx_pll_locked;
   logic rx_reset_request, sdram_reset_request, tx_reset_request, rx_pll_reset;
   logic resume, clock_fault, clock_lost;
@@ -85,7 +85,7 @@ module rip_top
     .core_clk, .core_rst, .core_rst_copy(core_rst_branch),
     .sdram_clk(sdram_clk_int), .sdram_clk_shift, .sdram_rst, .sdram_fifo_rst,
     .rx_eclk, .rx_sclk, .rx_rst,
-    .tx_eclk, .tx_sclk, .tx_rst,
+    .tx_eclk, .tx_sclk, .tx_rst, .tx_serial_rst,
     .rx_rst_core, .sdram_rst_core, .tx_rst_core, .rx_pll_locked,
     .clock_fault, .clock_lost, .clock_lost_source
   );
@@ -390,7 +390,7 @@ module rip_top
   logic         start_toggle, end_toggle, underrun_toggle, sending;
   logic         tile_request, tile_ack;
   logic [15:0]  tx_tile, link_tile;
-  logic         framer_flushed, stripe_begin, stripe_end, underrun;
+  logic         framer_flushed, stripe_begin, stripe_end, underrun, tx_reset_settled;
   logic         abort_hold, last_queued;
   logic         out_rd_valid, out_rd_ready, out_rd_busy;
   logic [127:0] out_rd_data;
@@ -404,7 +404,7 @@ module rip_top
     .drain_stripe, .drain_tile, .drain_last, .ready_frames,
     .fifo_valid, .fifo_ready, .fifo_data, .fifo_full, .fifo_in_reset, .fifo_flush,
     .start_toggle, .end_toggle, .underrun_toggle,
-    .tx_sending(sending), .tx_in_reset(tx_rst_core),
+    .tx_sending(sending), .tx_in_reset(tx_rst_core), .tx_reset_settled,
     .tx_tile, .tile_request, .tile_ack, .link_tile,
     .flush_req(flush_copy[FLUSH_FRAMER]), .abort_hold, .flushed(framer_flushed),
     .stripe_begin, .stripe_end, .last_queued, .underrun, .clock_fault, .beam_blank
@@ -431,7 +431,7 @@ module rip_top
   logic [17:0][6:0] output_delay;
 
   rip_tx_phy tx_phy (
-    .tx_eclk, .tx_sclk, .tx_rst, .tx_lane_bits, .tx_clk_bits, .tx_data, .tx_clk,
+    .tx_eclk, .tx_sclk, .tx_serial_rst, .tx_lane_bits, .tx_clk_bits, .tx_data, .tx_clk,
     .core_clk, .core_rst, .rx_rst, .pause_req, .pause, .output_delay
   );
 
@@ -493,7 +493,7 @@ module rip_top
     .clk(core_clk), .rst(core_rst_branch[RESET_CONTROL]),
     .stripe_start, .stripe_number, .stripe_begin, .stripe_end, .last_queued, .underrun,
     .stream_error, .stream_error_cause(4'(stream_error_cause)),
-    .tx_reset(tx_rst_core), .sdram_reset(sdram_rst_core), .clock_lost,
+    .tx_reset(tx_reset_settled), .sdram_reset(sdram_rst_core), .clock_lost,
     .abort_hold, .flush_req, .flush_copy,
     .flushed(flushed_units),
     .resume, .restart_seen, .discard_until_restart, .wait_resume, .stripe_open,

@@ -77,6 +77,19 @@ module rip_tx_gearbox
     underrun_toggle = 1'b0;
   end
 
+  // The last bit of a CRC word always lands in the carry, reaches the frame one edge later
+  // and the lane register one edge after that. The end toggles in the cycle in which that
+  // register takes it, and a reset in that cycle gives the serializers 0 instead, so a
+  // stripe counts as ended exactly when its last bit goes to the pins.
+  logic [1:0] crc_end;
+
+  always_ff @(posedge clk) begin
+    crc_end[0] <= !rst && take && state != T_IDLE && !slot_start && pos == 8'd130 && packet_last;
+    crc_end[1] <= !rst && crc_end[0];
+    if (!rst && crc_end[1])
+      end_toggle <= !end_toggle;
+  end
+
   // packet slots
   // A slot is 132 words (header, 128 payload, crc, two idles). The sequence number and crc
   // are filled in here, so an abort packet takes the number of the slot it replaces and the
@@ -139,10 +152,8 @@ module rip_tx_gearbox
             sending <= 1'b0;
         end else begin
           word_q <= TX_IDLE_WORD;
-          if (pos == 8'd130 && packet_last) begin
-            state      <= T_IDLE;
-            end_toggle <= !end_toggle;
-          end
+          if (pos == 8'd130 && packet_last)
+            state <= T_IDLE;
         end
       end
     end
@@ -206,16 +217,16 @@ module rip_tx_gearbox
   end
 
   // stream bit k to lane k mod 16, earliest bit in slot 0
+  // A reset gives 0 to lanes and clocks from its first edge. The serializers are not reset
+  // by it, so the link stops between two of their 7-bit loads.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 16; lane++)
       for (int slot = 0; slot < 7; slot++)
-        tx_lane_bits[lane][slot] <= frame[16 * slot + lane];
-  end
+        tx_lane_bits[lane][slot] <= !rst && frame[16 * slot + lane];
 
-  always_comb begin
     for (int group = 0; group < 2; group++)
       for (int slot = 0; slot < 7; slot++)
-        tx_clk_bits[group][slot] = CLOCK_PATTERN[6 - slot];
+        tx_clk_bits[group][slot] <= !rst && CLOCK_PATTERN[6 - slot];
   end
 
 endmodule

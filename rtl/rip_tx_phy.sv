@@ -1,7 +1,7 @@
 module rip_tx_phy (
   input  logic             tx_eclk,
   input  logic             tx_sclk,
-  input  logic             tx_rst,
+  input  logic             tx_serial_rst,
 
   input  logic [15:0][6:0] tx_lane_bits,
   input  logic [1:0][6:0]  tx_clk_bits,
@@ -36,7 +36,7 @@ module rip_tx_phy (
       .D6   (tx_lane_bits[lane][6]),
       .ECLK (tx_eclk),
       .SCLK (tx_sclk),
-      .RST  (tx_rst),
+      .RST  (tx_serial_rst),
       .Q    (serial[lane])
     );
   end
@@ -53,7 +53,7 @@ module rip_tx_phy (
       .D6   (tx_clk_bits[group][6]),
       .ECLK (tx_eclk),
       .SCLK (tx_sclk),
-      .RST  (tx_rst),
+      .RST  (tx_serial_rst),
       .Q    (serial[16 + group])
     );
   end

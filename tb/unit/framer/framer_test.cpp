@@ -50,6 +50,7 @@ class Bench {
   Random random_{3};
   uint64_t trace_ = getenv("FRAMER_TRACE") ? strtoull(getenv("FRAMER_TRACE"), nullptr, 10) : 0;
   uint64_t now_ = 0, core_cycle_ = 0, tx_cycle_ = 0;
+  bool tx_rst_last_ = true;
 
   // merge model of the current stripe
   std::vector<Plan> plans_;
@@ -251,12 +252,16 @@ void Bench::core_edge() {
 }
 
 void Bench::tx_edge() {
+  // the outputs seen here were registered at the previous edge, under its reset level
+  bool held = tx_rst_last_;
+  tx_rst_last_ = top_->tx_rst;
+  for (int g = 0; g < 2; ++g) {
+    unsigned bits = unsigned(get_bits(reinterpret_cast<const uint32_t *>(&top_->tx_clk_bits), g * 7, 7));
+    if (bits != (held ? 0u : unsigned(rip::FORWARDED_CLOCK)))
+      clocks_.add(format("tx cycle %llu: forwarded clock %d slots %02x%s", (unsigned long long)tx_cycle_, g, bits,
+                         held ? " in reset" : ""));
+  }
   if (!top_->tx_rst) {
-    for (int g = 0; g < 2; ++g) {
-      unsigned bits = unsigned(get_bits(reinterpret_cast<const uint32_t *>(&top_->tx_clk_bits), g * 7, 7));
-      if (bits != rip::FORWARDED_CLOCK)
-        clocks_.add(format("tx cycle %llu: forwarded clock %d slots %02x", (unsigned long long)tx_cycle_, g, bits));
-    }
     for (int s = 0; s < 7; ++s) {
       uint16_t lanes = 0;
       for (int l = 0; l < 16; ++l)
@@ -476,7 +481,7 @@ void Bench::run(const std::vector<Plan> &plans) {
     abort_planned = abort_planned || p.abort_packet >= 0;
 
   check(progress.empty(), "all stripes sent", progress.summary());
-  check(clocks_.empty(), "forwarded clocks carry 1100011", clocks_.summary());
+  check(clocks_.empty(), "forwarded clocks carry 1100011, 0 in reset", clocks_.summary());
   check(idles_before_first_ >= 64, "at least 64 IDLE words before the first packet",
                 format("%llu", (unsigned long long)idles_before_first_));
   check(framing_.empty(), "packets are HEADER, 128 words, CRC, two IDLE", framing_.summary());

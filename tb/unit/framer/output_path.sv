@@ -56,7 +56,7 @@ module output_path (
     .drain_last, .ready_frames,
     .fifo_valid, .fifo_ready, .fifo_data, .fifo_full, .fifo_in_reset, .fifo_flush,
     .start_toggle, .end_toggle(end_sync[1]), .underrun_toggle(underrun_sync[1]),
-    .tx_sending(sending_sync[1]), .tx_in_reset,
+    .tx_sending(sending_sync[1]), .tx_in_reset, .tx_reset_settled(),
     .tx_tile, .tile_request, .tile_ack, .link_tile,
     .flush_req, .abort_hold(1'b0), .flushed, .stripe_begin, .stripe_end, .last_queued(),
     .underrun, .clock_fault(1'b0), .beam_blank
