@@ -16,7 +16,8 @@ read in full as a hand-off, which added Q1 to Q7, and the plan of the SDRAM
 bring-up work was checked as before, which added E1 to E5. The tree after that
 work was then driven at its pins with legal inputs, which added F1 to F8, and the
 testbench's SDRAM model was compared with the part it stands for, which added F9.
-Transmit resets driven at the pins of release 1.2 added F10.
+Transmit resets driven at the pins of release 1.2 added F10, and transmit
+resets aimed at the end of a stripe's last packet added F11.
 
 Each row names the test or run that covers the finding, with the result of the
 latest run that judged it. The full result of each row, with its figures, is
@@ -367,6 +368,17 @@ kept in the run record ``runs/design-review-results.md``.
        tx_reset_cuts_spared_stripe_after_done, which each failed on the earlier tree, and
        tx_reset_after_underrun and tx_reset_right_after_underrun for the underrun toggle,
        which passed on it as well (release run of 7f091d9).
+   * - F11
+     - A transmit reset that stopped the lanes in the last payload words or the CRC word of
+       a stripe's last packet, 3 to 23 bits (5 to 41 ns) before its end, reported the
+       stripe done (STRIPE_STATUS 0x0002nnnn, a done entry and INT_STRIPE_DONE). The
+       blanker received that packet cut, and the stripe was never resent.
+     - Serious
+     - Not yet mended. A stripe stays in progress until its last packet has left the link,
+       so a stop before the end of its CRC word must abort it with cause 3.
+     - Fail: tx_reset_stripe_tail, 7 of 15 landings reported done with the last packet
+       cut. Landings 31 bits or more before the end were aborted, and those 6 bits or more
+       after it done (RTL of commit 3882e27).
 
 Fault, reset and load cases at the top level
 ============================================

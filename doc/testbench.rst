@@ -47,6 +47,8 @@ Harness
    * - ``scenarios_txreset.cpp``
      - Transmit resets after one stripe end on the link, with one stripe in progress, with a
        later stripe in progress and on a stripe that an SDRAM reset spared
+   * - ``scenarios_txreset_tail.cpp``
+     - Transmit resets landing around the end of a stripe's last CRC word
    * - ``scenarios_counters.cpp``
      - Link-up after a core reset, counter clear, cache byte counter and SDRAM refresh
        count scenarios
@@ -1002,6 +1004,26 @@ Scenarios
      - The same with stripes 0x74 to 0x76 and no stripe between the underrun and the cut
        stripe 0x75, so one ABORT packet and one stripe end are counted at the reset. The
        stripe entries after the underrun must be exactly 0x30 with 0x3001
+   * - ``tx_reset_stripe_tail``
+     - CI
+     - One-tile stripes from 0x80, each sent only after the last attempt was judged, so no
+       other stripe is in progress. Each attempt writes CONTROL.TX_RESET to stop the lanes
+       at a target from 46 bits before to 15 bits after the end of the last CRC word, and
+       clears it 1 to 4 us after that write ends. Write starts keep the phase to core_clk
+       of ``tx_reset_cut``, and the latency is bounded by the stops seen. The end of the
+       last CRC word is taken as the end of the last HEADER plus 129 words, and the stop
+       from ``output_stops()`` as a range of bits from that end, logged for every attempt.
+       When the whole range lies at least 2 bits before the end, STRIPE_STATUS must read
+       0x1033nnnn, INT_STATUS must have STRIPE_ABORT set and STRIPE_DONE clear, STATUS
+       must show DISCARDING, the only stripe entry in the log must be 0x30 with 0x3000,
+       and the checker must see the packet of row 240 cut. The host then clears
+       INT_STATUS, writes resume and has the server send RESTART and the stripe again.
+       When it lies at least 2 bits after the end, STRIPE_STATUS must read 0x0002nnnn,
+       STRIPE_DONE must be set and STRIPE_ABORT clear, DISCARDING clear, the only stripe
+       entry 0x31 with the stripe number, and the stripe exact. Otherwise either set is
+       accepted when it is complete. Fails unless at least three distinct landings cut the
+       last packet, one in the CRC word and one in a payload word, and two leave it whole,
+       within 24 attempts. A last resend must be exact
    * - ``core_reset_link_trains``
      - CI
      - Link trained on idle words, ``rst_n`` low for 2 us. SUP_STEP 0 in every STATUS read

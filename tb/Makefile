@@ -19,6 +19,7 @@ TB_CPP     += scenarios_diag.cpp
 TB_CPP     += scenarios_abort.cpp
 TB_CPP     += scenarios_counters.cpp
 TB_CPP     += scenarios_txreset.cpp
+TB_CPP     += scenarios_txreset_tail.cpp
 MODEL_LIB  := $(abspath $(BUILD))/model/libripmodel.a
 
 VFLAGS := --cc --exe --build --timing --top-module tb_top --timescale 1ns/1ps \

@@ -184,3 +184,4 @@ std::vector<Scenario> diag_scenarios();
 std::vector<Scenario> abort_scenarios();
 std::vector<Scenario> counters_scenarios();
 std::vector<Scenario> txreset_scenarios();
+std::vector<Scenario> txreset_tail_scenarios();

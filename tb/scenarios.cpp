@@ -497,6 +497,7 @@ const std::vector<Scenario> &scenarios() {
                              abort_scenarios(),
                              counters_scenarios(),
                              txreset_scenarios(),
+                             txreset_tail_scenarios(),
                             })
       list.insert(list.end(), more.begin(), more.end());
     std::vector<Scenario> dose = dose_scenarios();
