@@ -622,8 +622,9 @@ gives a range.
 | End of the last packet of a stripe, or an   | ``sending_sync``, ``beam_blank``   | 2 to 4      | 26.7 to 53.3 |
 | ABORT slot (``sending`` falls in tx_sclk)   |                                    |             |              |
 +---------------------------------------------+------------------------------------+-------------+--------------+
-| Transmit domain reset (tx_rst)              | ``status_meta``, ``status_core``   | 2 to 4      | 26.7 to 53.3 |
-|                                             | (tx_rst_core), ``beam_blank``      |             |              |
+| Transmit domain reset (tx_rst)              | ``status_meta``, ``status_core``   | 3 to 5      | 40.0 to 66.7 |
+|                                             | (tx_rst_core), ``reset_delay[0]``, |             |              |
+|                                             | ``beam_blank``                     |             |              |
 +---------------------------------------------+------------------------------------+-------------+--------------+
 | Loss of lock of the system or transmit PLL  | asynchronous set of                | none        | see Clock    |
 |                                             | ``fault_flag``, then of            |             | loss         |

@@ -1366,9 +1366,11 @@ reset come through separate two-register synchronizers, which can differ by
 one cycle, so an end that left the pins before the stop has always been
 counted by then.
 
-beam_blank is asserted from the core domain within four link words of the
-stop (three core cycles through the reset synchronizer) and stays asserted
-until the next stripe starts. The stripe on the link is aborted with the
+The lanes stop about two tx_sclk cycles (25 ns) after tx_rst rises, one
+cycle in the gearbox's lane register and one in the serializer load.
+beam_blank is asserted from the core domain three to five core cycles after
+tx_rst (40 to 66.7 ns, see the clock and reset plan), so it rises 0.9 to 2.9
+link words after the stop and stays asserted until the next stripe starts. The stripe on the link is aborted with the
 transmit reset cause, which STRIPE_STATUS and the event log report. When the
 reset ends, the forwarded clocks return and the lanes carry IDLE words for at
 least 64 words. The next packet is the first packet of the next stripe to

@@ -260,11 +260,13 @@ module rip_framer
   initial beam_blank = 1'b1;
 
   // sending is unknown until the transmit domain leaves reset, so it is not looked at before.
+  // The reset is taken one cycle late, because the lanes stop up to two tx_sclk edges after
+  // tx_rst and the blank must not lead the stop.
   // A clock loss presets the register without an edge, since core_clk may have stopped.
   always_ff @(posedge clk or posedge clock_fault) begin
     if (clock_fault)
       beam_blank <= 1'b1;
-    else if (rst || tx_in_reset)
+    else if (rst || reset_delay[0])
       beam_blank <= 1'b1;
     else
       beam_blank <= !sending_sync[1];
