@@ -684,9 +684,12 @@ command FIFO has a copy of its own apart from the rest of the SDRAM controller, 
 the copy can be placed beside it. Every copy takes the same
 second stage and is preset by the same asynchronous source, so all copies release on the
 same core edge as core_rst. The keep attribute stops synthesis from merging them, which
-lets each copy be placed beside its unit. The SDRAM controller likewise takes its own
-copy of the last stage of the SDRAM reset, while the acknowledge synchronizer samples
-the original, and the SDRAM sides of its two dual-clock FIFOs take a second copy. A
+lets each copy be placed beside its unit. The SDRAM controller likewise takes four
+copies of the last stage of the SDRAM reset, one for each group of its registers, while
+the acknowledge synchronizer samples a copy of its own, and the SDRAM sides of its two
+dual-clock FIFOs take another. With a single controller copy the placer left it beside
+the clock unit, because a register between a far source and near loads costs the same
+wire at either end, and sdram_clk missed on the routes from it to the bank timers. A
 dual-clock FIFO side reports busy from its registered hold flag alone, one edge after
 its reset rises, because the reset copies are placed beside the clock unit and a busy
 flag formed from a copy directly crossed the die into the push and fetch enables. The

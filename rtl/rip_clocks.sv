@@ -27,7 +27,7 @@ module rip_clocks #(
 
   output logic sdram_clk,
   output logic sdram_clk_shift,
-  output logic sdram_rst,
+  output logic [3:0] sdram_rst,
   output logic sdram_fifo_rst,
 
   output logic rx_eclk,
@@ -459,7 +459,6 @@ module rip_clocks #(
   initial begin
     sdram_hold     = 1'b1;
     sdram_sync     = '1;
-    sdram_rst      = 1'b1;
     sdram_fifo_rst = 1'b1;
   end
 
@@ -502,12 +501,22 @@ module rip_clocks #(
 
   assign rx_rst    = rx_sync[2];
 
-  // The SDRAM controller takes its own copy of the last stage, so the copy
-  // can be placed beside the controller while sdram_status feeds the status
-  // synchronizer near the core.
-  (* keep *) always_ff @(posedge sdram_clk or posedge sdram_hold) begin
-    if (sdram_hold) sdram_rst <= 1'b1;
-    else            sdram_rst <= sdram_sync[1];
+  // The SDRAM controller takes four copies of the last stage, one for each group of its
+  // registers, while sdram_status feeds the status synchronizer near the core. With one
+  // copy the placer could leave it beside this unit, since its input and its output cost
+  // the same wire at either end; several copies on one input net are each drawn to their
+  // own loads. The copies are equal registers and change on the same edges.
+  for (genvar copy = 0; copy < 4; copy++) begin : sdram_rst_copies
+    logic rst_copy;
+
+    initial rst_copy = 1'b1;
+
+    (* keep *) always_ff @(posedge sdram_clk or posedge sdram_hold) begin
+      if (sdram_hold) rst_copy <= 1'b1;
+      else            rst_copy <= sdram_sync[1];
+    end
+
+    assign sdram_rst[copy] = rst_copy;
   end
 
   // a second copy for the SDRAM sides of the two dual-clock FIFOs

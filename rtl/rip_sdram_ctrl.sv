@@ -33,7 +33,7 @@ module rip_sdram_ctrl #(
 
   input  logic                sdram_clk,
   input  logic                sdram_clk_shift,
-  input  logic                sdram_rst,
+  input  logic [3:0]          sdram_rst,
   input  logic                sdram_fifo_rst,
   input  logic                sdram_in_reset,
 
@@ -257,7 +257,7 @@ module rip_sdram_ctrl #(
                            && |(activate_soon & access_select);
 
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[0]) begin
       cand_read            <= 1'b0;
       cand_write           <= 1'b0;
       cand_access          <= 1'b0;
@@ -310,7 +310,7 @@ module rip_sdram_ctrl #(
   assign read_to      = access_select & {4{grant_read}};
 
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[0]) begin
       issued <= 1'b0;
     end else begin
       issued <= grant_any;
@@ -377,11 +377,11 @@ module rip_sdram_ctrl #(
 
   // init_done has no configuration value, so it is ignored during reset
   always_ff @(posedge sdram_clk)
-    if (init_done && !sdram_rst)
+    if (init_done && !sdram_rst[0])
       initialized <= 1'b1;
 
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[0]) begin
       init_state     <= INIT_WAIT_POWER;
       init_count     <= initialized ? 16'(T_RFC - 2) : 16'(INIT_WAIT - 2);
       init_refreshes <= '0;
@@ -432,7 +432,7 @@ module rip_sdram_ctrl #(
   localparam logic [3:0] LOAD_TURN  = 4'(CAS + BURST + 2);
 
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[1]) begin
       row_open       <= '0;
       read_wait      <= '0;
       write_wait     <= '0;
@@ -522,7 +522,7 @@ module rip_sdram_ctrl #(
   end
 
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[2]) begin
       head_valid <= 1'b0;
       head_open  <= 1'b0;
     end else if (load_head) begin
@@ -553,7 +553,7 @@ module rip_sdram_ctrl #(
                   && (!access_valid || grant_access_last);
 
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[2]) begin
       access_valid   <= 1'b0;
       access_write   <= 1'b0;
       access_second  <= 1'b0;
@@ -591,7 +591,7 @@ module rip_sdram_ctrl #(
 
   // refresh
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[2]) begin
       refresh_timer  <= '0;
       refresh_active <= 1'b0;
       refresh_forced <= 1'b0;
@@ -621,7 +621,7 @@ module rip_sdram_ctrl #(
   // The check asks for two lines of room, because the FIFO level lags its
   // pointers by a cycle and this flag lags by one more.
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[2]) begin
       response_room <= 1'b0;
     end else begin
       response_room <= !response_busy && 11'(response_used) + 11'(response_reserved) <= 11'd496;
@@ -649,7 +649,7 @@ module rip_sdram_ctrl #(
   logic [31:0]    captured_word, low_word;
 
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[3]) begin
       for (int i = 0; i < LAUNCH_STAGES; i++)
         launch[i] <= '0;
     end else begin
@@ -667,7 +667,7 @@ module rip_sdram_ctrl #(
   end
 
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[3]) begin
       burst_active   <= 1'b0;
       burst_word     <= '0;
       burst_second   <= 1'b0;
@@ -719,7 +719,7 @@ module rip_sdram_ctrl #(
 
   always_ff @(posedge sdram_clk) begin
     write_issued <= grant_write && !access_discard && !flush_reads;
-    if (sdram_rst || command_busy) begin
+    if (sdram_rst[3] || command_busy) begin
       writes_done      <= '0;
       writes_done_gray <= '0;
     end else if (write_issued) begin
@@ -752,7 +752,7 @@ module rip_sdram_ctrl #(
   logic       clear_counts;
 
   always_ff @(posedge sdram_clk)
-    if (grant_refresh && !sdram_rst) begin
+    if (grant_refresh && !sdram_rst[3]) begin
       refresh_toggle <= !refresh_toggle;
       if (refresh_forced)
         forced_toggle <= !forced_toggle;
@@ -788,7 +788,7 @@ module rip_sdram_ctrl #(
   end
 
   always_ff @(posedge sdram_clk) begin
-    if (sdram_rst) begin
+    if (sdram_rst[3]) begin
       out_cke          <= 1'b0;
       out_command      <= CMD_INHIBIT;
       out_mask         <= 4'hf;

@@ -65,7 +65,8 @@ module rip_top
   // each unit takes its own copy of the core reset from rip_clocks
   logic core_clk, core_rst;
   logic [RESET_BRANCHES-1:0] core_rst_branch;
-  logic sdram_clk_int, sdram_clk_shift, sdram_rst, sdram_fifo_rst;
+  logic sdram_clk_int, sdram_clk_shift, sdram_fifo_rst;
+  logic [3:0] sdram_rst;
   logic rx_eclk, rx_sclk, rx_rst;
   logic tx_eclk, tx_sclk, tx_rst, tx_serial_rst;
   logic rx_rst_core, sdram_rst_core, tx_rst_core, rx_pll_locked;

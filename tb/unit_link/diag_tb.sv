@@ -104,7 +104,7 @@ module diag_tb #(
     .lib_wr_valid(ctrl_wr_valid), .lib_wr_ready(ctrl_wr_ready), .lib_wr_addr(ctrl_wr_addr),
     .lib_wr_data(ctrl_wr_data), .lib_wr_empty(ctrl_wr_empty),
     .mem_ready, .counters_clear(1'b0), .refresh_count, .refresh_forced_count,
-    .sdram_clk, .sdram_clk_shift, .sdram_rst, .sdram_fifo_rst(sdram_rst), .sdram_in_reset,
+    .sdram_clk, .sdram_clk_shift, .sdram_rst({4{sdram_rst}}), .sdram_fifo_rst(sdram_rst), .sdram_in_reset,
     .sdram_clk_pin (pin_clk), .sdram_cke (cke), .sdram_cs_n (cs_n), .sdram_ras_n (ras_n),
     .sdram_cas_n (cas_n), .sdram_we_n (we_n), .sdram_ba (ba), .sdram_a (a), .sdram_dqm (dqm),
     .sdram_dq (dq)

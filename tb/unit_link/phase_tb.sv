@@ -15,7 +15,8 @@ module phase_tb;
   always #5.0 clk100 = ~clk100;
   always #6.25 rx_clk = ~rx_clk;
 
-  logic core_clk, core_rst, sdram_clk, sdram_clk_shift, sdram_rst, sdram_fifo_rst;
+  logic core_clk, core_rst, sdram_clk, sdram_clk_shift, sdram_fifo_rst;
+  logic [3:0] sdram_rst;
   logic rx_eclk, rx_sclk, rx_rst, tx_eclk, tx_sclk, tx_rst;
   logic rx_rst_core, sdram_rst_core, tx_rst_core, rx_pll_locked;
   logic clock_fault, clock_lost;
@@ -57,7 +58,7 @@ module phase_tb;
       if (step_last >= 0.0 && $realtime - step_last < step_gap_min)
         step_gap_min = $realtime - step_last;
       step_last = $realtime;
-      if (!(sdram_rst && sdram_fifo_rst && dut.sdram_sync[2]))
+      if (!(&sdram_rst && sdram_fifo_rst && dut.sdram_sync[2]))
         steps_outside++;
     end
 

@@ -47,7 +47,7 @@ module sdram_tb #(
     .line_rsp_valid, .line_rsp_ready, .line_rsp_data, .line_rsp_tag, .line_rsp_index,
     .lib_wr_valid, .lib_wr_ready, .lib_wr_addr, .lib_wr_data, .lib_wr_empty,
     .mem_ready, .counters_clear(1'b0), .refresh_count, .refresh_forced_count,
-    .sdram_clk, .sdram_clk_shift, .sdram_rst, .sdram_fifo_rst(sdram_rst), .sdram_in_reset,
+    .sdram_clk, .sdram_clk_shift, .sdram_rst({4{sdram_rst}}), .sdram_fifo_rst(sdram_rst), .sdram_in_reset,
     .sdram_clk_pin (pin_clk), .sdram_cke (cke), .sdram_cs_n (cs_n), .sdram_ras_n (ras_n),
     .sdram_cas_n (cas_n), .sdram_we_n (we_n), .sdram_ba (ba), .sdram_a (a), .sdram_dqm (dqm),
     .sdram_dq (dq)
