@@ -1008,11 +1008,16 @@ Scenarios
      - CI
      - One-tile stripes from 0x80, each sent only after the last attempt was judged, so no
        other stripe is in progress. Each attempt writes CONTROL.TX_RESET to stop the lanes
-       at a target from 46 bits before to 15 bits after the end of the last CRC word, and
-       clears it 1 to 4 us after that write ends. Write starts keep the phase to core_clk
-       of ``tx_reset_cut``, and the latency is bounded by the stops seen. The end of the
-       last CRC word is taken as the end of the last HEADER plus 129 words, and the stop
-       from ``output_stops()`` as a range of bits from that end, logged for every attempt.
+       in a window of bits between 49 bits before and 18 bits after the end of the last CRC
+       word, and clears it 1 to 4 us after that write ends. Write starts keep the phase to
+       core_clk of ``tx_reset_cut``. The stops are taken to lie on one grid of 7-bit loads,
+       and each stop bounds the delay from a write start to the first load that can take
+       the reset. Each attempt takes the window and core cycle with the largest share of
+       that delay range landing in the window, so the windows of 2 to 5 and 2 to 8 bits
+       after the end and of 2 to 8 bits before it are aimed at when the stripe has a load
+       boundary there. The end of the last CRC word is taken as the end of the last HEADER
+       plus 129 words, and the stop from ``output_stops()`` as a range of bits from that
+       end, logged for every attempt with the window and the expected landing.
        When the whole range lies at least 2 bits before the end, STRIPE_STATUS must read
        0x1033nnnn, INT_STATUS must have STRIPE_ABORT set and STRIPE_DONE clear, STATUS
        must show DISCARDING, the only stripe entry in the log must be 0x30 with 0x3000,
@@ -1022,8 +1027,9 @@ Scenarios
        STRIPE_DONE must be set and STRIPE_ABORT clear, DISCARDING clear, the only stripe
        entry 0x31 with the stripe number, and the stripe exact. Otherwise either set is
        accepted when it is complete. Fails unless at least three distinct landings cut the
-       last packet, one in the CRC word and one in a payload word, and two leave it whole,
-       within 24 attempts. A last resend must be exact
+       last packet, one of them 2 to 8 bits before the end and one in a payload word, and
+       two leave it whole, one of them 2 to 8 bits after the end, within 26 attempts. A last
+       resend must be exact
    * - ``core_reset_link_trains``
      - CI
      - Link trained on idle words, ``rst_n`` low for 2 us. SUP_STEP 0 in every STATUS read

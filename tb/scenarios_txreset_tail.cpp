@@ -2,6 +2,7 @@
 #include <cmath>
 #include <cstdio>
 #include <set>
+#include <utility>
 #include <vector>
 
 #include "registers.h"
@@ -15,6 +16,7 @@ namespace {
 constexpr uint32_t INT_ALL = 0x3FF;
 constexpr double BIT_PS = rip::TX_WORD_PS / 8;
 constexpr double CORE_PS = 1e6 / 75.0;
+constexpr double LOAD_PS = 7 * BIT_PS;
 
 // words from the end of a packet's HEADER to the end of its CRC word
 constexpr unsigned HEADER_TO_CRC_END = rip::TX_PAYLOAD_WORDS + 1;
@@ -61,6 +63,11 @@ struct TailWatch {
       position = 0;
     }
   }
+};
+
+// landings from low to high bits after the end of the last CRC word
+struct Window {
+  int low, high;
 };
 
 struct Hooks {
@@ -116,11 +123,13 @@ bool only_entry(const Log &log, unsigned code, unsigned argument) {
 }
 
 // Stripes 0x80 on, one tile each, sent one at a time so that no other stripe is in progress.
-// A transmit reset is aimed at a chosen bit near the end of the last CRC word and each outcome
-// is judged against where the lanes stopped. Write starts keep one phase to core_clk, as in
-// tx_reset_cut, so the write-to-stop latency is bounded by the stops seen.
+// A transmit reset is aimed at a window of bits near the end of the last CRC word and each
+// outcome is judged against where the lanes stopped. Write starts keep one phase to core_clk,
+// as in tx_reset_cut. The lanes stop only on a tx_sclk edge, so every stop lies on one grid of
+// 7-bit loads, and each stop bounds the delay from a write start to the first edge that can
+// take the reset.
 void scenario_tx_reset_stripe_tail(Harness &h) {
-  const unsigned first = 0x80, most_attempts = 24;
+  const unsigned first = 0x80, most_attempts = 26;
   rip::Layout pool = generate(1, most_attempts + 1, first, 71);
   rip::RasterResult results = rip::rasterize(pool);
   if (pool.sections.empty() || pool.sections[0].kind != rip::Section::LIBRARY)
@@ -139,12 +148,13 @@ void scenario_tx_reset_stripe_tail(Harness &h) {
   h.drain_log(64);
   h.spi_write(reg::INT_STATUS, INT_ALL);
 
-  // landing targets in bits from the end of the last CRC word, the first aimed from the
-  // nominal latency
-  std::vector<int> targets = {-28, -46, -40, -34, -23, -19, -15, -12, -9, -6, -4, 3, 6, 10, 15};
-  std::set<int> cut, in_crc, in_payload, whole;
+  // landing windows, the first aimed from the nominal delay
+  std::vector<Window> targets = {{-31, -25}, {2, 5},     {-8, -2},   {2, 5},     {-1, 1},    {2, 8},
+                                 {-8, -2},   {-49, -43}, {-43, -37}, {-37, -31}, {-26, -20}, {-22, -16},
+                                 {-18, -12}, {-15, -9},  {7, 13},    {12, 18}};
+  std::set<int> cut, in_crc, in_payload, whole, near_whole;
   std::vector<std::string> wrong;
-  double latency_low = 8.96e6, latency_high = 8.96e6;
+  double delay_low = 9.0e6, delay_high = 9.0e6, grid_ps = 0;
   uint64_t first_start = 0;
   size_t index = 0;
   bool resend = false;
@@ -165,7 +175,30 @@ void scenario_tx_reset_stripe_tail(Harness &h) {
     opened_before = reset_probe_notes("stripe_start").size();
     h.server().append(items);
   };
-  auto covered = [&] { return cut.size() >= 3 && !in_crc.empty() && !in_payload.empty() && whole.size() >= 2; };
+  auto covered = [&] {
+    return cut.size() >= 3 && !in_crc.empty() && !in_payload.empty() && whole.size() >= 2 && !near_whole.empty();
+  };
+
+  // The share of the delay range that stops the lanes in the window when the write starts at
+  // begin, and the landing for the middle of that range.
+  auto predict = [&](double begin, double crc_end, const Window &window, int &expected) {
+    auto stop_for = [&](double from) {
+      double stop_ps = grid_ps + std::ceil((from + 0.5 - grid_ps) / LOAD_PS) * LOAD_PS;
+      return std::make_pair(stop_ps, int(std::lround((stop_ps - crc_end) / BIT_PS)));
+    };
+    expected = stop_for(begin + (delay_low + delay_high) / 2).second;
+    if (delay_high - delay_low < 1)
+      return expected >= window.low && expected <= window.high ? 1.0 : 0.0;
+    double share = 0;
+    for (double from = begin + delay_low; from < begin + delay_high - 0.5;) {
+      auto [stop_ps, bits] = stop_for(from);
+      double to = std::min(stop_ps, begin + delay_high);
+      if (bits >= window.low && bits <= window.high)
+        share += to - from;
+      from = to;
+    }
+    return share / (delay_high - delay_low);
+  };
 
   send(false);
   unsigned attempt = 0;
@@ -182,25 +215,33 @@ void scenario_tx_reset_stripe_tail(Harness &h) {
                     stripe_name(number) + " alone");
     double predicted_end = watch.first_header_end + (FIRST_TO_LAST_HEADER + HEADER_TO_CRC_END) * rip::TX_WORD_PS;
 
-    // the target whose nearest reachable stop is closest
-    double latency = (latency_low + latency_high) / 2;
+    // the window and core cycle most likely to stop the lanes in it
+    Window target = targets.front();
     size_t chosen = 0;
-    double best_error = 1e30, aim = 0;
+    double best_share = -1;
+    int expected = 0;
     uint64_t start = 0;
-    for (size_t i = 0; i < (first_start ? targets.size() : 1); ++i) {
-      double begin = predicted_end + targets[i] * BIT_PS - latency;
-      if (first_start)
-        begin = double(first_start) + std::round((begin - double(first_start)) / CORE_PS) * CORE_PS;
-      double landing = (std::round(begin) + latency - predicted_end) / BIT_PS;
-      double error = std::fabs(landing - targets[i]);
-      if (error < best_error) {
-        best_error = error;
-        chosen = i;
-        aim = landing;
-        start = uint64_t(std::llround(begin));
+    if (!first_start) {
+      double begin = predicted_end + (target.low + target.high) / 2.0 * BIT_PS - delay_low;
+      start = uint64_t(std::llround(begin));
+      expected = (target.low + target.high) / 2;
+    }
+    for (size_t i = 0; i < (first_start ? targets.size() : 0); ++i) {
+      double middle = predicted_end + (targets[i].low + targets[i].high) / 2.0 * BIT_PS - (delay_low + delay_high) / 2;
+      long long cycle = std::llround((middle - double(first_start)) / CORE_PS);
+      for (long long k = cycle - 3; k <= cycle + 3; ++k) {
+        double begin = std::round(double(first_start) + double(k) * CORE_PS);
+        int landing = 0;
+        double share = predict(begin, predicted_end, targets[i], landing);
+        if (share > best_share + 1e-9) {
+          best_share = share;
+          chosen = i;
+          expected = landing;
+          start = uint64_t(begin);
+        }
       }
     }
-    int target = targets[chosen];
+    target = targets[chosen];
     targets.erase(targets.begin() + long(chosen));
     if (start < h.now() + PS_PER_US)
       throw Failure("attempt " + std::to_string(attempt) + ": the write would have to start in the past");
@@ -234,15 +275,15 @@ void scenario_tx_reset_stripe_tail(Harness &h) {
     }
     int low = int(std::lround((double(stop.at_ps) - crc_end) / BIT_PS));
     int high = low + int(stop.bits_high - stop.bits_low);
-    double early = double(stop.at_ps) - BIT_PS / 2 - double(start);
-    double late = double(stop.at_ps) + (stop.bits_high - stop.bits_low + 0.5) * BIT_PS - double(start);
-    if (attempt == 1 || early >= latency_high || late <= latency_low) {
-      latency_low = early;
-      latency_high = late;
+    double earliest = double(stop.at_ps) - LOAD_PS - double(start), latest = double(stop.at_ps) - double(start);
+    if (!grid_ps || earliest >= delay_high || latest <= delay_low) {
+      delay_low = earliest;
+      delay_high = latest;
     } else {
-      latency_low = std::max(latency_low, early);
-      latency_high = std::min(latency_high, late);
+      delay_low = std::max(delay_low, earliest);
+      delay_high = std::min(delay_high, latest);
     }
+    grid_ps = double(stop.at_ps);
 
     // what the host and the blanker were told
     h.run_for(2 * PS_PER_US);
@@ -275,9 +316,14 @@ void scenario_tx_reset_stripe_tail(Harness &h) {
       problem += std::string(problem.empty() ? "" : ", ") + "checker saw " + seen + ", not the stripe exact";
 
     char text[256];
-    std::snprintf(text, sizeof text, "attempt %u: stripe %s, aim %+d bits (%+.1f reachable), write at %.6f us, "
-                  "held %u us, stop %u to %u bits into a word, landed ", attempt, stripe_name(number).c_str(), target,
-                  aim, double(start) / PS_PER_US, hold_us, stop.bits_low, stop.bits_high);
+    if (best_share < 0)
+      std::snprintf(text, sizeof text, "nominal %+d", expected);
+    else
+      std::snprintf(text, sizeof text, "expected %+d, %.0f %% in it", expected, 100 * best_share);
+    std::string aim = text;
+    std::snprintf(text, sizeof text, "attempt %u: stripe %s, aim %+d to %+d bits (%s), write at %.6f us, held %u us, "
+                  "stop %u to %u bits into a word, landed ", attempt, stripe_name(number).c_str(), target.low,
+                  target.high, aim.c_str(), double(start) / PS_PER_US, hold_us, stop.bits_low, stop.bits_high);
     std::string line = text + landing_text(low, high) + ": " + outcome + ", STRIPE_STATUS " + hex32(stripe_status) +
                        ", INT_STATUS " + hex32(pending) + ", STATUS " + hex32(status) + ", stripe entries " +
                        entries_text(log) + ", checker " + seen;
@@ -286,13 +332,16 @@ void scenario_tx_reset_stripe_tail(Harness &h) {
       wrong.push_back(landing_text(low, high) + " " + problem);
     if (high <= -2) {
       cut.insert(low);
-      if (low >= -7)
+      if (low >= -8)
         in_crc.insert(low);
       if (high <= -9)
         in_payload.insert(low);
     }
-    if (low >= 2)
+    if (low >= 2) {
       whole.insert(low);
+      if (high <= 8)
+        near_whole.insert(low);
+    }
 
     // the host's answer: resume and resend after an abort, else the next stripe
     h.spi_write(reg::INT_STATUS, INT_ALL);
@@ -318,14 +367,16 @@ void scenario_tx_reset_stripe_tail(Harness &h) {
       break;
     }
     if (targets.empty()) {
+      if (near_whole.empty())
+        targets.push_back({2, 8});
       if (in_crc.empty())
-        targets.push_back(-5);
+        targets.push_back({-8, -2});
       if (in_payload.empty())
-        targets.push_back(-13);
+        targets.push_back({-16, -10});
       if (cut.size() < 3)
-        targets.push_back(-20);
+        targets.push_back({-23, -17});
       if (whole.size() < 2)
-        targets.push_back(7);
+        targets.push_back({7, 13});
     }
     resend = resume;
     send(resume && seen == "EXACT");
@@ -337,9 +388,10 @@ void scenario_tx_reset_stripe_tail(Harness &h) {
     if (verdict.verdict == rip::VERDICT_WRONG)
       wrong.push_back("stripe " + stripe_name(verdict.stripe) + " WRONG at the blanker: " + verdict.reason);
 
-  char text[160];
+  char text[200];
   std::snprintf(text, sizeof text, "%u attempts, %zu distinct cut landings (%zu in the CRC word, %zu in payload "
-                "words), %zu distinct whole", attempt, cut.size(), in_crc.size(), in_payload.size(), whole.size());
+                "words), %zu distinct whole (%zu up to 8 bits after the end)", attempt, cut.size(), in_crc.size(),
+                in_payload.size(), whole.size(), near_whole.size());
   h.log(text);
   if (!wrong.empty()) {
     std::string list;
