@@ -374,11 +374,14 @@ kept in the run record ``runs/design-review-results.md``.
        stripe done (STRIPE_STATUS 0x0002nnnn, a done entry and INT_STRIPE_DONE). The
        blanker received that packet cut, and the stripe was never resent.
      - Serious
-     - Not yet mended. A stripe stays in progress until its last packet has left the link,
-       so a stop before the end of its CRC word must abort it with cause 3.
-     - Fail: tx_reset_stripe_tail, 7 of 15 landings reported done with the last packet
-       cut. Landings 31 bits or more before the end were aborted, and those 6 bits or more
-       after it done (RTL of commit 3882e27).
+     - A transmit reset request enters the transmit domain on a tx_sclk edge, from which
+       the gearbox gives the serializers 0 without resetting them, and the end toggle
+       changes in the cycle in which the lane register takes the last bit of the CRC word.
+       The core counts every end and takes the reset as an abort cause eight core cycles
+       late.
+     - Pass: tx_reset_stripe_tail, cut landings aborted and whole landings 2 to 17 bits
+       after the end done. It failed on the RTL of commit 3882e27 with 6 of 16 landings
+       reported done with the last packet cut (``runs/tx-reset-tail.md``).
 
 Fault, reset and load cases at the top level
 ============================================

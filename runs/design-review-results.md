@@ -438,7 +438,7 @@ The SDRAM model applied a column-line fault to every word of a read burst. A par
 
 A transmit reset that cut a stripe on the link after an odd number of stripe ends since the last transmit reset was counted as that stripe's end. The cut stripe was reported done, a later stripe was named in the abort, or a stripe spared by an SDRAM reset escaped its second abort. The transmit domain reset cleared the gearbox's end and underrun toggles, the framer saw the change as an event in the first cycle in which `tx_in_reset` was seen, and the stripe control, which decides an abort one cycle after its cause, counted the end as the oldest stripe completing.
 
-- Fix: the end and underrun toggles keep their level through the transmit reset (commit 7aa7c07), so every change the core sees happened on the link. The framer also ignores both events while `tx_in_reset` is high.
+- Fix: the end and underrun toggles keep their level through the transmit reset (commit 7aa7c07), so every change the core sees happened on the link. At 7aa7c07 the framer also ignored both events while `tx_in_reset` was high; since 29e86f9 it takes them (F11).
 - Test: `tx_reset_after_done_one_open`, `tx_reset_after_done_later_open`, `tx_reset_cuts_spared_stripe_after_done`, and for the underrun toggle `tx_reset_after_underrun` and `tx_reset_right_after_underrun`.
 - Result on 84a7d4a (the testbench of 2ac5b86 built against the RTL of 84a7d4a, not committed):
 
@@ -452,3 +452,12 @@ A transmit reset that cut a stripe on the link after an odd number of stripe end
 
   The two underrun scenarios reach the condition on 84a7d4a: a probe in the framer showed the reset's change of the underrun toggle as an underrun event in the first cycle with `tx_in_reset` seen, with the stripe still running. The framer registers that event once more, and by the time the stripe control sees it, the transmit reset cause, taken from the edge of the same reset, has aborted every open stripe, so it adds no abort. In `tx_reset_right_after_underrun` the false end came in the same cycle, and the framer drops an end that meets an underrun event. They stay in the CI set as checks of the underrun toggle, but they are not evidence of the defect.
 - Result after the fix: the five scenarios pass on 7aa7c07 with its testbench (91 of 91 top-level scenarios). Results in the release run are in the release record.
+
+## F11
+
+A transmit reset that stopped the lanes in the last payload words or the CRC word of a stripe's last packet reported the stripe done, although the blanker received the packet cut. The gearbox changed its end toggle as the CRC word entered the gearbox, about four tx_sclk cycles before its last bit left the serializers, and the reset stopped the serializers asynchronously.
+
+- Fix: commits 29e86f9 and d941307 (`runs/tx-reset-tail.md`). The request enters the transmit domain on a tx_sclk edge, the gearbox gives the serializers 0 from that edge without resetting them, the end toggle changes as the lane register takes the CRC word's last bit, and the core takes the reset as an abort cause eight cycles late while counting every end.
+- Test: `tx_reset_stripe_tail`.
+- Result on the RTL of 3882e27 (aab05d0 with the final scenario, not committed): fail, 6 wrong outcomes in 16 attempts, five cut landings from 20 to 6 bits before the end reported done and one landing 3 to 6 bits after the end reported done while the checker saw its last packet cut.
+- Result after the fix: pass on the RTL of 29e86f9 (16 attempts, cut landings 46 to 4 bits before the end aborted with cause 3, whole landings at 0, 2, 3, 7 and 17 bits after it done). Results in the release run are in the release record.
