@@ -76,9 +76,16 @@ pnr: synth
 ooc:
 	sh flow/ooc.sh $(BUILD)
 
+# The stripe control is compared with its version before the abort flags, taken from git.
+STRIPE_CTRL_BEFORE := 3882e27
+
 formal:
 	mkdir -p $(BUILD)/formal
 	cd formal && sby -f --prefix $(abspath $(BUILD))/formal/merge_bank merge_bank.sby
+	git show $(STRIPE_CTRL_BEFORE):rtl/rip_stripe_ctrl.sv > $(BUILD)/formal/rip_stripe_ctrl_before.sv
+	sed -i 's/^module rip_stripe_ctrl /module rip_stripe_ctrl_before /' $(BUILD)/formal/rip_stripe_ctrl_before.sv
+	cd formal && RIP_FORMAL=$(abspath $(BUILD))/formal \
+	  sby -f -d $(abspath $(BUILD))/formal/stripe_ctrl_equiv stripe_ctrl_equiv.sby
 
 fourstate:
 	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb fourstate

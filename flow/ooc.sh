@@ -4,7 +4,7 @@
 set -u
 build=$1
 shift
-units=${*:-"rip_merge:100 rip_cache:100 rip_walker:100 rip_engine:100 rip_rx_link:107 rip_sdram_ctrl:166 rip_diag:100"}
+units=${*:-"rip_merge:100 rip_cache:100 rip_walker:100 rip_engine:100 rip_rx_link:107 rip_sdram_ctrl:166 rip_diag:100 rip_stripe_ctrl:100"}
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 seed=${SEED:-}
 status=0

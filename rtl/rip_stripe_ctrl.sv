@@ -67,7 +67,10 @@ module rip_stripe_ctrl #(
   logic [31:0]  open_time [16];
   logic [3:0]   open_head, open_tail;
   logic [4:0]   kept;
+  // The abort decision reads open_any (open_count != 0) and open_many (open_count > 1)
+  // instead of comparing the count, so both flags follow every change of open_count.
   logic [16:0]  open_count;
+  logic         open_any, open_many;
   logic         push, pop, keep, drop;
 
   // abort causes, reset causes by their rising edge
@@ -109,7 +112,7 @@ module rip_stripe_ctrl #(
   always_ff @(posedge clk) begin
     reset_last <= rst;
     if (rst && !reset_last) begin
-      reset_open   <= open_count != '0;
+      reset_open   <= open_any;
       reset_number <= open_number[open_head];
     end else if (!rst) begin
       reset_open   <= 1'b0;
@@ -121,28 +124,26 @@ module rip_stripe_ctrl #(
   // last_queued then says exactly whether the stripe on the link will end whole.
   logic        pending, pending_reset;
   logic [4:0]  pending_cause;
-  logic        link_stop, spare, skip, keep_oldest, open_any, taken_any;
+  logic        link_stop, spare, skip, keep_oldest, taken_any;
   logic [15:0] oldest_number, next_number;
   logic        abort_now, abort_again;
 
+  // A stripe whose last packet is whole in the output fifo reaches the blanker whole unless
+  // the link itself stops, so only an underrun, a transmit reset or a clock loss takes it.
   always_ff @(posedge clk) begin
-    pending       <= !rst && cause_valid && (open_count != '0 || (reset_open && clock_lost));
-    pending_reset <= open_count == '0;
+    pending       <= !rst && cause_valid && (open_any || (reset_open && clock_lost));
+    pending_reset <= !open_any;
     pending_cause <= cause;
+    link_stop     <= cause == CAUSE_UNDERRUN || cause == CAUSE_TX_RESET || cause == CAUSE_CLOCK_LOSS;
   end
 
   // a copy of its own, so that it can be placed beside the framer
   (* keep *) always_ff @(posedge clk)
-    abort_hold <= !rst && cause_valid && (open_count != '0 || (reset_open && clock_lost));
+    abort_hold <= !rst && cause_valid && (open_any || (reset_open && clock_lost));
 
-  // A stripe whose last packet is whole in the output fifo reaches the blanker whole unless
-  // the link itself stops, so only an underrun, a transmit reset or a clock loss takes it.
-  assign link_stop   = pending_cause == CAUSE_UNDERRUN || pending_cause == CAUSE_TX_RESET ||
-                       pending_cause == CAUSE_CLOCK_LOSS;
   assign spare       = !link_stop && last_queued;
-  assign open_any    = open_count != '0;
   assign skip        = open_any && (spare || pop);
-  assign taken_any   = open_count[16:1] != '0 || (open_count[0] && !skip);
+  assign taken_any   = open_many || (open_any && !skip);
   assign keep_oldest = open_any && spare && !pop;
 
   assign oldest_number = open_number[open_head];
@@ -153,7 +154,7 @@ module rip_stripe_ctrl #(
 
   // only the sixteen oldest open stripes keep their numbers
   assign push = stripe_start && state == C_RUN && open_count != 17'h1_FFFF;
-  assign pop  = stripe_end && open_count != '0;
+  assign pop  = stripe_end && open_any;
   assign keep = push && kept != 5'd16;
   assign drop = pop && kept != '0;
 
@@ -208,6 +209,8 @@ module rip_stripe_ctrl #(
       open_head             <= '0;
       open_tail             <= '0;
       open_count            <= '0;
+      open_any              <= 1'b0;
+      open_many             <= 1'b0;
       kept                  <= '0;
       last_stripe           <= '0;
       outcome               <= '0;
@@ -216,6 +219,13 @@ module rip_stripe_ctrl #(
     end else begin
       open_count <= open_count + 17'(push) - 17'(pop);
       kept       <= kept + 5'(keep) - 5'(drop);
+      if (push && !pop) begin
+        open_any  <= 1'b1;
+        open_many <= open_any;
+      end else if (pop && !push) begin
+        open_any  <= open_many;
+        open_many <= open_count > 17'd2;
+      end
       if (keep)
         open_tail <= open_tail + 4'd1;
       if (drop)
@@ -227,14 +237,14 @@ module rip_stripe_ctrl #(
           last_stripe <= oldest_number;
           outcome     <= OUTCOME_DONE;
           abort_cause <= '0;
-        end else if (stripe_begin && open_count != '0) begin
+        end else if (stripe_begin && open_any) begin
           last_stripe <= oldest_number;
           outcome     <= OUTCOME_RUNNING;
           abort_cause <= '0;
         end
       end
 
-      if (stripe_begin && open_count != '0)
+      if (stripe_begin && open_any)
         start_latency <= now - open_time[open_head];
 
       if (resume)
@@ -260,11 +270,15 @@ module rip_stripe_ctrl #(
         if (keep_oldest && !abort_again) begin
           open_tail  <= open_head + 4'd1;
           open_count <= 17'd1;
+          open_any   <= 1'b1;
+          open_many  <= 1'b0;
           kept       <= 5'd1;
         end else begin
           open_head  <= '0;
           open_tail  <= '0;
           open_count <= '0;
+          open_any   <= 1'b0;
+          open_many  <= 1'b0;
           kept       <= '0;
         end
       end
@@ -308,6 +322,6 @@ module rip_stripe_ctrl #(
   end
 
   assign wait_resume = state != C_RUN;
-  assign stripe_open = open_count != '0;
+  assign stripe_open = open_any;
 
 endmodule
