@@ -38,7 +38,7 @@ module rip_rx_seq (
   // prefetch
   logic [31:0] queue [4];
   logic [1:0]  queue_write, queue_read;
-  logic [2:0]  queue_fill;
+  logic [2:0]  queue_fill, queue_fill_next;
   logic        in_flight;
   logic        head_valid;
   logic [31:0] head;
@@ -46,9 +46,31 @@ module rip_rx_seq (
 
   assign head_valid     = queue_fill != '0;
   assign head           = queue[queue_read];
-  assign buffer_read    = ready && !seq_wait && commit_pointer != read_pointer &&
-                          3'(queue_fill + 3'(in_flight)) < 3'd3;
   assign buffer_address = read_pointer[10:0];
+
+  // buffer read from registers
+  // The queue sits with the dispatcher and the read pointer with the buffer, so buffer_read
+  // takes only registers. word_ready compares the read pointer with the committed pointer of
+  // the cycle before. That pointer only moves forward, so the flag can only hold a read back
+  // by one cycle, and a run of words still goes at one word per cycle. room is exactly
+  // (queue_fill + in_flight) < 3.
+  logic word_ready, room;
+
+  assign buffer_read     = ready && !seq_wait && word_ready && room;
+  assign queue_fill_next = queue_fill + 3'(in_flight) - 3'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_ready <= 1'b0;
+      room       <= 1'b1;
+    end else begin
+      if (buffer_read)
+        word_ready <= commit_pointer != read_pointer + 1'b1;
+      else
+        word_ready <= commit_pointer != read_pointer;
+      room <= 3'(queue_fill_next + 3'(buffer_read)) < 3'd3;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,7 +89,7 @@ module rip_rx_seq (
       end
       if (pop)
         queue_read <= queue_read + 1'b1;
-      queue_fill <= queue_fill + 3'(in_flight) - 3'(pop);
+      queue_fill <= queue_fill_next;
     end
   end
 

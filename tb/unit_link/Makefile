@@ -18,7 +18,7 @@ WARNINGS  := -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
 CXX_FLAGS := -O1 -std=c++17 -I$(abspath ../../model/include) -I$(abspath .)
 VFLAGS    := $(WARNINGS) --x-assign unique --x-initial unique -j $(JOBS) --timescale 1ns/1ps
 
-UNITS     := rx_link rx_align dispatch regs event_log sdram cache tx_watch phase diag diag_drain
+UNITS     := rx_link rx_seq rx_align dispatch regs event_log sdram cache tx_watch phase diag diag_drain
 
 # the SDRAM model reports each violation with $error, which must not end the run
 RUN_ARGS_sdram := +verilator+error+limit+1000000
@@ -115,6 +115,11 @@ $(OUT)/phase/phase_test: phase_tb.sv ../ecp5/EHXPLLL.sv $(COMMON) $(RTL_FILES)
 	$(VERILATOR) --binary --timing $(VFLAGS) -Wno-ZERODLY --top-module phase_tb \
 	  -Mdir $(OUT)/phase -o phase_test \
 	  $(PACKAGES) $(SEARCH) $(call unit_file,rip_clocks.sv) phase_tb.sv
+
+$(OUT)/rx_seq/rx_seq_test: rx_seq_tb.sv $(COMMON) $(RTL_FILES)
+	$(VERILATOR) --binary --timing $(VFLAGS) -Wno-ZERODLY --top-module rx_seq_tb \
+	  -Mdir $(OUT)/rx_seq -o rx_seq_test \
+	  $(PACKAGES) $(SEARCH) $(call unit_file,rip_rx_seq.sv) rx_seq_tb.sv
 
 # the diagnostics unit, the controller and the SDRAM model with its board faults
 $(OUT)/diag/diag_test: diag_tb.sv ../sdram_model.sv $(COMMON) $(RTL_FILES)
