@@ -1436,6 +1436,37 @@ the bench fails on it. ``refresh_after_write`` fails there: the first read of th
 descending M3 element overtakes the last writes of M2 and reports a false fault at word
 0x44D.
 
+Input link sequencer unit bench
+-------------------------------
+
+``tb/unit_link/rx_seq_tb.sv`` runs ``rip_rx_seq`` alone, as unit ``rx_seq`` of ``make
+unit``, with a packet buffer model of one cycle read latency. Packets carry 64 payload
+words in sequence order, and every delivered payload word is compared with the word
+expected next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Contents
+   * - ``burst_full_rate``
+     - Four packets committed at once. All 264 words must be read in 264 consecutive
+       cycles
+   * - ``trailing_full_rate``
+     - The committed pointer moves one word per cycle for eight packets. The 528 words
+       must be read within 529 cycles, which allows the one cycle that a read waits for
+       the registered word-ready flag
+   * - ``random_commit_and_stall``
+     - One to three words committed at random, with ``pkt_ready`` low in 30% of cycles,
+       for 40 packets. No read may start while the read pointer equals the committed
+       pointer
+
+``make -C tb/unit_link planted-rx_seq_stale`` runs the bench on a copy whose word-ready
+flag ignores the read in flight, and ``planted-rx_seq_room`` on a copy whose prefetch
+room is one word short. All three checks fail on the first, and the two rate checks on
+the second.
+
 Receive alignment unit bench
 ----------------------------
 

@@ -143,7 +143,7 @@ $(OUT)/diag_drain.log: FORCE
 
 # Each planted bug is one sed edit in a copy of one unit file, and the named unit test must fail
 # on it. The copy is searched ahead of rtl/, so nothing in rtl/ changes.
-PLANTED := rx_commit rx_expected rx_threshold rx_align_sign dispatch_choice event_busy_lost event_overflow_wrap event_priority \
+PLANTED := rx_commit rx_seq_stale rx_seq_room rx_expected rx_threshold rx_align_sign dispatch_choice event_busy_lost event_overflow_wrap event_priority \
            sdram_init cache_load_wait cache_victim_ahead cache_victim_s4 cache_merge_generation cache_fill_stall \
            cache_pins cache_loss_reissue cache_loss_epoch cache_loss_complete cache_loss_first_grant \
            cache_loss_lookup_drop tx_watch_short cache_epoch_one_bit cache_skid_fill_load cache_skid_fill_wait cache_skid_write phase_core_reset phase_hold diag_drain
@@ -154,7 +154,13 @@ EQUIVALENT := event_saturate
 
 rx_commit_UNIT       := rx_link
 rx_commit_FILE       := rip_rx_seq.sv
-rx_commit_EDIT       := s/ready \&\& commit_pointer != read_pointer/ready/
+rx_commit_EDIT       := s/ready \&\& !seq_wait \&\& word_ready \&\& room/ready \&\& !seq_wait \&\& room/
+rx_seq_stale_UNIT    := rx_seq
+rx_seq_stale_FILE    := rip_rx_seq.sv
+rx_seq_stale_EDIT    := s/word_ready <= commit_pointer != read_pointer + 1'b1;/word_ready <= commit_pointer != read_pointer;/
+rx_seq_room_UNIT     := rx_seq
+rx_seq_room_FILE     := rip_rx_seq.sv
+rx_seq_room_EDIT     := s/3'(buffer_read)) < 3'd3;/3'(buffer_read)) < 3'd2;/
 rx_expected_UNIT     := rx_link
 rx_expected_FILE     := rip_rx_seq.sv
 rx_expected_EDIT     := s/expected_seq <= head + 1'b1;/expected_seq <= head + 2'd2;/
