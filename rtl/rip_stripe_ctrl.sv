@@ -137,9 +137,7 @@ module rip_stripe_ctrl #(
     link_stop     <= cause == CAUSE_UNDERRUN || cause == CAUSE_TX_RESET || cause == CAUSE_CLOCK_LOSS;
   end
 
-  // a copy of its own, so that it can be placed beside the framer
-  (* keep *) always_ff @(posedge clk)
-    abort_hold <= !rst && cause_valid && (open_any || (reset_open && clock_lost));
+  assign abort_hold = pending;
 
   assign spare       = !link_stop && last_queued;
   assign skip        = open_any && (spare || pop);
