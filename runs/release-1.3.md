@@ -267,3 +267,41 @@ Neither path was changed in this round.
 
 The placement of the committed seed 2 of 4daf00b, drawn from its placement before
 routing, is `img/release-1.3-4daf00b-seed2.png`.
+
+## Release run, commit 65c7177
+
+The tree adds the mend of review finding F11 (`runs/tx-reset-tail.md`), the cuts of the
+two recurring core_clk paths of the run above (`runs/abort-and-buffer-read.md`) and four
+copies of the SDRAM controller's reset register. `make release` in a fresh clone of
+65c7177 with an empty `build/` and an empty home directory, started 08:38 UTC, image
+identity `ed552b87`, alone on the machine.
+
+| Check | Result |
+|---|---|
+| Model unit tests | 73 of 73 |
+| CI set (`make ci`) | Passed: lint and the identity check, pin check, 303 render and 109 link unit checks, 92 of 92 top-level scenarios with nothing listed as failing (`diag_window_scan` 282.2 s against the 480 s limit, `tx_reset_stripe_tail` 134.2 s), synthesis and packing, 8 of 8 planted bugs caught |
+| Long set (`make rate`) | 14 of 14. The five rate runs exact at 2.1721 Gpixel/s, hit rates 99.85%, 99.90% and 99.98% by reads and by bytes, start latencies 47.6 to 99.9 us; `diag_window_scan_full` in 797.6 s |
+| Gate-level smoke test | `one_tile`, `dose_dense` and `diag_modes_clean` pass on the synthesized netlist |
+| Murphi models | Every run passed within the checker's CPU-time limit, the longest cache run 202 s |
+| Formal | Merge bank proof and bounded check pass; stripe control equal to its version at 3882e27 by k-induction |
+| Four-state run | Passes to 541.28 us |
+| Coverage | 99.0% of design lines (4,172 of 4,213) |
+| Synthesis | 65,014 LUT4 equivalents (engines 27,956, merge 17,148, registers 2,555, diagnostics 2,119), 33,486 flip-flops, 143 DP16KD |
+
+The start latency of `rate_envelope` rose from 89.3 us in the run of 4daf00b to 99.9 us;
+the other four rate runs are within 0.5 us of their earlier figures. The specification
+sets no bound on it, and the cause was not looked into. The unit figures of the
+synthesis come from `scripts/unit_utilization.py`, whose split between the register
+unit and the diagnostics unit moved with this netlist; the total rose by 158.
+
+The placer's estimates (MHz):
+
+| Seed | sdram_clk | core_clk | rx_sclk | tx_sclk |
+|---|---|---|---|---|
+| 1 | 117.48 | 63.96 | 89.59 | 98.72 |
+| 2 | 134.99 | 55.85 | 67.69 | 107.58 |
+| 3 | 100.36 | 55.97 | 81.31 | 104.58 |
+| 4 | 98.21 | 53.22 | 77.30 | 97.61 |
+
+The placement of the committed seed 2, drawn before routing, is
+`img/release-1.3-65c7177-seed2.png`.
