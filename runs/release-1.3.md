@@ -305,3 +305,34 @@ The placer's estimates (MHz):
 
 The placement of the committed seed 2, drawn before routing, is
 `img/release-1.3-65c7177-seed2.png`.
+
+All four seeds routed (the run ended 11:24 UTC) and `make release` failed:
+
+| Seed | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Crossings |
+|---|---|---|---|---|---|
+| 1 | 76.56 | 152.72 | 97.66 | 96.89 | 4 endpoints in no table row |
+| 2 (committed) | 73.80, fail | 155.91 | 87.69 | 100.62 | 4 endpoints in no table row |
+| 3 | 67.96, fail | 146.52 | 93.49 | 102.00 | 4 endpoints in no table row |
+| 4 | 65.23, fail | 132.75 | 96.76 | 100.06 | 4 endpoints in no table row |
+
+```
+65c7177 seed 2, core_clk 73.80 MHz
+walkers[0].walker.err_cause (89,74) -> 1.61 ns -> walker error gather (100,71) -> ...
+  -> stream_error_cause (DI), 13.55 ns, 3.37 ns logic, 10.18 ns routing
+65c7177 seeds 3 and 4, core_clk 67.96 and 65.23 MHz
+rx_link.seq.word_ready (14,67) -> 3.70 ns -> rx_link.seq.buffer_read (94,67) -> ...
+  -> rx_link.seq.word_ready (DI), 14.72 ns (seed 4 15.33 ns), 11.76 and 12.38 ns routing
+```
+
+The abort decision is off the critical path on every seed, and sdram_clk met on all four
+with the four reset copies (132.75 to 155.91 MHz). The buffer read cut moved the round
+trip rather than removing it: `word_ready` is computed from `buffer_read`, so the flag,
+placed by the buffer, still feeds a LUT beside the prefetch queue and comes back. The
+committed seed now misses on the walkers' error gather into `stream_error_cause`.
+
+The crossing check failed on every seed, seed 1 too, which met every clock. Its table
+has no row for the transmit reset request synchronizer that 29e86f9 added:
+`clocks.tx_request -> clocks.tx_request_sync` and `clocks.tx_hold -> clocks.tx_serial_rst`
+and `clocks.tx_request_sync` (core_clk to tx_sclk). The check fails as it must on an
+unknown crossing. The table needs rows for them (three flip-flops on tx_sclk, bound
+12.5 ns), which was not done in this session.
