@@ -175,8 +175,9 @@ its bound.
 |                                       |                 | (rip_tx_phy)                           |         |
 +---------------------------------------+-----------------+----------------------------------------+---------+
 | domain reset requests                 | core to rx,     | reset synchronizer, asserted at once,  | 12.5 ns |
-|                                       | sdram           | released on the third domain edge      | (8.0 ns |
-|                                       |                 | (rip_clocks)                           | sdram)  |
+|                                       | sdram, tx       | released on the third domain edge      | (8.0 ns |
+|                                       |                 | (rip_clocks; the held path of tx:      | sdram)  |
+|                                       |                 | ``tx_sync``, ``tx_serial_rst``)        |         |
 +---------------------------------------+-----------------+----------------------------------------+---------+
 | transmit reset request                | core to tx      | three flip-flops, asserted and         | 12.5 ns |
 |                                       |                 | released on the third tx_sclk edge,    |         |
