@@ -50,25 +50,30 @@ module rip_rx_seq (
 
   // buffer read from registers
   // The queue sits with the dispatcher and the read pointer with the buffer, so buffer_read
-  // takes only registers. word_ready compares the read pointer with the committed pointer of
-  // the cycle before. That pointer only moves forward, so the flag can only hold a read back
-  // by one cycle, and a run of words still goes at one word per cycle. room is exactly
-  // (queue_fill + in_flight) < 3.
-  logic word_ready, room;
+  // takes only registers, and no register on either side takes buffer_read back to itself
+  // through the other side. The words the buffer holds for the next cycle are the committed
+  // pointer of this cycle less the read pointer of the next, which is one further on when a
+  // read is in flight. has_one and has_two compare with the read pointer of this cycle and
+  // in_flight picks between them. A read in flight means the committed pointer was ahead of
+  // this read pointer, and it only moves forward, so has_two need not test for equality.
+  // The flag can only hold a read back by one cycle, and a run of words still goes at one
+  // word per cycle. room is (queue_fill + in_flight) < 3, taken from registers.
+  // formal/rx_seq_equiv.sv proves the unit equal to its version that registered
+  // word_ready and room from buffer_read.
+  logic word_ready, room, has_one, has_two;
 
+  assign word_ready      = in_flight ? has_two : has_one;
+  assign room            = 3'(queue_fill + 3'(in_flight)) < 3'd3;
   assign buffer_read     = ready && !seq_wait && word_ready && room;
   assign queue_fill_next = queue_fill + 3'(in_flight) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_ready <= 1'b0;
-      room       <= 1'b1;
+      has_one <= 1'b0;
+      has_two <= 1'b0;
     end else begin
-      if (buffer_read)
-        word_ready <= commit_pointer != read_pointer + 1'b1;
-      else
-        word_ready <= commit_pointer != read_pointer;
-      room <= 3'(queue_fill_next + 3'(buffer_read)) < 3'd3;
+      has_one <= commit_pointer != read_pointer;
+      has_two <= commit_pointer != read_pointer + 1'b1;
     end
   end
 

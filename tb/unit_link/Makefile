@@ -157,10 +157,10 @@ rx_commit_FILE       := rip_rx_seq.sv
 rx_commit_EDIT       := s/ready \&\& !seq_wait \&\& word_ready \&\& room/ready \&\& !seq_wait \&\& room/
 rx_seq_stale_UNIT    := rx_seq
 rx_seq_stale_FILE    := rip_rx_seq.sv
-rx_seq_stale_EDIT    := s/word_ready <= commit_pointer != read_pointer + 1'b1;/word_ready <= commit_pointer != read_pointer;/
+rx_seq_stale_EDIT    := s/has_two <= commit_pointer != read_pointer + 1'b1;/has_two <= commit_pointer != read_pointer;/
 rx_seq_room_UNIT     := rx_seq
 rx_seq_room_FILE     := rip_rx_seq.sv
-rx_seq_room_EDIT     := s/3'(buffer_read)) < 3'd3;/3'(buffer_read)) < 3'd2;/
+rx_seq_room_EDIT     := s/3'(in_flight)) < 3'd3;/3'(in_flight)) < 3'd2;/
 rx_expected_UNIT     := rx_link
 rx_expected_FILE     := rip_rx_seq.sv
 rx_expected_EDIT     := s/expected_seq <= head + 1'b1;/expected_seq <= head + 2'd2;/
