@@ -31,6 +31,7 @@ rtl/rip_merge.sv
 rtl/rip_framer.sv
 rtl/rip_out_fifo.sv
 rtl/rip_tx_gearbox.sv
+rtl/rip_error_gather.sv
 rtl/rip_stripe_ctrl.sv
 rtl/rip_spi_slave.sv
 rtl/rip_event_log.sv

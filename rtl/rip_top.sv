@@ -451,18 +451,18 @@ module rip_top
 
   // lowest cause wins when several units report in one cycle; registered, because the
   // reporting units are spread over the die
+  logic        error_found;
+  stream_err_t error_lowest;
+
+  rip_error_gather #(.UNITS(WALKERS + 1)) error_gather (
+    .valid({walker_err_valid, dispatch_err_valid}),
+    .cause({walker_err_cause, dispatch_err_cause}),
+    .found(error_found), .lowest(error_lowest)
+  );
+
   always_ff @(posedge core_clk) begin
-    logic        found;
-    stream_err_t cause;
-    found = dispatch_err_valid;
-    cause = dispatch_err_valid ? dispatch_err_cause : ERR_NONE;
-    for (int index = 0; index < WALKERS; index++)
-      if (walker_err_valid[index] && (!found || walker_err_cause[index] < cause)) begin
-        found = 1'b1;
-        cause = walker_err_cause[index];
-      end
-    stream_error       <= !core_rst_branch[RESET_CONTROL] && found;
-    stream_error_cause <= cause;
+    stream_error       <= !core_rst_branch[RESET_CONTROL] && error_found;
+    stream_error_cause <= error_lowest;
   end
 
   // The stripe control waits for every flushed flag to rise and then to fall again. Units that
