@@ -76,8 +76,11 @@ pnr: synth
 ooc:
 	sh flow/ooc.sh $(BUILD)
 
-# The stripe control is compared with its version before the abort flags, taken from git.
+# The stripe control is compared with its version before the abort flags, and the input
+# link's sequencer with its version before the buffer read took has_one and has_two, both
+# taken from git. The stream error gather is compared with the chain of compares it replaced.
 STRIPE_CTRL_BEFORE := 3882e27
+RX_SEQ_BEFORE := 65c7177
 
 formal:
 	mkdir -p $(BUILD)/formal
@@ -86,6 +89,11 @@ formal:
 	sed -i 's/^module rip_stripe_ctrl /module rip_stripe_ctrl_before /' $(BUILD)/formal/rip_stripe_ctrl_before.sv
 	cd formal && RIP_FORMAL=$(abspath $(BUILD))/formal \
 	  sby -f -d $(abspath $(BUILD))/formal/stripe_ctrl_equiv stripe_ctrl_equiv.sby
+	git show $(RX_SEQ_BEFORE):rtl/rip_rx_seq.sv > $(BUILD)/formal/rip_rx_seq_before.sv
+	sed -i 's/^module rip_rx_seq /module rip_rx_seq_before /' $(BUILD)/formal/rip_rx_seq_before.sv
+	cd formal && RIP_FORMAL=$(abspath $(BUILD))/formal \
+	  sby -f -d $(abspath $(BUILD))/formal/rx_seq_equiv rx_seq_equiv.sby
+	cd formal && sby -f -d $(abspath $(BUILD))/formal/error_gather_equiv error_gather_equiv.sby
 
 fourstate:
 	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb fourstate
