@@ -367,7 +367,7 @@ kept in the run record ``runs/design-review-results.md``.
      - Pass: tx_reset_after_done_one_open, tx_reset_after_done_later_open and
        tx_reset_cuts_spared_stripe_after_done, which each failed on the earlier tree, and
        tx_reset_after_underrun and tx_reset_right_after_underrun for the underrun toggle,
-       which passed on it as well (release run of 7f091d9).
+       which passed on it as well (release run of fc447b6, ``runs/release-1.3.md``).
    * - F11
      - A transmit reset that stopped the lanes in the last payload words or the CRC word of
        a stripe's last packet, 3 to 23 bits (5 to 41 ns) before its end, reported the
@@ -380,8 +380,9 @@ kept in the run record ``runs/design-review-results.md``.
        The core counts every end and takes the reset as an abort cause eight core cycles
        late.
      - Pass: tx_reset_stripe_tail, cut landings aborted and whole landings 2 to 17 bits
-       after the end done. It failed on the RTL of commit 3882e27 with 6 of 16 landings
-       reported done with the last packet cut (``runs/tx-reset-tail.md``).
+       after the end done, in the release run of fc447b6. It failed on the RTL of commit
+       3882e27 with 6 of 16 landings reported done with the last packet cut
+       (``runs/tx-reset-tail.md``).
 
 Fault, reset and load cases at the top level
 ============================================

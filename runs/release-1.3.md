@@ -336,3 +336,106 @@ has no row for the transmit reset request synchronizer that 29e86f9 added:
 and `clocks.tx_request_sync` (core_clk to tx_sclk). The check fails as it must on an
 unknown crossing. The table needs rows for them (three flip-flops on tx_sclk, bound
 12.5 ns), which was not done in this session.
+
+## Release run, commit fc447b6
+
+The tree adds to 65c7177 the crossing rows of the transmit reset synchronizers, the
+buffer read taken from `has_one`, `has_two` and `queue_fill`, and the stream error
+gather through a thermometer code (`runs/gather-and-word-ready.md`). `make release` in a
+fresh clone of fc447b6 with an empty `build/` and an empty home directory, started 01:02
+UTC, image identity `3cd4a099`, alone on the machine apart from short reads of its logs.
+
+| Check | Result |
+|---|---|
+| Model unit tests | 73 of 73 |
+| CI set (`make ci`) | Passed: lint and the identity check, pin check, 303 render and 109 link unit checks, 92 of 92 top-level scenarios with nothing listed as failing (`diag_window_scan` 131.6 s against the 480 s limit, `tx_reset_stripe_tail` 65.3 s; the three F10 scenarios, `tx_reset_after_underrun` and `tx_reset_right_after_underrun` pass), synthesis and packing, 8 of 8 planted bugs caught |
+| Long set (`make rate`) | 14 of 14. The five rate runs exact at 2.1721 Gpixel/s, hit rates 99.85%, 99.90% and 99.98% by reads and by bytes, start latencies 47.6 to 99.9 us; `diag_window_scan_full` in 449.7 s |
+| Gate-level smoke test | `one_tile`, `dose_dense` and `diag_modes_clean` pass on the synthesized netlist |
+| Murphi models | Every run passed within the checker's CPU-time limit, `link_replay` with 17,727,992 states in 268 s, the cache runs in 16 to 144 s |
+| Formal | Merge bank proof and bounded check pass; stripe control equal to its version at 3882e27, sequencer equal to its version at 65c7177 (k-induction, depth 8), error gather equal to the chain of compares |
+| Four-state run | Passes to 541.28 us |
+| Coverage | 99.0% of design lines (4,176 of 4,217) |
+| Synthesis | 65,090 LUT4 equivalents (engines 28,032, merge 17,117, registers 2,791, diagnostics 2,019), 33,486 flip-flops, 143 DP16KD |
+
+The placer's estimates (MHz), the same in a placement-only trial of the same netlist
+before the run:
+
+| Seed | sdram_clk | core_clk | rx_sclk | tx_sclk |
+|---|---|---|---|---|
+| 1 | 120.09 | 64.61 | 69.68 | 102.98 |
+| 2 | 125.38 | 57.19 | 71.06 | 110.31 |
+| 3 | 127.65 | 64.93 | 75.75 | 90.38 |
+| 4 | 128.17 | 67.07 | 64.84 | 102.12 |
+
+All four seeds routed and met every clock, and `make release` passed (exit 0, ended 04:34 UTC):
+
+| Seed | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Crossings | Router1 time |
+|---|---|---|---|---|---|---|
+| 1 | 82.20 | 132.73 | 92.12 | 96.60 | 212 endpoints, all in rows and bounds, longest 3.92 ns | 6,746 s |
+| 2 (committed) | 79.79 | 147.12 | 95.66 | 104.62 | 212 endpoints, all in rows and bounds, longest 3.90 ns | 11,381 s |
+| 3 | 82.77 | 145.92 | 90.09 | 96.06 | 212 endpoints, all in rows and bounds, longest 4.21 ns | 6,218 s |
+| 4 | 86.05 | 149.19 | 89.68 | 103.22 | 212 endpoints, all in rows and bounds, longest 4.32 ns | 4,653 s |
+
+No hold message on any seed, and all four bitstreams were packed. The new rows
+matched on every seed: the held path 3 nets and the transmit reset request 4 nets, at
+1.07 to 1.48 ns against 12.5 ns. The worst core_clk paths:
+
+```
+fc447b6 seed 1, core_clk 82.20 MHz
+sdram.writes_sent (44,89) -> dispatch.lib_drained terms (41,90) -> 2.92 ns -> (89,85)
+  -> diag.end_now -> diag.run_state (LSR) 12.16 ns, 3.23 ns logic, 8.94 ns routing
+fc447b6 seeds 2, 3 and 4, core_clk 79.79, 82.77 and 86.05 MHz
+sdram.response_fifo.memory (EBR, 5.05 ns clock to output) -> ctrl_rsp_index (x 28 to 37)
+  -> 3.17 to 3.37 ns -> (x 75 to 84) -> diag.ahead (DI) 12.53, 12.08 and 11.62 ns,
+  6.29 ns logic
+```
+
+Neither the error gather nor the buffer read is among them. The committed seed's
+routing took 11,381 s, its last 500 overused wires alone about 1,500 s. Its placement,
+drawn before routing, is `img/release-1.3-fc447b6-seed2.png`. The release summary
+(`build/pnr/release_summary.txt`):
+
+```
+seed        core_clk         rx_sclk   sdram_clk_int         tx_sclk  crossings  met  bitstream
+   1     82.20/75.0      92.12/80.0     132.73/125.0     96.60/80.0          ok  yes        yes
+   2     79.79/75.0      95.66/80.0     147.12/125.0    104.62/80.0          ok  yes        yes
+   3     82.77/75.0      90.09/80.0     145.92/125.0     96.06/80.0          ok  yes        yes
+   4     86.05/75.0      89.68/80.0     149.19/125.0    103.22/80.0          ok  yes        yes
+release timing: met
+```
+
+This run is release 1.3.
+
+## Further seeds of the release netlist, outside the release run
+
+To see how the netlist of fc447b6 fares beyond the four release seeds, `flow/pnr.sh` ran
+seeds 5 to 8 on a copy of the release run's synthesized netlist (byte-identical to it),
+started 02:04 UTC while the release run was routing. These runs are not part of the
+release and change nothing in it.
+
+| Seed | core_clk (75) | sdram_clk (125) | rx_sclk (80) | tx_sclk (80) | Crossings | Router1 time |
+|---|---|---|---|---|---|---|
+| 5 | not finished: 12,368 overused wires after 8,571 s of routing when these records were written | | | | | |
+| 6 | 80.81 | 139.18 | 75.64, fail | 100.07 | all in rows and bounds | 5,840 s |
+| 7 | 81.92 | 158.03 | 103.94 | 106.86 | all in rows and bounds | 7,755 s |
+| 8 | 77.61 | 137.95 | 94.79 | 97.19 | all in rows and bounds | 5,070 s |
+
+No hold message on seeds 6 to 8.
+
+```
+fc447b6 seed 6, rx_sclk 75.64 MHz
+rx_link.realign_sync[1] (95,65) -> 7.10 ns -> (12,7) -> rx_link.align.offset (LSR)
+  13.22 ns, 2.27 ns logic, 10.95 ns routing
+fc447b6 seed 8, core_clk 77.61 MHz
+sdram.response_fifo.memory (EBR) -> ctrl_rsp_index (35,82) -> 3.71 ns -> (95,88)
+  -> diag.ahead (DI) 12.88 ns, 6.29 ns logic, 6.59 ns routing
+```
+
+The realign request synchronizer sits in `rip_rx_link` with its rx_sclk loads, but the
+placer put its stages beside the core-domain toggle that feeds them, so the edge-detect
+output crossed the die to the aligner's synchronous reset. Registering the edge in the
+receive domain beside the aligner, or keeping the synchronizer by its loads, would cut
+that route; neither was done, since the release run met every clock. The path from the
+SDRAM read FIFO's EBR output (`ctrl_rsp_index`) is the start of the worst core_clk path
+on six of the seven finished seeds of this netlist, all but seed 1; on seeds 6 and 7 the
+paths were 12.37 and 12.21 ns with the same 6.29 ns of logic.
